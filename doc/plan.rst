@@ -1,0 +1,445 @@
+Gjovik-SRX plan
+===============
+
+Gjovik-SRX is the relay and sniff receiver of the secondary earbud. It follows
+the phone's BR/EDR audio link, which the primary bud owns, from 8 Msps radio
+samples to a stream of checked audio frames for the audio DSP. When both the
+phone's copy of a payload and the primary's relayed copy fail their CRC, the
+block adds the two copies soft bit by soft bit and checks the CRC again. Frames
+that are still missing are requested from the primary over the side link.
+
+The block is one flat level, ``gjovik_srx``, in IHP SG13G2, closed at 118 MHz
+(8.474 ns) at the slow corner (1.08 V, 125 C). It holds 13 SRAM macros. The
+ports and registers are in doc/interface.rst.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rf_i/q -> u_rx_cdc -> u_filter -> u_demod (phase, soft bits) -> u_packet -> u_slots (soft bits)
+                                     |                              |          -> u_tracker frame store (hard bits)
+                                     +-> u_sync (access code) ------+
+   u_tracker -> u_combiner -> u_slots (two reads a cycle) -> u_combiner -> frame store, verdict
+   u_tracker -> dsp_*, lc_msg_out_*;  lc_msg_in_* -> u_tracker
+   lc_slot_* -> u_hop -> lc_hop_*;  reg_* -> u_regs -> register slices in each unit
+
+Units
+-----
+
+=============  ==============================================================  =====================
+instance       function                                                        memories
+=============  ==============================================================  =====================
+``u_clk_rst``  clock gates, reset synchronizers, test-mode bypass              none
+``u_rx_cdc``   I/Q capture on ``rf_clk``, Gray-pointer FIFO of eight samples   none
+``u_filter``   channel filter on I and Q, ``FILTER_TAPS`` taps, four           none
+               shared multipliers
+``u_demod``    CORDIC phase, symbol phase difference, soft bits                none
+``u_sync``     access-code search in eight timing phases                       none
+``u_packet``   header FEC, HEC, dewhitening, CRC-16, relay header, slot and    none
+               frame-store writes
+``u_slots``    eight slot banks, one write port, two read ports                8 x 512x64
+``u_combiner`` merge pipeline                                                  none
+``u_tracker``  entries, status table, requests, frame store, DSP stream        64x64, 4 x 512x32
+``u_hop``      hop selection kernel and AFH remapping                          none
+``u_regs``     register port, register bus, interrupt                          none
+=============  ==============================================================  =====================
+
+Packet formats
+--------------
+
+All bits are listed in the order sent on air. Bytes are sent least significant
+bit first. Checks are run over the bits in that order, and a CRC or HEC field is
+sent most significant bit first, so that a check passes when its register is
+zero after the last check bit.
+
+A packet consists of:
+
+============  ===========  ============================================================
+symbols       modulation   content
+============  ===========  ============================================================
+-67 .. 0      GFSK         access code: preamble, 64-bit sync word (symbols -63 to 0), the
+                           last sync bit at symbol 0
+1 .. 4        GFSK         trailer, ignored
+5 .. 58       GFSK         packet header, 18 bits, each sent three times (FEC 1/3)
+59 .. 63      none         guard (EDR only), ignored
+64 .. 74      DPSK         EDR sync sequence, ignored but for the phase of symbol 74
+75 ..         DPSK         EDR payload, 2 bits a symbol (pi/4-DQPSK) or 3 (8DPSK)
+59 ..         GFSK         basic-rate payload, 1 bit a symbol
+============  ===========  ============================================================
+
+Packet header (18 bits): LT_ADDR (3), TYPE (4), FLOW, ARQN, SEQN, HEC (8). The
+18 bits are whitened before FEC. The HEC covers the first 10 bits. Its register
+starts at the link's UAP, and its polynomial is x^8+x^7+x^5+x^2+x+1:
+``fb = h[7] ^ bit; h = (h << 1) ^ (fb ? 8'hA7 : 0)``. The header passes when
+``h`` is zero after all 18 bits.
+
+The FEC is decided per bit: a header bit is 1 when the sum of its three soft bits
+is greater than zero.
+
+Supported types (TYPE field):
+
+======  ==========  ==========  ==============
+TYPE    edr = 1     edr = 0     payload
+======  ==========  ==========  ==============
+0100    2-DH1       (none)      DQPSK
+1010    2-DH3       (none)      DQPSK
+1110    2-DH5       (none)      DQPSK
+1000    3-DH1       (none)      8DPSK
+1011    3-DH3       DH3         8DPSK / GFSK
+1111    3-DH5       DH5         8DPSK / GFSK
+======  ==========  ==========  ==============
+
+Any other type raises ``HEADER_FAIL`` with the unsupported flag, and its payload is
+not received.
+
+Whitening uses the register ``w[6:0]`` with ``w[0] = 1`` and ``w[6:1] = CLK[6:1]``
+of the slot's clock, before the first header bit. Each bit is XORed with ``w[6]``,
+and the register then steps: ``w = {w[5], w[4], w[3] ^ w[6], w[2], w[1], w[0], w[6]}``.
+The header and the payload use one continuous sequence.
+
+Payload: a two-byte payload header (LLID 2 bits, FLOW, LENGTH 10 bits, 3 bits
+zero), LENGTH user bytes, then a CRC-16. The CRC covers the payload header and
+the user bytes. Its register starts at ``{8'h00, UAP}`` and its polynomial is
+x^16+x^12+x^5+1: ``fb = c[15] ^ bit; c = (c << 1) ^ (fb ? 16'h1021 : 0)``. The
+payload passes when ``c`` is zero after the 16 CRC bits.
+
+A phone packet's payload is exactly that. A relay packet's payload is a two-byte
+payload header with LENGTH = L + 12, an eight-byte relay header, and the phone's
+payload of L user bytes as the phone sent it (its payload header, user bytes and
+CRC), with no CRC of its own:
+
+=====  ==========================================================
+byte   relay header
+=====  ==========================================================
+0      frame number
+1..4   phone clock CLK[27:0] of the relayed copy, bits 31:28 zero
+5..6   acknowledgment state of the primary
+7      CRC-8 over bytes 0 to 6: x^8+x^2+x+1, register starts at 0xFF
+=====  ==========================================================
+
+The relay header's HEC and whitening use the relay link's UAP and clock. The
+relayed phone payload's CRC uses the phone's UAP, as the phone sent it.
+
+Receive path
+------------
+
+Samples move from ``rf_clk`` to ``core_clk`` through ``u_rx_cdc``. Each sample
+reaches the filter with a gap flag (17 bits: I, Q, gap).
+
+Filter. ``u_filter`` is a symmetric FIR of ``FILTER_TAPS`` taps on I and on Q,
+with 12-bit signed coefficients from ``srx_filter_coef_pkg`` (a Hamming-windowed
+low-pass of 0.9 MHz cutoff at 8 Msps, written by model/filter_coef.py). Samples
+that share a coefficient are added first, so a sample needs ``FILTER_TAPS``
+products, made on four shared multipliers, one sample every 14 core cycles at
+most. The output is the sum shifted right by 9, saturated to 10 bits signed.
+
+Phase. ``u_demod`` turns each filtered sample into its phase ``p[n]`` by CORDIC,
+10 bits to the turn (1,024 units), and forms the symbol phase difference
+``d[n] = p[n] - p[n-8]`` modulo 1,024, read as signed (-512 to 511). For a GFSK
+symbol this is the phase turned in one symbol time. For a DPSK symbol it is the
+differential phase.
+
+Access code. ``u_sync`` takes the hard bit ``d[n] > 0`` of each sample into the
+window of its timing phase, ``n mod 8`` counted from the start of the search. It
+compares each new window of 64 bits with the sync word of the slot's kind (the
+first bit on air at bit 0) and counts the differing bits. When a phase comes
+within ``SYNC_CFG`` distance, the search looks at the next seven samples as well.
+Of the phases within distance in those eight samples, the middle one is chosen
+(first plus half the span, rounded down). The sample of the chosen phase that
+held the last sync bit is symbol 0.
+
+Soft bits. Each later symbol k is read at the sample eight times k after symbol
+0. Soft bits are 4-bit two's complement, -7 to +7, positive for a one, and -8
+is never made. ``sat(x)`` clamps to -7..+7; shifts are arithmetic.
+
+- GFSK (header and basic-rate payload): ``sat(d >>> 4)``.
+- pi/4-DQPSK, first bit: one when ``d < 0``; second bit: one when ``|d| > 256``.
+- 8DPSK, with ``e = d + 64`` modulo 1,024 read as signed: first bit one when
+  ``e < 0``; second bit one when ``|d - 448|`` modulo 1,024 read as signed is less
+  than 256; third bit one when ``128 < |e| < 384``.
+- A DPSK soft bit's magnitude is ``min(7, m >> s)``, where ``m`` is the distance of
+  the phase from the nearest boundary of the bit's region, with ``s = 4`` for DQPSK
+  and ``s = 3`` for 8DPSK; its sign is that of the decided bit. A phase on a
+  boundary gives zero.
+
+Packet. ``u_packet`` decides and dewhitens the header, checks its HEC and type,
+and tells the demodulator the payload's modulation and length in bits. It
+dewhitens the payload on the fly, takes the hard bits (one when the soft bit is
+greater than zero) through the CRC, and for a relay packet checks the relay
+header's CRC-8 first. It writes:
+
+- the soft bits as received (still whitened) of the phone payload, from its
+  payload header to its CRC, into the entry's slot, 16 soft bits a 64-bit word,
+  soft bit ``k`` at word ``k / 16``, lanes ``[4j+3:4j]`` for ``j = k mod 16``;
+  with the whitening register's value at the first of those bits (the seed);
+- the dewhitened hard bits of the user bytes into the entry's frame buffer, four
+  bytes a word, least significant byte first.
+
+For a relay packet, these are the bits of the relayed phone payload, so both
+copies of a frame hold the same bits under different whitening. A payload
+whose phone part is longer than 1,024 bytes (a 3-DH5 payload of more than 1,020
+user bytes) is checked on the fly, but only its first 8,192 soft bits fit the
+slot, and the entry is marked as unfit for merging.
+
+Entries and frame store
+-----------------------
+
+An entry is a slot (one 512x64 SRAM, 8,192 soft bits) and a frame buffer (256
+words of the frame store) of the same index, 0 to 7. Buffers 2i and 2i+1 lie in
+``u_frame`` i, at addresses 0 to 255 and 256 to 511. Each entry holds one copy.
+The tracker gives the lowest free entry to the next packet whose header passes.
+
+Each entry has a descriptor in registers: state (free, receiving, held, merging,
+good), kind, clock tag CLK[17:2], SEQN, frame number and whether it is known,
+CRC verdict, LENGTH, seed, and whether it is fit for merging.
+
+Tracker rules
+-------------
+
+Phone copies are not numbered when they arrive. A relay copy whose relay header
+passes names the frame and the phone clock of its copy, and binds the held phone
+copy with that clock tag, if any. Then, for frame F:
+
+- F is behind the delivery point, or already good, delivered or lost: the relay
+  copy is a duplicate. It is dropped, and so is the phone copy that it names.
+- The phone copy passed: F is good from the phone copy, and the relay entry is freed.
+- Else the relay copy passed: F is good from the relay copy, and any phone copy is freed.
+- Else both failed, both are fit for merging, their LENGTH fields agree and
+  ``CTRL.merge_en`` is set: F is merged. The merge writes the decided user bytes
+  into the phone copy's buffer. If it passes, F is good from the phone entry.
+- Else F is missing: both entries are freed.
+
+A phone copy with the same SEQN as the previous phone copy, when that one passed,
+is a retransmission: it is checked, not kept, and raises ``DUPLICATE``. A phone
+copy that no relay header names within ``DEADLINE`` ticks is freed.
+
+Delivery. The delivery point H starts at ``FRAME_BASE``. When F = H is good, its
+header word and user bytes go to the DSP, the entry is freed, and H moves on. H
+is missing when it failed twice or a later frame has been seen. While H is
+missing and ``CTRL.request_en`` is set, a ``REQUEST`` for H is sent at once and
+then every ``REQ_INTERVAL`` ticks, up to ``TRK_CFG.retry`` attempts. H is
+released as a lost-frame marker when ``DEADLINE`` ticks have passed since it
+became missing, or an ``ANSWER`` says the primary holds no copy.
+
+Status table. The 64x64 SRAM holds, for frame numbers F mod 64: the frame number,
+state (empty, merging, good, lost, delivered), the entry that holds it, and the
+copies seen. Every event that reads or changes a frame's state passes one
+fixed-priority arbiter and one read-modify-write pipeline:
+
+=====  ==========================================
+cycle  step
+=====  ==========================================
+0      arbiter grants an event, SRAM read issued
+1      SRAM read
+2      read data captured beside the macro
+3      new state computed
+4      SRAM write
+=====  ==========================================
+
+An event whose frame number matches an update in cycles 0 to 4 stalls until
+that write is done, no read is issued in a write cycle, and there is no bypass.
+
+Merge pipeline
+--------------
+
+A merge reads both slots at the same word address, one word a cycle, from word
+0 to word ``ceil(8 (L + 4) / 16) - 1``: 342 reads for L = 679.
+
+=====  ======================================================================
+cycle  step
+=====  ======================================================================
+0      both slot SRAMs read; ``MERGE_START`` raised at the first read
+1      read data captured beside each bank
+2      8:1 selection of each read port, carried to the combiner
+3      16-bit dewhitening of each copy with its own seed, 16 lane sums,
+       decisions
+4      CRC register updated with 16 or 8 bits
+5      verdict register; ``MERGE_PASS`` or ``MERGE_FAIL`` raised
+=====  ======================================================================
+
+Dewhitening negates a soft bit whose whitening bit is one. The sum of two copies
+is 5 bits, and the bit is one when the sum is positive. A zero sum takes the phone
+copy's bit (one when its dewhitened soft bit is positive). The first decided word
+is the payload header and is not written. Decided user bytes go to the phone
+entry's buffer, two bytes a cycle. The verdict comes 6 cycles after the last read,
+so ``merge_cycles`` for L = 679 is 341 + 6 = 347 at most.
+
+Hop selection
+-------------
+
+``u_hop`` computes the channel of a connection-state slot with the basic hop
+selection kernel and the adaptive remapping of the Bluetooth Core Specification
+(Vol 2, Part B, 2.6), for 79 channels, from the address A[27:0] = {UAP[3:0], LAP}
+and the slot's clock. With ``CTRL.afh_en`` clear, or with a used channel, the
+kernel's channel is given. Otherwise the channel is remapped to the used
+channels of the map. The unit works over several cycles, one butterfly stage
+or one map bit at a time.
+
+Clocks, resets and test
+-----------------------
+
+=============  =========  ==============  ===============  =========================================
+clock          source     period (func)   period (shift)   sinks
+=============  =========  ==============  ===============  =========================================
+``core_clk``   west pin   8.474 ns        40 ns            all but the radio capture, all 13 SRAMs
+``rf_clk``     notch pin  31.25 ns        40 ns            I/Q capture and FIFO write side
+=============  =========  ==============  ===============  =========================================
+
+The two clocks are asynchronous. The crossings are the sample FIFO (Gray pointers
+through two-stage synchronizers, data qualified by them), the reset
+synchronizers and the FIFO reset, which is the AND of both port resets and is
+released through a synchronizer in each domain. Each crossing and asynchronous
+input is bounded by ``set_max_delay -ignore_clock_latency`` of one core period,
+with ``set_false_path -hold``.
+
+Three clock gates (``sg13g2_slgcp_1`` behind ``srx_clock_gate``) stop the
+receive path while no slot is searched or received, the combiner between merges
+and the hop kernel between slots. Eight more stop each slot bank's capture
+register except in the cycle after a read. ``scan_en`` drives every gate's test
+enable.
+
+Full scan uses about eight chains, each in one clock domain, with the ``rf_clk``
+flops on a chain of their own, ordered by placement after the first global
+placement. ``test_mode`` bypasses the reset synchronizers. In ``func``,
+``scan_en`` and ``test_mode`` are 0 by case analysis, and each ``scan_out`` is
+gated by ``scan_en`` and so constant. Each SRAM wrapper holds ``A_MEN`` low while
+``scan_en`` is high, so shift makes no memory access.
+
+Timing budgets
+--------------
+
+A core cycle is 8.474 ns, less 0.25 ns of setup uncertainty and a 5% derate on
+every cell and net. Two paths bind:
+
+- SRAM read. The 512-word macros' clock-to-output is 6.4 to 6.7 ns at the slow
+  corner, so after 5% derate and the uncertainty about 1.2 ns remain for the
+  wire and setup of the capture register. Every read data bus is therefore
+  registered within about 100 um of its ``A_DOUT`` pins, in the macro's own pin
+  channel, and the 8:1 selection of slot data is made in the next cycle.
+- SRAM inputs. Address and data hold times are 0.85 ns and 1.05 ns at the slow
+  corner. Every macro input is launched from a register in the same pin channel,
+  and the SRAM clock pins are balanced with those registers. The remaining hold
+  need is met by delay cells (see the hold-buffer estimate below).
+
+Port budgets count from the mean clock arrival at the port registers: 3.8 ns on
+the link-controller port, 4.2 ns on the DSP port and 4.7 ns on the register
+port, input and output. The radio inputs are timed against ``rf_clk`` at its
+pin with 12 ns. Inputs are driven by ``sg13g2_buf_2`` and outputs carry 25 fF.
+
+Placed timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty, must be within about 5% of the period (WNS no worse than -0.42 ns)
+before routing starts.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The first sizes come from the planned cell area and the macros:
+
+==============================  ================================================
+item                            value
+==============================  ================================================
+standard cells (planned)        5,000 scan flops x 63.5 um2 + 26,000 x 11.5 um2
+                                = 0.62 mm2
+slot banks                      8 x 784.48 x 191.34 um = 1.201 mm2
+frame store                     4 x 416.64 x 191.34 um = 0.319 mm2
+status table                    784.48 x 64.36 um = 0.050 mm2
+macros                          1.570 mm2
+core at 54% utilization         (0.62 + 1.57) / 0.54 = 4.06 mm2
+==============================  ================================================
+
+The core is an L: a W x H rectangle with W = 1.5 H, less a north-east notch of
+0.35 W x 0.4 H that holds the radio front end. Its area is 0.86 W H = 1.29 H^2,
+so H = sqrt(4.06 / 1.29) = 1.77 mm and W = 2.66 mm, and the notch is
+0.93 x 0.71 mm. West of the notch the core is 0.65 W = 1.73 mm wide, and below
+it 0.6 H = 1.06 mm tall. These figures are recomputed from the synthesized and
+scan-inserted area at RTL freeze, and the outline is fixed from then on.
+
+Regions
+~~~~~~~
+
+===============================  ==================================================
+region                           contents
+===============================  ==================================================
+south band, west                 slot block against the south and west core edges
+south band, east (below notch)   ``u_rx_cdc``, ``u_filter``, ``u_sync``,
+                                 ``u_demod`` at the notch's inner corner;
+                                 ``u_packet`` between them and the slot block
+north-west                       frame store and status table, pins facing the
+                                 tracker's rows; ``u_tracker``, ``u_regs``,
+                                 ``u_hop`` near the west-edge pins
+corridor above the slot block    the one way between south-east and north-west
+west edge                        link-controller, register, clock, reset and test pins
+south edge                       DSP pins below the slot block's central channel
+notch inner edges                radio pins
+===============================  ==================================================
+
+The slot block is two columns of four 512x64 banks. Each column holds two facing
+pairs: the lower bank is mirrored (MX) and the upper one is not (R0), so their pin
+edges face an 80 um pin channel. The pairs of a column sit back to back, where no
+pins are, 10 um apart. The columns are 120 um apart, and the combiner sits in that
+vertical channel, where all four pin channels meet.
+
+- Width: 2 x 784.48 + 120 = 1,689 um, against 1,729 um west of the notch.
+- Height: 2 x (2 x 191.34 + 80) + 10 = 935 um, against 1,064 um below the notch.
+- The block's north-east corner is then 40 um west of the notch's west edge line
+  and 129 um below its south edge, 135 um from the notch's inner corner. This is
+  the tightest place of the floorplan and keeps the 100 um keep-out.
+- The corridor between the slot block and the north-west macros is about 100 um
+  tall.
+
+The frame store is two facing pairs of 512x32 banks (each pair 416.64 um wide and
+463 um tall with its 80 um pin channel) side by side in the north-west, with the
+64x64 status table beside them, pins down toward the tracker's rows.
+
+Floorplan rules:
+
+- Macros are placed R0 or MX only, on the placement grid, pin edges facing their
+  logic.
+- Facing pin edges are at least 80 um apart; back-to-back edges close to a halo.
+- No macro lies within 100 um of the notch's inner edges.
+- Signals use Metal1 to Metal5. Over macros only Metal5 is free, and it carries
+  power straps, so no signal crosses a macro vertically.
+
+Corridor wires
+~~~~~~~~~~~~~~
+
+The wires that must cross the corridor are counted from the unit ports:
+
+=============================================  =======
+group                                          wires
+=============================================  =======
+register bus to ``u_sync`` and its read data   74
+slot strobe, kind and clock to ``u_sync``      30
+UAPs and control bits to the receive path      18
+entry offer and claim                          5
+frame-store writes from ``u_packet``           45
+packet verdict record                          68
+receive status and kind                        4
+merge command, writes and verdict (combiner)   104
+total                                          348
+=============================================  =======
+
+The corridor's horizontal tracks are on Metal3 and Metal5 at a 0.42 um pitch,
+238 a layer over 100 um, of which Metal5 loses part to straps. About 350 of some
+430 free tracks are needed, so the corridor is kept free of other long wires and
+its congestion is read at the first global route.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 follow-pin rails feed the rows. Metal5 horizontal straps and TopMetal1
+vertical straps form the mesh, and the block's supply pins are on TopMetal1. Each
+SRAM's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4 and
+are joined by Metal5 straps of a macro grid.
+
+Hold buffers
+~~~~~~~~~~~~
+
+About 850 macro input pins need hold delay after the tree (address and data hold
+of 0.85 and 1.05 ns at the slow corner). At one or two delay cells a pin of about
+15 um2, this is 13,000 to 26,000 um2, against the limit of 10% of the
+standard-cell area (about 62,000 um2 at the planned size).
