@@ -1,0 +1,9 @@
+# TOOL COMMANDS
+# The flow's make rules name only these variables.
+SYNTH_VERSION  = gatesyn --version
+PNR_VERSION    = laypnr --version
+EQUIV_VERSION  = eqcheck --version
+
+SYNTH_RUN      = gatesyn tools/synth.tcl
+PNR_RUN        = laypnr -exit
+EQUIV_RUN      = $(PYTHON) tools/eqcheck_job.py
