@@ -1,0 +1,27 @@
+source flow/gjovik_srx/setup.tcl
+
+# DESIGN
+read_libraries
+read_db $flow_dir/floorplan/gjovik_srx.odb
+read_constraints
+set_routing_layers -signal $signal_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# SCAN CHAINS
+file mkdir $flow_dir/place
+source flow/gjovik_srx/scan.tcl
+stitch_scan_chains
+global_connect
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+check_supplies $flow_dir/place/supplies.txt
+save_stage place

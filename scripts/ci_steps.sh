@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and ends with the count.
+set -u
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step function make function
+step place make place-ci
+step eqcheck make eqcheck
+step early make early
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
+
+if [ "${failed}" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
