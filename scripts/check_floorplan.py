@@ -14,6 +14,7 @@ from pathlib import Path
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
+PIN_REACH = 1.0
 
 
 class Failure(Exception):
@@ -251,19 +252,21 @@ def check(args):
         if not pin["places"]:
             failures.append(f"pins: {name} is not placed")
             continue
+        # A pin's centre lies half its length inside the edge, and a notch pin
+        # a spacing more.
         x, y = pin["places"][0]
         if name.startswith(west_names):
-            if abs(x - outline["left"]) > 1e-3:
+            if abs(x - outline["left"]) > PIN_REACH:
                 failures.append(f"pin side: {name} at {x:.2f} {y:.2f} is not on the west edge")
             elif name.startswith(("lc_", "reg_")) and slot_box and y < slot_box[3]:
                 failures.append(f"pin side: {name} at {y:.2f} is not in the north-west part")
         elif name.startswith("rf_"):
-            on_west_inner = abs(x - outline["step"]) < 1e-3 and outline["ledge"] <= y <= outline["top"]
-            on_south_inner = abs(y - outline["ledge"]) < 1e-3 and outline["step"] <= x <= outline["right"]
+            on_west_inner = abs(x - outline["step"]) <= PIN_REACH and outline["ledge"] <= y <= outline["top"]
+            on_south_inner = abs(y - outline["ledge"]) <= PIN_REACH and outline["step"] <= x <= outline["right"]
             if not (on_west_inner or on_south_inner):
                 failures.append(f"pin side: {name} at {x:.2f} {y:.2f} is not on the notch's inner edges")
         elif name.startswith("dsp_"):
-            if abs(y - outline["bottom"]) > 1e-3:
+            if abs(y - outline["bottom"]) > PIN_REACH:
                 failures.append(f"pin side: {name} at {x:.2f} {y:.2f} is not on the south edge")
             elif slot_box and not (slot_box[0] < x < slot_box[2]):
                 failures.append(f"pin side: {name} at {x:.2f} is not below the slot block")

@@ -8,9 +8,10 @@ set_routing_layers -signal $signal_layers
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf drives more
-# than eight sinks. The SRAM clock pins stay on the tree with their registers.
+# than eight sinks. The tree balances the SRAM clock pins with the registers
+# that launch into them, which clocks.txt shows.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -useful_skew $clock_useful_skew
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the built tree, so the constraints are read again.
@@ -29,5 +30,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage cts
 report_clocks cts
+report_port_tree cts scan_en
 check_supplies $flow_dir/cts/supplies.txt
 save_stage cts

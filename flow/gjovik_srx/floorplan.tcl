@@ -10,8 +10,8 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site CoreS
 
 # Signal layers take the site and row pitches, so tracks meet the cells'
 # pins and the rows; the top metals keep the platform's tracks.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+dict for {layer pitches} $track_pitches {
+  make_tracks $layer -x_offset 0 -x_pitch [lindex $pitches 0] -y_offset 0 -y_pitch [lindex $pitches 1]
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
@@ -78,19 +78,23 @@ set west_ports [port_bits {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata r
   lc_msg_in_data lc_msg_in_valid lc_msg_in_ready lc_msg_out_data lc_msg_out_valid lc_msg_out_ready
   core_clk core_rst_n test_mode scan_en scan_in scan_out}]
 set slot_top [lindex [macro_box [lindex $slot_banks 3]] 3]
-place_ports_along $west_ports $horizontal_pin_layer 0 [expr {$core_top - $pin_end_space}] 0 [expr {$slot_top + $pin_end_space}]
+place_ports_along $west_ports $horizontal_pin_layer 0 [expr {$core_top - $pin_end_space}] 0 [expr {$slot_top + $pin_end_space}] 1
 
 set combiner_left [expr {$core_left + $slot_width}]
 set dsp_ports [port_bits {dsp_data dsp_valid dsp_ready dsp_first dsp_last}]
 place_ports_along $dsp_ports $vertical_pin_layer [expr {$combiner_left + $pin_end_space}] 0 \
-  [expr {$combiner_left + $combiner_channel - $pin_end_space}] 0
+  [expr {$combiner_left + $combiner_channel - $pin_end_space}] 0 1
 
 set radio_south [port_bits {rf_i}]
 set radio_west [port_bits {rf_clk rf_rst_n rf_valid rf_q}]
-place_ports_along $radio_south $vertical_pin_layer [expr {$notch_left + $pin_end_space}] $notch_bottom \
-  [expr {$notch_left + $pin_end_space + 160}] $notch_bottom
-place_ports_along $radio_west $horizontal_pin_layer $notch_left [expr {$notch_bottom + $pin_end_space}] \
-  $notch_left [expr {$notch_bottom + $pin_end_space + 200}]
+# The router takes the notch for an obstruction, so the radio pins keep a
+# spacing away from its edges.
+set radio_edge_y [expr {$notch_bottom - $notch_pin_gap}]
+set radio_edge_x [expr {$notch_left - $notch_pin_gap}]
+place_ports_along $radio_south $vertical_pin_layer [expr {$notch_left + $pin_end_space}] $radio_edge_y \
+  [expr {$notch_left + $pin_end_space + 160}] $radio_edge_y -1
+place_ports_along $radio_west $horizontal_pin_layer $radio_edge_x [expr {$notch_bottom + $pin_end_space}] \
+  $radio_edge_x [expr {$notch_bottom + $pin_end_space + 200}] -1
 
 # SCAN FLOPS
 source flow/gjovik_srx/scan.tcl
@@ -98,8 +102,8 @@ replace_scan_flops
 read_constraints
 
 # PLACEMENT REGIONS
-# Fences follow the macros. The corridor above the slot block, the rows along
-# each pin edge and the south-east corner stay free.
+# Fences follow the macros. Most of the corridor above the slot block, the rows
+# along each pin edge and the south-east corner stay free.
 source flow/gjovik_srx/regions.tcl
 set slot_right [lindex [macro_box [lindex $slot_banks 7]] 2]
 set slot_top [lindex [macro_box [lindex $slot_banks 7]] 3]
@@ -115,8 +119,18 @@ lassign [macro_box [lindex $frames 1]] - frame_channel_top - -
 set frame_right [lindex [macro_box [lindex $frames end]] 2]
 set receive_west [expr {$step - $receive_west_reach}]
 
+# The slot data meet at the upper junction of the combiner channel, so the
+# combiner and the read ports fill the channel from there up and reach into
+# the corridor. The channel between the junctions is left to the wires that
+# pass it.
+lassign [macro_box [lindex $slot_banks 2]] - - - upper_junction_bottom
+set combiner_boxes [list \
+  [list $column_gap_left $upper_junction_bottom $column_gap_right $slot_top y] \
+  [list [expr {$column_gap_left - $combiner_corridor_reach}] [expr {$slot_top + $macro_halo}] \
+    [expr {$column_gap_right + $combiner_corridor_reach}] [expr {$corridor_top - $fence_gap}] x]]
+
 set fence_boxes [list \
-  combiner [list [list $column_gap_left [expr {$core_bottom + $dsp_port_depth}] $column_gap_right $slot_top y]] \
+  combiner $combiner_boxes \
   packet [list [list [expr {$slot_right + $fence_gap}] [expr {$ledge - $packet_depth}] \
     [expr {$slot_right + $packet_width}] $ledge x]] \
   receive [list \

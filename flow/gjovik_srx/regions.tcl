@@ -81,6 +81,8 @@ proc label_instances {free_insts} {
     dict set inst_nets $name $nets
   }
 
+  # Loads decide first; drivers only where no load carries a label.
+  set use_drivers 0
   for {set pass 0} {$pass < $::label_passes && [llength $open]} {incr pass} {
     set still_open {}
     foreach name $open {
@@ -93,7 +95,7 @@ proc label_instances {free_insts} {
               dict incr votes [dict get $labels $load] $::label_load_weight
             }
           }
-        } elseif {$driver ne "" && [dict exists $labels $driver]} {
+        } elseif {$use_drivers && $driver ne "" && [dict exists $labels $driver]} {
           dict incr votes [dict get $labels $driver]
         }
       }
@@ -103,6 +105,9 @@ proc label_instances {free_insts} {
         continue
       }
       dict set labels $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+    if {[llength $still_open] == [llength $open]} {
+      set use_drivers 1
     }
     set open $still_open
   }

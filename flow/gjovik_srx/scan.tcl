@@ -106,25 +106,33 @@ proc serpentine_order {insts strip_width} {
 }
 
 # A synchronizer's first stage is always followed by its second stage, so no
-# chain ends on a first stage and no first stage feeds a second load.
+# chain ends on a first stage and no first stage feeds a second load. A
+# second stage waits for its first stage wherever it comes in the order.
 proc keep_synchronizers_together {order} {
   set follows {}
+  set followers {}
   foreach inst $order {
     set next [synchronizer_follower $inst]
     if {$next ne ""} {
       dict set follows $inst $next
+      dict set followers $next 1
     }
   }
   set placed {}
   set result {}
   foreach inst $order {
-    if {[dict exists $placed $inst]} {
+    if {[dict exists $placed $inst] || [dict exists $followers $inst]} {
       continue
     }
     while {$inst ne "" && ![dict exists $placed $inst]} {
       lappend result $inst
       dict set placed $inst 1
       set inst [expr {[dict exists $follows $inst] ? [dict get $follows $inst] : ""}]
+    }
+  }
+  foreach inst $order {
+    if {![dict exists $placed $inst]} {
+      lappend result $inst
     }
   }
   return $result

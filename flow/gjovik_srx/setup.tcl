@@ -56,7 +56,7 @@ set frame_pair_gap 40.0
 
 # PLACEMENT REGIONS
 set channel_edge 15.0                 ;# free rows along each pin edge, for hold and repair buffers
-set dsp_port_depth 50.0               ;# free rows above the DSP pins for their port registers
+set combiner_corridor_reach 100.0     ;# into the corridor on each side of the channel
 set packet_width 240.0                ;# east of the slot block, up to the corridor
 set packet_depth 700.0
 set receive_depth 600.0               ;# below the notch's south edge
@@ -67,7 +67,7 @@ set fence_strip 57.6
 set fence_gap 9.6
 set label_net_limit 12
 set label_load_weight 3
-set label_passes 12
+set label_passes 40
 set region_rules {
   {^u_slots\.(bank_\w+\[[01]\]|g_bank\[[01]\]\.|u_bank[01]\.)} slot_channel0
   {^u_slots\.(bank_\w+\[[23]\]|g_bank\[[23]\]\.|u_bank[23]\.)} slot_channel1
@@ -85,10 +85,14 @@ set free_ports {dsp_*}                ;# port registers placed by the pins, outs
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
 set pin_end_space 20.0
+set pin_length 0.72
+set pin_width 0.2
+set notch_pin_gap 0.24                ;# Metal2 and Metal3 spacing to the notch
 
 # ROUTING TRACKS
-set track_pitch_x 0.48                ;# the site width
-set track_pitch_y 0.42                ;# nine tracks a row
+# Pitches in x and y: the site width and a ninth of a row, where pins are
+# reached; Metal4 keeps the denser platform pitch for the combiner channel.
+set track_pitches {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.42 0.42} Metal5 {0.48 0.42}}
 
 # POWER GRID
 set row_height 3.78
@@ -109,8 +113,20 @@ set timing_corners {slow fast}
 set clock_cluster_size 8              ;# the kit's fanout limit
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.25
+set clock_useful_skew 0.0             ;# a balanced tree: port registers and SRAMs stay with the rest
 set setup_margin 0.0
 set hold_margin 0.1                   ;# hold into the SRAMs
+
+# ROUTING
+# The global router counts every track. With the usual cuts of 0.15 to 0.65
+# the junctions of the combiner channel overflow, and only there.
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set global_route_args {-verbose}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                 ;# percent below the kit's ratios
+set antenna_rounds 2
+set route_time_limit 3600
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 set scan_chain_count 8

@@ -140,6 +140,42 @@ proc report_clocks {stage} {
   puts [read [set handle [open $::flow_dir/$stage/clocks.txt]]][close $handle]
 }
 
+# Buffers, inverters and the largest fanout of the tree that repair built
+# behind a port.
+proc report_port_tree {stage port} {
+  set nets [list [[ord::get_db_block] findNet $port]]
+  set buffers 0
+  set largest 0
+  set loads 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set fanout 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr fanout
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          incr buffers
+          set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+          lappend next [$output getNet]
+        } else {
+          incr loads
+        }
+      }
+      set largest [expr {max($largest, $fanout)}]
+    }
+    set nets $next
+  }
+  set handle [open $::flow_dir/$stage/summary.txt a]
+  puts $handle "${port}_tree buffers $buffers loads $loads largest_fanout $largest"
+  close $handle
+  puts "${port}_tree buffers $buffers loads $loads largest_fanout $largest"
+}
+
 # The port at the root of a clock pin, followed back through buffers,
 # inverters and clock gates.
 proc clock_port {iterm} {
@@ -250,18 +286,29 @@ proc block_placement {x0 y0 x1 y1 {soft 0}} {
 }
 
 # PINS
-# Spreads ports evenly along a straight piece of the die edge.
-proc place_ports_along {ports layer x0 y0 x1 y1} {
+# Spreads ports evenly along a straight piece of the die edge. Each pin sits on
+# a routing track of its layer and reaches into the die from the edge, on the
+# side given by inward (+1 or -1 across the edge).
+proc place_ports_along {ports layer x0 y0 x1 y1 inward} {
   set count [llength $ports]
   if {!$count} {
     error "no ports to place between $x0 $y0 and $x1 $y1"
   }
+  lassign [dict get $::track_pitches $layer] pitch_x pitch_y
+  set half [expr {$::pin_length / 2}]
   set index 0
   foreach port $ports {
     set share [expr {($index + 0.5) / $count}]
-    set x [expr {$x0 + $share * ($x1 - $x0)}]
-    set y [expr {$y0 + $share * ($y1 - $y0)}]
-    place_pin -pin_name $port -layer $layer -location [list $x $y]
+    if {$y0 == $y1} {
+      set x [snap [expr {$x0 + $share * ($x1 - $x0)}] $pitch_x]
+      set y [expr {$y0 + $inward * $half}]
+      set size [list $::pin_width $::pin_length]
+    } else {
+      set x [expr {$x0 + $inward * $half}]
+      set y [snap [expr {$y0 + $share * ($y1 - $y0)}] $pitch_y]
+      set size [list $::pin_length $::pin_width]
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
     incr index
   }
 }

@@ -1,0 +1,34 @@
+source flow/gjovik_srx/setup.tcl
+
+# DESIGN
+read_libraries $timing_corners
+read_db $flow_dir/route/gjovik_srx.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+file mkdir $flow_dir/final
+
+# FILL
+# Plain fill only: the kit's decap cells break Metal1 spacing.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies $flow_dir/final/supplies.txt
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage final
+
+# CHECKS
+drt::check_drc -output_file $flow_dir/final/drc.rpt
+check_antennas -report_file $flow_dir/final/antennas.txt
+write_report $flow_dir/final/wiring.txt check_wiring
+report_wire_length -summary -detailed_route
+
+# TIMING ON EXTRACTED WIRES
+# The timer sees the extracted wires only once they are read back.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $flow_dir/final/gjovik_srx.spef
+read_spef $flow_dir/final/gjovik_srx.spef
+report_stage final
+report_clocks final
