@@ -80,10 +80,11 @@ Radio front end
 ---------------
 
 A sample is taken at each rising edge of ``rf_clk`` where ``rf_valid`` is high.
-At 8 Msps on a 32 MHz clock, ``rf_valid`` is high in one cycle of four, but any
-pattern with at most one sample a cycle is taken. The FIFO holds eight samples.
-A sample that finds it full is dropped, and the next sample written carries a
-gap flag to the core. The core counts gaps in ``SAMPLE_GAPS`` and sets the
+At 8 Msps on a 32 MHz clock, ``rf_valid`` is high in one cycle of four. The
+core takes one sample every 14 core cycles at most (8.43 Msps), so the FIFO's
+eight entries absorb bursts, and a steady rate above 8.43 Msps overflows it. A
+sample that finds the FIFO full is dropped, and the next sample written carries
+a gap flag to the core. The core counts gaps in ``SAMPLE_GAPS`` and sets the
 interrupt flag ``gap``.
 
 Link controller
@@ -153,8 +154,10 @@ type  name        fields
 ====  ==========  =======================================================
 
 Other types are accepted and counted in ``MSG_ERRORS``. An ``ANSWER`` with
-available 0 for a frame that is still undelivered marks it lost. An ``ANSWER``
-with available 1 changes nothing, and the relayed copy is handled as any other.
+available 0 marks the frame lost when it is 0 to 63 frames ahead of the delivery
+point and is neither good nor being merged; otherwise it changes nothing. An
+``ANSWER`` with available 1 changes nothing, and the relayed copy is handled as
+any other.
 ``lc_msg_in_ready`` is high whenever the two-entry input buffer has room and the
 core is out of reset.
 
@@ -189,12 +192,15 @@ bits     header word
 Register port
 -------------
 
-A request is taken when ``reg_req`` is sampled high and no request is in
-progress. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are sampled with it. The
-block answers with a one-cycle ``reg_ack`` four cycles after the edge that takes
-the request, with read data on ``reg_rdata`` in the same cycle. The requester
-lowers ``reg_req`` in the cycle after ``reg_ack`` or starts a new request two
-cycles after it. ``reg_rdata`` is zero outside ``reg_ack``. An address with no
+A request is taken at the first rising edge that samples ``reg_req`` high
+while no request is in progress. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are
+sampled at the same edge. ``reg_ack`` is high for one cycle, starting at the
+fourth edge after the one that took the request, with read data on
+``reg_rdata``. A write takes effect at the second edge after the take. The
+requester lowers ``reg_req`` in the cycle after ``reg_ack``, unless it starts a
+new request there with new fields. ``reg_req`` is ignored while a request is in
+progress and during the ``reg_ack`` cycle, so back-to-back accesses take six
+cycles each. ``reg_rdata`` is zero outside ``reg_ack``. An address with no
 register reads zero and ignores writes, and still acknowledges.
 
 Register map
@@ -226,7 +232,8 @@ address  name                access  fields (reset value)
 0x18     ``TRK_CFG``         RW      [3:0] retry limit (3)
 0x19     ``REQ_INTERVAL``    RW      [15:0] ticks between requests for one frame (144)
 0x1A     ``DEADLINE``        RW      [15:0] ticks from missing to lost (2592)
-0x1B     ``FRAME_BASE``      RW      [7:0] next frame to deliver (0)
+0x1B     ``FRAME_BASE``      RW      [7:0] next frame to deliver (0); taken only with
+                                     no entry in use
 0x1C     ``RELAY_ACK``       RO      [15:0] acknowledgment state of the last relay header
 0x20     ``PKT_OK``          RO      copies that passed their CRC
 0x21     ``PKT_FAIL``        RO      copies that failed their CRC or header
@@ -262,11 +269,10 @@ Where requests meet
 - Frame store access: combiner writes, packet writes and DSP reads share each
   frame-store SRAM, in that priority. A merge always completes at its full rate;
   the DSP stream may pause.
-- Register writes during traffic: slot settings (sync words, addresses, channel
-  map, ``CTRL.edr``) are sampled at ``lc_slot_start`` and hold for that slot.
-  Tracker settings act from the next cycle. ``FRAME_BASE`` written while frames
-  are held moves the delivery point; frames behind it are then duplicates and
-  their entries are freed as they are next seen.
+- Register writes during traffic: slot settings (sync words, ``SYNC_CFG``,
+  addresses, channel map, ``CTRL.edr``) are sampled at ``lc_slot_start`` and hold
+  for that slot. Tracker settings act from the next cycle. A ``FRAME_BASE``
+  write is taken only while no entry is in use, and is otherwise ignored.
 - An interrupt flag set by an event in the same cycle as a write that clears
   it stays set.
 - Side-link messages in and out in one cycle are independent.

@@ -197,30 +197,63 @@ CRC verdict, LENGTH, seed, and whether it is fit for merging.
 Tracker rules
 -------------
 
-Phone copies are not numbered when they arrive. A relay copy whose relay header
-passes names the frame and the phone clock of its copy, and binds the held phone
-copy with that clock tag, if any. Then, for frame F:
+These rules were checked in the protocol models before the tracker was written
+(doc/models.rst gives the models, what they leave out and the cases that shaped
+the rules).
 
-- F is behind the delivery point, or already good, delivered or lost: the relay
-  copy is a duplicate. It is dropped, and so is the phone copy that it names.
-- The phone copy passed: F is good from the phone copy, and the relay entry is freed.
-- Else the relay copy passed: F is good from the relay copy, and any phone copy is freed.
+Frame numbers are 8 bits. Seen from the delivery point H, a frame F is ahead
+when (F - H) mod 256 is 0 to 63, far ahead when it is 64 to 191, and behind when
+it is 192 to 255.
+
+Phone copies are not numbered when they arrive. A relay copy whose relay header
+passes names the frame and the phone clock of its copy, and binds the phone copy
+with that clock tag that is still waiting for its number, if any. Then, for
+frame F:
+
+- F is behind H, or already good, being merged, delivered or lost: the relay
+  copy is a duplicate (``DUPLICATE``). It is dropped, and so is the phone copy
+  that it binds.
+- F is far ahead: the relay copy is dropped with the phone copy that it binds
+  and raises ``DUPLICATE``. F counts as named, and H is released at once, frame
+  after frame, until H = F: a good frame is delivered, a frame being merged
+  waits for its verdict, and every other one is released as lost.
+- The phone copy passed: F is good from the phone copy, and the relay entry is
+  freed.
+- Else the relay copy passed: F is good from the relay copy, and any phone copy
+  is freed.
 - Else both failed, both are fit for merging, their LENGTH fields agree and
   ``CTRL.merge_en`` is set: F is merged. The merge writes the decided user bytes
-  into the phone copy's buffer. If it passes, F is good from the phone entry.
-- Else F is missing: both entries are freed.
+  into the phone copy's buffer. If it passes, F is good from the phone entry. If
+  it fails, both entries are freed and F is missing.
+- Else F is missing, and both entries are freed.
 
-A phone copy with the same SEQN as the previous phone copy, when that one passed,
-is a retransmission: it is checked, not kept, and raises ``DUPLICATE``. A phone
-copy that no relay header names within ``DEADLINE`` ticks is freed.
+A relay copy that found no free entry (``STORE_FULL``) still applies these rules,
+as a copy that failed and cannot be merged: it binds its phone copy, which makes
+F good if that copy passed, and it names F.
 
-Delivery. The delivery point H starts at ``FRAME_BASE``. When F = H is good, its
-header word and user bytes go to the DSP, the entry is freed, and H moves on. H
-is missing when it failed twice or a later frame has been seen. While H is
-missing and ``CTRL.request_en`` is set, a ``REQUEST`` for H is sent at once and
-then every ``REQ_INTERVAL`` ticks, up to ``TRK_CFG.retry`` attempts. H is
-released as a lost-frame marker when ``DEADLINE`` ticks have passed since it
-became missing, or an ``ANSWER`` says the primary holds no copy.
+A phone copy with the same SEQN as the previous phone copy whose header passed,
+when that one passed, is a retransmission: it is checked, not kept, and raises
+``DUPLICATE``. A phone copy that no relay header names within ``DEADLINE`` ticks
+is freed.
+
+Delivery. H starts at ``FRAME_BASE``. When H is good, its header word and user
+bytes go to the DSP, and the entry is freed. Delivery of H, as data or as a
+lost-frame marker, writes H's row as delivered and moves H on. H is missing when
+a relay header has named H or a later frame and H is neither good, being merged
+nor lost; frames after the last one named wait until a later frame is named.
+While H is missing and ``CTRL.request_en`` is set, a ``REQUEST`` for H is sent at
+once and then every ``REQ_INTERVAL`` ticks, up to ``TRK_CFG.retry`` attempts. H
+is released as a lost-frame marker when ``DEADLINE`` ticks have passed since it
+became missing, or when an ``ANSWER`` says that the primary holds no copy. H is
+not released while it is being merged; if that merge fails and the deadline has
+passed, H is released at once.
+
+An ``ANSWER`` with available 0 marks F lost when F is ahead of H and neither good
+nor being merged; otherwise it changes nothing. ``FRAME_BASE`` is taken only
+while no entry is in use (``STATUS[7:0]`` zero); a write sets H and clears the
+status table. After a core reset the tracker clears the 64 rows of the status
+table, one a cycle, before it takes the first event, because the SRAM keeps its
+contents through a reset.
 
 Status table. The 64x64 SRAM holds, for frame numbers F mod 64: the frame number,
 state (empty, merging, good, lost, delivered), the entry that holds it, and the
@@ -237,8 +270,10 @@ cycle  step
 4      SRAM write
 =====  ==========================================
 
-An event whose frame number matches an update in cycles 0 to 4 stalls until
-that write is done, no read is issued in a write cycle, and there is no bypass.
+An event whose row (F mod 64) matches an event in cycles 1 to 4 stalls until
+that write is done. No event is granted while another is in cycle 3, because its
+write and the new read would enter the SRAM's input register at the same edge.
+Every granted event writes its row back, changed or not. There is no bypass.
 
 Merge pipeline
 --------------
@@ -271,10 +306,13 @@ Hop selection
 ``u_hop`` computes the channel of a connection-state slot with the basic hop
 selection kernel and the adaptive remapping of the Bluetooth Core Specification
 (Vol 2, Part B, 2.6), for 79 channels, from the address A[27:0] = {UAP[3:0], LAP}
-and the slot's clock. With ``CTRL.afh_en`` clear, or with a used channel, the
-kernel's channel is given. Otherwise the channel is remapped to the used
-channels of the map. The unit works over several cycles, one butterfly stage
-or one map bit at a time.
+and the slot's clock. The PERM5 butterfly's control word has P8 to P0 from D8
+to D0 and P13 to P9 from C4 to C0 XOR Y1, and its stages run from P13 to P0.
+With ``CTRL.afh_en`` clear, or when the kernel's channel is used, that channel
+is given. Otherwise F' = 16 CLK[27:7] mod N replaces F, with N the number of
+used channels, and the sum modulo N is an index into the used channels listed in
+ascending channel order. With no used channel the kernel's channel is given. The
+unit answers 53 cycles after the strobe, working a few bits a cycle.
 
 Clocks, resets and test
 -----------------------
