@@ -1,0 +1,283 @@
+Verification
+============
+
+Gjovik-SRX is verified at its ports by one self-checking testbench,
+``tb/gjovik_srx_tb.sv``, against expected results from a reference model
+written from the specification (Gjovik-SRX plan, Gjovik-SRX interface). The
+bench never looks inside ``dut`` and never overrides a parameter. Each run
+reads three files from tests/cases, all written by ``model/gen_cases.py``
+(``make cases``):
+
+===========================  ====================================================
+file                         content
+===========================  ====================================================
+``RUN_cmd.hex``              watchdog, then the run's commands, 64 bits each
+``RUN_samples.hex``          I and Q samples, 16 bits each; the first 1,024 are
+                             the idle noise that fills the gaps between packets
+``RUN_expect.hex``           expected DSP words, status events and side-link
+                             messages, 96 bits each, with reset and end markers
+===========================  ====================================================
+
+A run is selected with ``+test=RUN``, and ``+period_ns=N`` sets the period of
+``core_clk``. ``rf_clk`` runs at 31.25 ns with a sample in every fourth cycle,
+except where a run asks for another spacing. The last line of a passing run is
+``BENCH PASS``. The first failed check prints ``BENCH FAIL`` with the time, the
+cycle, the port and the expected and seen values, and ends the run
+(``+max_errors=N`` lets a run go on to see more).
+
+Bench
+-----
+
+The bench is a small command interpreter with monitors beside it. The commands
+drive the ports: register accesses, slot strobes, packets from the sample file,
+side-link messages, ready patterns for the DSP and the side link, and resets. A
+command can also wait for an expected result, for example the n-th ``REQUEST``,
+so that the primary can answer a request the way the link controller would.
+
+Commands drive the ports at the falling edge of ``core_clk``, so every input is
+sampled at the next rising edge in any simulator. Driven from the command
+process at the rising edge, an input was sampled by the block at that same
+edge under Verilator, one cycle early.
+
+The monitors check on every rising edge:
+
+- each word taken by the DSP, against the expected stream, word by word;
+- each status event, against the expected events of its group (below), code
+  and the detail bits that the interface defines;
+- each side-link message taken by the primary, against the expected
+  ``REQUEST`` messages;
+- each ``lc_hop_valid`` strobe, which must carry the model's channel and come
+  at most 64 cycles after its slot strobe, and ``lc_hop_channel``, which must
+  not move between strobes;
+- ``reg_ack``, which must rise exactly at the fourth edge after the edge that
+  took the request, and at no other time; ``reg_rdata`` is zero outside it;
+  back-to-back accesses take six cycles;
+- ``dsp_*`` and ``lc_msg_out_*``, which must hold valid and data until taken,
+  and ``lc_msg_in_ready``, which must be high 200 cycles after the last message;
+- ``scan_out``, which must stay zero with ``scan_en`` low;
+- the control outputs (``reg_ack``, ``reg_irq``, ``lc_msg_in_ready``,
+  ``lc_msg_out_valid``, ``dsp_valid``, ``dsp_first``, ``dsp_last``,
+  ``lc_hop_valid``, ``lc_status_valid``), which must never be unknown once the
+  first reset has acted, and must be low while ``core_rst_n`` is low and at the
+  three edges after its release.
+
+The bench holds no random state of its own: its ready patterns come from fixed
+LFSRs and every variable is set at time zero, so a gate-level run from a random
+start behaves as the RTL run does. It also runs in the four-state simulator,
+where the unknown-value checks have teeth.
+
+Comparison rules
+~~~~~~~~~~~~~~~~
+
+The order of the outputs is compared only where the specification fixes it:
+
+========================  =====================================================
+group                     order compared
+========================  =====================================================
+DSP words                 the whole stream, in frame-number order
+packet events             0x1 to 0x5, 0x9, and 0xD for a copy: one per packet
+                          whose access code was found, in packet order
+merge events              0x6, 0x7, 0x8, in merge order; the cycles from
+                          ``MERGE_START`` to the verdict are measured
+request events            0xA, in order, and the same list as the messages
+delivery events           0xB and 0xC, in frame-number order
+no-sync events            0xE, in order
+side-link messages        ``REQUEST`` messages, type, frame and attempt
+========================  =====================================================
+
+The order between groups is left free, because merge events bypass the event
+queue and requests, deliveries and packet verdicts come from independent
+timers and ports. Bits that the interface leaves undefined are masked: detail
+bits above the defined fields, message bits [27:12], the length field of a
+lost-frame header, and register bits outside their fields. A result that the
+interface allows but does not require is marked optional, and the bench passes
+over it when the block does not give it. A core reset splits a run into parts.
+Before the bench asserts it, every result expected before it must have come,
+and results that were still in flight (the packet and the DSP frame that the
+reset cuts) are not expected at all.
+
+Runs
+----
+
+Times are for the RTL under Verilator at its default optimization, one thread,
+and cycles are those of ``core_clk``.
+
+==================  ========================================================  ================  ========  ======
+run                 what it checks                                            covers            cycles    time
+==================  ========================================================  ================  ========  ======
+``regs``            reset value of every register; read-write fields, their   register map      10,269    0.1 s
+                    widths and patterns; read-only, write-one-to-clear and
+                    unmapped addresses ignore writes and read zero; a burst
+                    of samples in every ``rf_clk`` cycle overflows the FIFO
+                    (``SAMPLE_GAPS`` from 1 to the burst length, the ``gap``
+                    flag, ``reg_irq`` with its enable, clearing by writing
+                    one); unknown side-link types counted; searches that run
+                    out (``NO_SYNC``)
+``hop``             channels for six addresses and 90 clocks, with the        hop channel       10,090    0.1 s
+                    adaptive map off and on (full map, random map, every
+                    fourth channel, two channels, one channel); a strobe
+                    during a computation restarts it; addresses and map are
+                    sampled with the strobe; ``HOP_LAST``
+``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,      394,633   2.2 s
+                    unsupported type; empty payload; a late relay copy as     tracker rules
+                    ``DUPLICATE``; a strobe during reception
+                    (``SLOT_MISSED``) and during a search; a merge under
+                    uneven sample spacing
+``controls``        ``CTRL.merge_en`` off (request, then an ``ANSWER``        register map      192,690   1.4 s
+                    without a copy gives ``LOST``); ``CTRL.request_en`` off
+                    (no request, the deadline gives ``LOST``);
+                    ``CTRL.rx_en`` off (strobes give channels only)
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7        250,427   1.6 s
+                    frame (three of its words taken); a register write in
+                    the first cycle after the synchronized reset, a message
+                    and a slot strobe after it; frames after the reset start
+                    with a header word and reuse the numbers delivered
+                    before it; ``SAMPLE_GAPS`` stays zero
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1                169,060   0.9 s
+                    fails, the relay copy serves); radio reset before a
+                    packet whose first sample comes in the first ``rf_clk``
+                    cycle after the synchronized reset; a third in an idle
+                    gap; no sample gap counted, no gap interrupt
+``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5            484,452   3.3 s
+                    arrive and the DSP stalls: three requests, the deadline,
+                    the store full at eight entries (``STATUS``); frame 9's
+                    relay copy finds no entry and still binds its phone
+                    copy; ``STORE_FULL`` for relay and phone copies of 10
+                    and 11 and the store-full interrupt; a ``FRAME_BASE``
+                    write ignored with entries in use; after the DSP
+                    resumes, the lost-frame marker and frames 2 to 9 in
+                    order, then 10 and 11 requested and relayed again
+``relay_header``    relay header CRC-8 failing over a failed payload while    R4                263,644   1.5 s
+                    the phone copy failed: ``HEADER_FAIL``, no merge, the
+                    frame requested once a later frame is named, then
+                    delivered from a relayed copy; the same over a good
+                    payload with a good phone copy held
+``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13    475,756   2.6 s
+                    verdicts of their own frames; answers around a relay
+                    verdict and a delivery of their frame; a failed merge
+                    whose request is answered twice back to back; a relay
+                    copy received twice while its frame waits; a merge
+                    verdict, answers for the waiting frame, for the merged
+                    frame and for the frame 64 numbers behind it (same
+                    status row), and the start of a delivery, all together
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   560,890   3.0 s
+                    copy again for a frame good and not delivered (S1); an    S8, S9
+                    ``ANSWER`` without a copy after the frame became good
+                    (S2); SEQN after a phone slot with nothing heard (S8);
+                    the primary relaying the phone's retransmission (S9); a
+                    relay copy 70 frames ahead (S4); numbers round the
+                    whole 256 after lost frames at each quarter, and frame
+                    0x07 relayed again (S6)
+``workload``        sustained traffic at 8 Msps: a 2-DH5 phone copy of 679    R8, S3, workload  916,361   6.3 s
+                    bytes and its 3-DH5 relay copy, both failing and
+                    merged while their frame is missing and its deadline
+                    runs out (S3); 2-DH1, 2-DH3, 3-DH1 and 3-DH3 frames with
+                    a failing copy, a relay copy that the primary missed
+                    and sends again on request, and a short merge; frame
+                    numbers wrapping from 0xFE; DSP and side-link ready
+                    patterns. Prints ``FIGURE merge_cycles``
+==================  ========================================================  ================  ========  ======
+
+The eleven runs take 3.7 million cycles and 22 to 26 s together on this
+machine, depending on its load. Every traffic
+run ends with the counters (``PKT_OK`` to ``MSG_ERRORS``), ``IRQ_STATUS``,
+``reg_irq`` and ``STATUS`` read against the model.
+
+The workload's merge of a 679-byte payload makes 342 reads, so the plan's
+pipeline gives 341 + 6 = 347 cycles from ``MERGE_START`` to ``MERGE_PASS``, and
+the RTL gives 347. The bench prints the measured figure and fails any merge
+that takes longer than ``ceil(8 (L + 4) / 16) + 5`` cycles. The workload is
+also the run whose activity gives the power figure: the receive path is busy
+for the whole run, and the combiner, frame store and DSP port work at their
+full rates.
+
+Reference model
+---------------
+
+``model/srx_model.py`` holds the model and ``model/gen_cases.py`` the runs. The
+model builds every packet from its bits, modulates it, runs its own receive
+chain over the samples and holds the results to what the run expects before a
+file is written. Its parts are exact to different degrees:
+
+- Bit-exact: access code with preamble and trailer, packet header with HEC and
+  FEC 1/3, whitening from the slot clock, payload header, CRC-16, relay header
+  with CRC-8, merge decisions and the merged CRC, DSP words, event details,
+  side-link messages, counters, the hop kernel and adaptive remapping, and the
+  filter (coefficients from ``model/filter_coef.py``, shift and saturation).
+- Not bit-exact: the phase is taken with ``atan2`` rounded to 1/1024 of a
+  turn, not with the CORDIC, so a soft bit near a boundary can differ by one
+  step. The model therefore reads every packet at the sample the search picks
+  and at one sample either side: every bit must have its sign with a soft value
+  of at least 2, every injected error must be wrong, and every merge must
+  decide every bit with a sum at least 2 from zero.
+- Estimated: time. The tracker rules run on a time line estimated from the
+  sample count, and the bench waits on results, not on times. The model refuses
+  a run in which a request interval or a deadline falls within three ticks of
+  stimulus that acts on the same frame, so the outcome never hangs on latency.
+  The estimates came within 1% of the cycles that the runs took.
+
+Packets are modulated at eight samples a symbol with amplitude 100: GFSK with a
+Gaussian filter of BT 0.5 and index 0.32 for the access code, header and
+basic-rate payloads, then a guard, the EDR sync sequence and pi/4-DQPSK or
+8DPSK symbols with a raised-cosine pulse of roll-off 1.0. We use that pulse in
+place of the Core Specification's root-raised cosine because the receive filter
+is not matched to it, and the root-raised cosine left the 8DPSK points within
+one soft step of their boundaries. A copy is made to fail with weak wrong
+symbols: a DPSK symbol turned just past the nearest decision boundary (40 units
+of 1/1024 turn for DQPSK, 24 for 8DPSK), which flips one bit (Gray code) with
+a small soft value, while the other copy holds that bit strongly. An 8DPSK
+error can read strong one sample off, so the generator moves such an error a
+symbol on until the merge is clean at every sample choice. Phone and relay
+copies get their errors at different bits, so their merge passes. A failing
+merge puts a strong error (the neighbouring point) at the same bit in both
+copies. Errors stay out of the payload header, whose LENGTH sets where a packet
+ends.
+
+Where the specification was read
+--------------------------------
+
+The model follows the rules decided with the protocol models (D1 to D13 in
+Protocol models, Rules decided). The ones that change expected results are: a
+relay copy binds only a phone copy still waiting for its number (D1); an
+``ANSWER`` without a copy changes nothing for a frame good or being merged
+(D2); H is not released during its merge (D3); a relay copy without a free
+entry still binds and names (D4); a relay copy of a frame far ahead releases
+every frame before it (D8); H is missing once a relay header has named it or a
+later frame (D9). We also read the interface as follows:
+
+- The packet events come once for each packet: a copy with no free entry
+  raises ``STORE_FULL`` in place of its CRC event, a retransmission raises
+  ``DUPLICATE`` (with the clock tag) in place of ``PHONE_OK``, and both are
+  still counted in ``PKT_OK`` or ``PKT_FAIL``.
+- When a relay copy far ahead names its frame, H is missing and released in
+  the same step, so a ``REQUEST`` for H may or may not go out first. That
+  request is optional, and ``REQUESTS`` is read as a range.
+- The interface does not say whether H passes a frame when its first word is
+  offered or when its last word is taken. ``STATUS[15:8]`` is therefore not
+  compared while a frame waits at a stalled DSP port, and the runs that stall
+  the DSP keep requests for the next frame far from any stimulus. The RTL moves
+  H when the frame is offered.
+- The SEQN record and the clock tags follow the present rules (S8, S9): a
+  phone slot with nothing heard leaves the previous SEQN in place, and a copy
+  dropped as a retransmission lends its tag to nothing.
+- The ``lost`` interrupt flag is compared only after the lost-frame marker has
+  been taken, so it does not matter whether the flag rises at the deadline or
+  at the marker.
+- ``FRAME_BASE`` is read back only while no entry is in use, where the value
+  written and H agree.
+
+Two of the pipeline model's scenarios need a packet verdict within a few cycles
+of a merge verdict (S11, S12). At the ports a packet verdict comes at least a
+packet after the merge it could meet, so ``rmw_collision`` meets the merge
+verdict with side-link answers instead, for another frame (S11) and for the
+frame sharing its status row (S12). S3 lowers ``DEADLINE`` during the merge,
+so it tests the rule only if the block compares the deadline while the merge
+runs (every cycle, or at a tick inside its 347 cycles).
+
+Not covered
+-----------
+
+- A full event queue (``EVENTS_DROPPED``, ``evt_ovf``) and counter saturation.
+- An interrupt flag set in the same cycle as the write that clears it.
+- A payload too long for a slot (unfit for merging).
+- Scan shift and test mode, which the project's scan simulation covers.
