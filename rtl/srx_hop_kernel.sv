@@ -115,10 +115,13 @@ module srx_hop_kernel (
   end
 
   // DIGITS
-  // 16*CLK[27:7] as 13 pairs of bits, most significant pair first.
+  // 16*CLK[27:7] as 13 pairs of bits, most significant pair first. A shift
+  // register hands out one pair a step, so no step decode sits in front of
+  // the reduction.
   logic [25:0] clock_bits;
-  logic [31:0] clock_pairs;
-  logic [1:0]  clock_digits;
+  logic [25:0] clock_pairs;
+  logic [25:0] clock_shift;
+  logic        total_phase_q;
   logic [9:0]  total;
   logic [1:0]  digits;
 
@@ -131,8 +134,27 @@ module srx_hop_kernel (
     end
   end
 
-  assign clock_digits = clock_pairs[{step[3:0], 1'b0} +: 2];
-  assign digits = total_phase ? total[9:8] : clock_digits;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_shift <= '0;
+    end else if (start || step == 5'd19) begin
+      clock_shift <= clock_pairs;
+    end else begin
+      clock_shift <= {2'b00, clock_shift[25:2]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_phase_q <= 1'b0;
+    end else if (start) begin
+      total_phase_q <= 1'b0;
+    end else begin
+      total_phase_q <= horner_pass && step >= 5'd13 && step <= 5'd17;
+    end
+  end
+
+  assign digits = total_phase_q ? total[9:8] : clock_shift[1:0];
 
   // MODULAR REDUCTION
   // Two steps of remainder = (2*remainder + digit) mod modulus a cycle.
