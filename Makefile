@@ -1,7 +1,7 @@
 TOP          := gjovik_srx
 PYTHON       ?= python3
 BUILD        := build
-FILTER_TAPS  ?= 32
+FILTER_TAPS  ?= 38
 SIGNOFF_CFG  := signoff/$(TOP).toml
 JOBS         ?= 8
 
@@ -9,9 +9,16 @@ RTL          := $(shell $(PYTHON) scripts/design_files.py files)
 BENCH        := $(shell $(PYTHON) scripts/design_files.py bench)
 
 -include tools/tools.mk
--include Makefile.flow
+-include tools/xsim.mk
 
-.PHONY: all ci lint cases model function early clean
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach m,512x64 512x32 64x64,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v)
+-include Makefile.flow
+-include Makefile.scan
+
+.PHONY: all ci cases model function early reset-xsim reset-xsim-bad clean
 
 all: ci
 
@@ -19,10 +26,18 @@ all: ci
 ci:
 	bash scripts/ci_steps.sh
 
-# RTL CHECKS
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  -DFUNCTIONAL --top-module $(TOP) $(KIT_MODELS) $(RTL)
+# FOUR-STATE RESET CHECK
+XSIM_ROOT    ?= $(CURDIR)
+XSIM_DIR     ?= $(BUILD)/xsim
+
+reset-xsim:
+	@mkdir -p $(XSIM_DIR)
+	cd $(XSIM_DIR) && $(XSIM) --top reset_x_tb $(addprefix $(XSIM_ROOT)/,$(RTL)) $(KIT_MODELS) $(CURDIR)/tb/reset_x_tb.sv \
+	  > run.log 2>&1; status=$$?; grep -E "XCHECK" run.log | tail -3; \
+	  grep -q "XCHECK PASS" run.log && [ $$status -eq 0 ]
+
+reset-xsim-bad:
+	$(PYTHON) tests/cases/xsim_bad/run_cases.py
 
 # TEST INPUTS
 cases:
@@ -40,4 +55,4 @@ early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/$(TOP).def --out $(BUILD)/signoff/early -j $(JOBS)
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/sim $(BUILD)/murphi
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/sim $(BUILD)/murphi $(BUILD)/scan

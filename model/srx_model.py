@@ -10,14 +10,15 @@ try:
 except ImportError:
     filter_coef = None
 
-FILTER_TAPS = 32
+FILTER_TAPS = 38
 SAMPLES_PER_SYMBOL = 8
 PHASE_UNITS = 1024
 CORE_PERIOD_NS = 8.474
 SAMPLE_PERIOD_NS = 125.0
 TICK_CYCLES = 1024
-LEAD_SAMPLES = 24         # noise before a packet
-TAIL_SAMPLES = 40         # noise after it
+LEAD_SAMPLES = 8          # noise before a packet
+TAIL_SAMPLES = 16         # noise after it
+RAMP_SYMBOLS = 2          # carrier before the preamble
 
 # PACKET TYPES
 TYPE_2DH1 = 0b0100
@@ -248,7 +249,7 @@ class Modulator:
             if errors:
                 for position in errors:
                     gfsk_bits[126 + position] ^= 1
-        ramp = 4
+        ramp = RAMP_SYMBOLS
         first_symbol = -67 - ramp
         # Carrier on from the ramp, NRZ from the preamble on
         nrz = [0.0] * ramp + [2.0 * b - 1 for b in gfsk_bits]
@@ -268,7 +269,7 @@ class Modulator:
             steps = self.symbol_phases(packet, errors or {})
             psk_symbols = 1 + len(steps)
             end_symbol = 64 + psk_symbols
-            length = origin + (end_symbol + 8) * sps
+            length = origin + (end_symbol + 1) * sps
             signal = np.zeros(length, dtype=complex)
             guard_end = origin + 62 * sps
             signal[:min(len(gfsk), guard_end)] = gfsk[:guard_end]

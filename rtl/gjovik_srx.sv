@@ -1,6 +1,6 @@
 // Relay and sniff receiver of the secondary earbud.
 module gjovik_srx #(
-  parameter int FILTER_TAPS = 32
+  parameter int FILTER_TAPS = 38
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
