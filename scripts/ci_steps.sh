@@ -23,7 +23,7 @@ step() {
 
 step function make function
 step place make place-ci
-step eqcheck make eqcheck
+step equiv make equiv
 step early make early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
