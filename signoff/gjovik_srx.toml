@@ -2,10 +2,13 @@ include = "signoff/gjovik_srx.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/gjovik_srx.v"
-def = "build/flow/final/gjovik_srx.def"
-gds = "build/flow/final/gjovik_srx.gds"
+synth = "$flow/synth/gjovik_srx.v"
+def = "$flow/final/gjovik_srx.def"
+gds = "$flow/gds/gjovik_srx.gds"
 
 # MODES
 
@@ -31,10 +34,31 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # CROSSINGS
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rf_rst_n"]
+modes = ["shift"]
+reason = "in test mode the resets come straight from the ports, bypassing their synchronizers, so scan controls them"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rf_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through a two-stage synchronizer in each domain"
+reason = "asynchronous resets, each released through a two-stage synchronizer in its domain; their AND clears both sides of the sample FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_cdc.write_gray"]
+reason = "Gray write pointer of the sample FIFO into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_cdc.read_gray"]
+reason = "Gray read pointer of the sample FIFO into the radio domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_cdc.entry"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
 
 # SCAN
 
