@@ -8,6 +8,11 @@ create_clock -name rf_clk -period 40.0 [get_ports rf_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets stay released for the whole of scan shift. Test mode takes them
+# straight from the ports to the flops, so they are held at 1 here and have no
+# recovery check in this mode.
+set_case_analysis 1 [get_ports {core_rst_n rf_rst_n}]
+
 source constraints/gjovik_srx_common.sdc
 
 # PORT BUDGETS

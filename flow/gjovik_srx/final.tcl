@@ -15,6 +15,16 @@ global_connect
 check_placement -verbose
 check_supplies $flow_dir/final/supplies.txt
 
+# FENCES
+# The fences guided placement only. Repairs after routing may leave a cell of a
+# group just beside its fence, so the routed database keeps no groups.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage final

@@ -15,9 +15,14 @@ source flow/gjovik_srx/scan.tcl
 stitch_scan_chains
 global_connect
 
+# PORT BUFFERS
+# Every input and output that switches gets a buffer next to its pin, scan
+# ports included, so they come after the stitch.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_nets
 detailed_placement
 check_placement -verbose
 

@@ -21,7 +21,7 @@ report_wire_length -summary -global_route
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design_with_test_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

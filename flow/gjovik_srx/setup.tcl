@@ -22,9 +22,10 @@ source flow/lib/common.tcl
 set_thread_count $::env(THREADS)
 
 # FLOORPLAN
-# First numbers of the plan: 0.62 mm2 of cells and 1.57 mm2 of macros at 54%.
-set plan_cell_area 620000.0
-set plan_macro_area 1570189.0
+# The outline is frozen from the frozen RTL's cell area after synthesis and
+# the scan flop swap (run 04, floorplan stage) and the macros, at 54%.
+set plan_cell_area 624692.5
+set plan_macro_area 1570187.9
 set target_utilization 0.54
 set max_utilization 0.60               ;# placed cells and macros, before the clock tree
 set outline_aspect 1.5
@@ -121,7 +122,10 @@ set hold_margin 0.1                   ;# hold into the SRAMs
 # The global router counts every track. With the usual cuts of 0.15 to 0.65
 # the junctions of the combiner channel overflow, and only there.
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
-set global_route_args {-verbose}
+# The upper junction of the combiner channel stays near 160% of what detailed
+# routing fills in global routing, and the detailed router has cleared it in
+# every run so far, so global routing goes on past its overflow there.
+set global_route_args {-verbose -allow_congestion}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                 ;# percent below the kit's ratios
 set antenna_rounds 2

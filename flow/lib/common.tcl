@@ -23,6 +23,16 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
 }
 
+# The functional constraints hold scan_en and test_mode at 0, so a repair
+# leaves their trees alone, although sign-off judges their slew in every
+# mode. The case analysis is lifted for the repair and set again after it.
+proc repair_design_with_test_nets {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis 0 $test_ports
+}
+
 # STAGE RESULTS
 proc save_stage {stage} {
   set folder $::flow_dir/$stage
@@ -224,14 +234,16 @@ proc snap {value step} {
 
 # The die is a rectangle of the given aspect with its north-east corner cut
 # away; its area over the utilization gives the width.
+# The L-shaped core holds the cells and macros at the given utilization; the
+# die adds the margins around it.
 proc size_outline {cell_area macro_area utilization aspect notch_x_share notch_y_share margin_x margin_y} {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
   set width [expr {sqrt($core_area * $aspect / (1.0 - $notch_x_share * $notch_y_share))}]
   set height [expr {$width / $aspect}]
   set site_width 0.48
   set row_height 3.78
-  set core_width [snap [expr {$width - 2 * $margin_x}] $site_width]
-  set core_height [snap [expr {$height - 2 * $margin_y}] $row_height]
+  set core_width [snap $width $site_width]
+  set core_height [snap $height $row_height]
   set notch_width [snap [expr {$notch_x_share * $width}] $site_width]
   set notch_height [snap [expr {$notch_y_share * $height}] $row_height]
   return [dict create \
