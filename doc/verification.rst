@@ -30,14 +30,18 @@ Bench
 
 The bench is a small command interpreter with monitors beside it. The commands
 drive the ports: register accesses, slot strobes, packets from the sample file,
-side-link messages, ready patterns for the DSP and the side link, and resets. A
+side-link messages, ready patterns for the DSP and the side link, resets, and a
+radio reset pulse in test mode. A
 command can also wait for an expected result, for example the n-th ``REQUEST``,
 so that the primary can answer a request the way the link controller would.
 
 Commands drive the ports at the falling edge of ``core_clk``, so every input is
 sampled at the next rising edge in any simulator. Driven from the command
 process at the rising edge, an input was sampled by the block at that same
-edge under Verilator, one cycle early.
+edge under Verilator, one cycle early. The test-mode pulse raises ``test_mode``
+for 34 cycles and pulls ``rf_rst_n`` low for 1.5 ns inside the low half of one
+``core_clk`` cycle, so no ``core_clk`` edge falls within it and the core side of
+the sample FIFO sees it only through its asynchronous reset.
 
 The monitors check on every rising edge:
 
@@ -99,60 +103,67 @@ reset cuts) are not expected at all.
 Runs
 ----
 
-Times are for the RTL under Verilator at its default optimization, one thread,
-and cycles are those of ``core_clk``.
+Times are those of the sign-off bench check, which runs the RTL under Verilator
+with one thread a run and four runs at a time, and cycles are those of
+``core_clk``.
 
 ==================  ========================================================  ================  ========  ======
 run                 what it checks                                            covers            cycles    time
 ==================  ========================================================  ================  ========  ======
-``regs``            reset value of every register; read-write fields, their   register map      10,269    0.1 s
-                    widths and patterns; read-only, write-one-to-clear and
+``regs``            reset value of every register; read-write fields, their   register map,     26,514    0.2 s
+                    widths and patterns; read-only, write-one-to-clear and    filter, search
                     unmapped addresses ignore writes and read zero; a burst
                     of samples in every ``rf_clk`` cycle overflows the FIFO
                     (``SAMPLE_GAPS`` from 1 to the burst length, the ``gap``
                     flag, ``reg_irq`` with its enable, clearing by writing
                     one); unknown side-link types counted; searches that run
-                    out (``NO_SYNC``)
+                    out (``NO_SYNC``); an all-zero relay sync word at
+                    distance 0 over samples that filter to one exact value
+                    (the code is found and the header of zeros fails)
 ``hop``             channels for six addresses and 90 clocks, with the        hop channel       10,090    0.1 s
                     adaptive map off and on (full map, random map, every
                     fourth channel, two channels, one channel); a strobe
                     during a computation restarts it; addresses and map are
                     sampled with the strobe; ``HOP_LAST``
-``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,      394,633   2.2 s
+``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,      335,157   1.8 s
                     unsupported type; empty payload; a late relay copy as     tracker rules
                     ``DUPLICATE``; a strobe during reception
                     (``SLOT_MISSED``) and during a search; a merge under
                     uneven sample spacing
-``controls``        ``CTRL.merge_en`` off (request, then an ``ANSWER``        register map      192,690   1.4 s
-                    without a copy gives ``LOST``); ``CTRL.request_en`` off
-                    (no request, the deadline gives ``LOST``);
-                    ``CTRL.rx_en`` off (strobes give channels only)
-``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7        250,427   1.6 s
+``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map      168,528   0.9 s
+                    limit, attempts 1 to 5, then an ``ANSWER`` without a
+                    copy gives ``LOST``); ``CTRL.request_en`` off (no
+                    request, the deadline gives ``LOST``); ``CTRL.rx_en``
+                    off (strobes give channels only)
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7        211,130   1.3 s
                     frame (three of its words taken); a register write in
                     the first cycle after the synchronized reset, a message
                     and a slot strobe after it; frames after the reset start
                     with a header word and reuse the numbers delivered
                     before it; ``SAMPLE_GAPS`` stays zero
-``reset_rf``        radio reset in the payload of a phone copy (the copy      R1                169,060   0.9 s
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1                145,710   1.1 s
                     fails, the relay copy serves); radio reset before a
                     packet whose first sample comes in the first ``rf_clk``
                     cycle after the synchronized reset; a third in an idle
-                    gap; no sample gap counted, no gap interrupt
-``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5            484,452   3.3 s
+                    gap; a pulse in test mode that no clock edge sees; no
+                    sample gap counted, no gap interrupt
+``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5            449,743   3.0 s
                     arrive and the DSP stalls: three requests, the deadline,
-                    the store full at eight entries (``STATUS``); frame 9's
-                    relay copy finds no entry and still binds its phone
-                    copy; ``STORE_FULL`` for relay and phone copies of 10
-                    and 11 and the store-full interrupt; a ``FRAME_BASE``
-                    write ignored with entries in use; after the DSP
-                    resumes, the lost-frame marker and frames 2 to 9 in
-                    order, then 10 and 11 requested and relayed again
-``relay_header``    relay header CRC-8 failing over a failed payload while    R4                263,644   1.5 s
+                    frame 5 merged from entries 3 and 4, frame 6's phone
+                    copy bound in entry 4, the store full at eight entries
+                    (``STATUS``); frame 9's relay copy finds no entry and
+                    still binds its phone copy; ``STORE_FULL`` for relay and
+                    phone copies of 10 and 11 and the store-full interrupt;
+                    a ``FRAME_BASE`` write ignored with entries in use;
+                    after the DSP resumes, the lost-frame marker and frames
+                    2 to 9 in order, then 10 and 11 requested and relayed
+                    again
+``relay_header``    relay header CRC-8 failing over a failed payload while    R4                226,707   1.5 s
                     the phone copy failed: ``HEADER_FAIL``, no merge, the
                     frame requested once a later frame is named, then
                     delivered from a relayed copy; the same over a good
                     payload with a good phone copy held
-``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13    475,756   2.6 s
+``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13    382,553   2.3 s
                     verdicts of their own frames; answers around a relay
                     verdict and a delivery of their frame; a failed merge
                     whose request is answered twice back to back; a relay
@@ -160,7 +171,7 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   560,890   3.0 s
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   483,639   2.6 s
                     copy again for a frame good and not delivered (S1); an    S8, S9
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
@@ -168,20 +179,23 @@ run                 what it checks                                            co
                     relay copy 70 frames ahead (S4); numbers round the
                     whole 256 after lost frames at each quarter, and frame
                     0x07 relayed again (S6)
-``workload``        sustained traffic at 8 Msps: a 2-DH5 phone copy of 679    R8, S3, workload  916,361   6.3 s
+``workload``        sustained traffic at 8 Msps: a 3-DH5 phone copy of 679    R8, S3, workload  701,129   4.0 s
                     bytes and its 3-DH5 relay copy, both failing and
                     merged while their frame is missing and its deadline
-                    runs out (S3); 2-DH1, 2-DH3, 3-DH1 and 3-DH3 frames with
-                    a failing copy, a relay copy that the primary missed
-                    and sends again on request, and a short merge; frame
-                    numbers wrapping from 0xFE; DSP and side-link ready
-                    patterns. Prints ``FIGURE merge_cycles``
+                    runs out (S3); 2-DH1, 2-DH3, 2-DH5, 3-DH1 and 3-DH3
+                    frames with a failing copy, a relay copy that the
+                    primary missed and sends again on request, and a short
+                    merge; frame numbers wrapping from 0xFE; DSP and
+                    side-link ready patterns. Prints ``FIGURE merge_cycles``
 ==================  ========================================================  ================  ========  ======
 
-The eleven runs take 3.7 million cycles and 22 to 26 s together on this
-machine, depending on its load. Every traffic
-run ends with the counters (``PKT_OK`` to ``MSG_ERRORS``), ``IRQ_STATUS``,
-``reg_irq`` and ``STATUS`` read against the model.
+The eleven runs take 3.1 million cycles and 18.6 to 22.6 s together on this
+machine, with other work running beside them. Almost all of it is packets on
+air. A copy takes at least about 1,300 samples (19,000 cycles) for its access
+code, header and EDR sync sequence, so the 112 copies of the runs set the
+floor, and the two copies of the 679-byte merge add 30,000 samples. Every
+traffic run ends with the counters (``PKT_OK`` to ``MSG_ERRORS``),
+``IRQ_STATUS``, ``reg_irq`` and ``STATUS`` read against the model.
 
 The workload's merge of a 679-byte payload makes 342 reads, so the plan's
 pipeline gives 341 + 6 = 347 cycles from ``MERGE_START`` to ``MERGE_PASS``, and
@@ -222,16 +236,34 @@ basic-rate payloads, then a guard, the EDR sync sequence and pi/4-DQPSK or
 8DPSK symbols with a raised-cosine pulse of roll-off 1.0. We use that pulse in
 place of the Core Specification's root-raised cosine because the receive filter
 is not matched to it, and the root-raised cosine left the 8DPSK points within
-one soft step of their boundaries. A copy is made to fail with weak wrong
-symbols: a DPSK symbol turned just past the nearest decision boundary (40 units
-of 1/1024 turn for DQPSK, 24 for 8DPSK), which flips one bit (Gray code) with
-a small soft value, while the other copy holds that bit strongly. An 8DPSK
-error can read strong one sample off, so the generator moves such an error a
-symbol on until the merge is clean at every sample choice. Phone and relay
-copies get their errors at different bits, so their merge passes. A failing
-merge puts a strong error (the neighbouring point) at the same bit in both
-copies. Errors stay out of the payload header, whose LENGTH sets where a packet
-ends.
+one soft step of their boundaries. A copy starts with 8 noise samples and two
+symbols of carrier ahead of the preamble, and ends 40 samples after its last
+payload symbol, which leaves the receive path time to finish before the next
+slot strobe.
+
+A copy is made to fail with weak wrong symbols: a DPSK symbol turned just past
+the nearest decision boundary (40 units of 1/1024 turn for DQPSK, 24 for
+8DPSK), which flips one bit (Gray code) with a small soft value, while the
+other copy holds that bit strongly. An 8DPSK error can read strong one sample
+off, so the generator moves such an error a symbol on until the merge is clean
+at every sample choice, and for a phone copy until every reading of the error
+stays within 4 of zero. Phone and relay copies get their errors at different
+bits, so their merge passes. A failing merge puts a strong error (the
+neighbouring point) at the same bit in both copies. Errors stay out of the
+payload header, whose LENGTH sets where a packet ends. Runs of odd seed give
+their phone slots clocks with CLK[17] set, so half of the runs have clock tags
+with their top bit set.
+
+One slot in ``regs`` carries no packet. Its I samples are 3 or 4 and its Q
+samples -4 or -3, placed one at a time at random and taken back whenever a
+later filter output could leave its step, so that from the 38th sample on the
+filter gives exactly (12, -15) while its input keeps changing. The phase is
+then steady, every hard bit and soft bit is zero, and an all-zero sync word at
+distance 0 is found as soon as a hard-bit window holds 64 such bits. The header
+reads as 18 zeros on air, which fails its HEC with the slot's clock. The sums
+land anywhere on their step and often close to an edge, so a wrong product bit,
+carry or rounding in the filter moves a filter output, and with it the phase,
+and the search then runs out.
 
 Where the specification was read
 --------------------------------
@@ -274,10 +306,48 @@ frame sharing its status row (S12). S3 lowers ``DEADLINE`` during the merge,
 so it tests the rule only if the block compares the deadline while the merge
 runs (every cycle, or at a tick inside its 347 cycles).
 
+Mutation check
+--------------
+
+The sign-off mutation check runs every run against each mutant. Five mutants of
+its default draw survive, because no input that the specification defines can
+show them at the ports:
+
+==========================================  ===================================================
+mutant                                      why no run can fail
+==========================================  ===================================================
+``u_slots.bank_men``: the hit OR stuck      A bank that is neither written nor read repeats its
+at 1                                        last access: a write stores the same word at the
+                                            same address again, and a read fetches the word
+                                            that the capture register already holds, which a
+                                            read port takes only after a real read.
+``u_clk_rst.u_rx_gate`` enable stuck at 1   The receive path runs between slots, so its
+                                            filter line, phase history and hard-bit windows
+                                            follow the idle samples. A search meets them only
+                                            in its first 45 samples and in windows that still
+                                            hold bits from before it, which the interface
+                                            does not count and where no access code lies.
+``u_tracker.u_dsp.length`` taken in every   Only the last-word mask reads ``length`` after the
+cycle                                       header word has gone out, and the packet unit and
+                                            the combiner both write zeros past the length, so
+                                            the mask never changes a word.
+``u_tracker.u_table.phone_seed`` taken      The seed then comes from the search one cycle
+outside the packet step                     earlier. Held phone copies neither arrive, leave
+                                            nor expire while a relay verdict is in the status
+                                            pipeline, so that search finds the same entry.
+``u_packet.flush_done`` without the slot    The slot's last word would go unwritten only if the
+lane check                                  frame-buffer flush ended first, which needs a relay
+                                            copy whose ``LENGTH`` cuts its phone part short by
+                                            one byte. The plan defines neither the verdict of
+                                            such a copy nor the soft bits that a merge takes
+                                            for bytes it lacks.
+==========================================  ===================================================
+
 Not covered
 -----------
 
 - A full event queue (``EVENTS_DROPPED``, ``evt_ovf``) and counter saturation.
 - An interrupt flag set in the same cycle as the write that clears it.
 - A payload too long for a slot (unfit for merging).
-- Scan shift and test mode, which the project's scan simulation covers.
+- Scan shift, which the project's scan simulation covers, and test mode beyond
+  the radio reset pulse in ``reset_rf``.

@@ -1,5 +1,6 @@
 import math
 import os
+import random
 import sys
 
 import numpy as np
@@ -365,6 +366,60 @@ def phases(samples):
     q = channel_filter([s[1] for s in samples])
     angle = np.arctan2(q.astype(float), i.astype(float))
     return np.mod(np.round(angle * PHASE_UNITS / (2 * math.pi)).astype(np.int64), PHASE_UNITS)
+
+
+def steady_channel(length, level, density, seed, taps=FILTER_TAPS):
+    """Samples of `level` or `level` + 1 whose filtered value stays on one step once the filter is full.
+
+    The ones are placed one at a time, at random with the given density, and a choice is taken back when
+    some later output could no longer stay on the step. The sum then lands anywhere on the step, close to
+    either rounding edge at times, so the filter's products and carries must be exact to hold the value."""
+    h = filter_taps(taps)
+    total = sum(h)
+    step = -(-(total * level) // 512)
+    low = 512 * step - total * level
+    high = low + 511
+    most = [0] * (taps + 1)
+    least = [0] * (taps + 1)
+    for free in range(1, taps + 1):
+        most[free] = sum(max(0, c) for c in h[:free])
+        least[free] = sum(min(0, c) for c in h[:free])
+    pick = random.Random(seed)
+    ones = []
+    choices = []
+
+    def feasible(n):
+        for later in range(max(n, taps - 1), n + taps):
+            fixed = sum(h[k] * ones[later - k] for k in range(later - n, taps) if 0 <= later - k <= n)
+            free = later - n
+            if fixed + most[free] < low or fixed + least[free] > high:
+                return False
+        return True
+
+    while len(ones) < length:
+        n = len(ones)
+        if len(choices) <= n:
+            first = 1 if pick.random() < density else 0
+            choices.append([first, 1 - first])
+        if not choices[n]:
+            choices.pop()
+            ones.pop()
+            continue
+        ones.append(choices[n].pop(0))
+        if not feasible(n):
+            ones.pop()
+    samples = [level + one for one in ones]
+    filtered = channel_filter(samples, taps)[taps - 1:]
+    assert all(int(v) == step for v in filtered), "filtered value left its step"
+    return samples, step
+
+
+def steady_samples(length, taps=FILTER_TAPS):
+    """I and Q samples whose filtered vector stays exactly on one value, so the phase is steady and every
+    hard bit is zero from sample `taps` + 7 on."""
+    i, _ = steady_channel(length, 3, 0.15, 2, taps)
+    q, _ = steady_channel(length, -4, 0.15, 1, taps)
+    return list(zip(i, q)), taps + 7
 
 
 def signed_phase(value):

@@ -639,6 +639,20 @@ module gjovik_srx_tb;
     @(negedge core_clk);
   endtask
 
+  // A radio reset pulse in test mode, where it reaches both sides of the sample FIFO straight from the port.
+  // It is placed in the low half of a core cycle, so no core_clk edge samples it.
+  task automatic rf_pulse_test_mode(input int hold_cycles);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    #(1.0);
+    rf_rst_n = 1'b0;
+    #(1.5);
+    rf_rst_n = 1'b1;
+    repeat (hold_cycles) @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
   // COMMANDS
   task automatic run_commands();
     int pc;
@@ -748,6 +762,9 @@ module gjovik_srx_tb;
         end
         8'h0C: begin
           rf_reset(int'(word[31:0]));
+        end
+        8'h12: begin
+          rf_pulse_test_mode(int'(word[31:0]));
         end
         8'h0D: begin
           out_mode = int'(word[1:0]);
