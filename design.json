@@ -79,6 +79,7 @@
       "+test=relay_header",
       "+test=rmw_collision",
       "+test=models",
+      "+test=deadline_race",
       "+test=workload"
     ]
   },

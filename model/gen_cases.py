@@ -31,6 +31,7 @@ OP_WAIT_IDLE = 0x0E
 OP_RF_PATTERN = 0x0F
 OP_IRQ = 0x10
 OP_READ_RANGE = 0x11
+OP_RF_PULSE = 0x12
 OP_HEADER = 0xA5
 
 # What WAIT_COUNT counts: event codes 1..14, then side-link messages
@@ -112,7 +113,8 @@ class Run:
         self.tracker = m.Tracker(self.setting)
         self.hop_last = None
         self.counts = {}
-        self.phone_clk = 0x0100000 + int(self.rng.integers(0, 1 << 16)) * 4
+        # Runs of odd seed take phone clocks with CLK[17] set, the top bit of the clock tag
+        self.phone_clk = 0x0100000 + ((seed & 1) << 17) + int(self.rng.integers(0, 1 << 14)) * 4
         self.relay_clk = 0x0800000 + int(self.rng.integers(0, 1 << 16)) * 4
         self.extra_counters = {"SLOT_MISSED": 0, "MSG_ERRORS": 0}
         self.figure_done = False
@@ -261,7 +263,7 @@ class Run:
 
     def model_copy(self, copy, clk, kind, start, lead=m.LEAD_SAMPLES, cut=None, rf_gap=0):
         packet = copy.packet
-        zero = lead + 71 * 8 + 8
+        zero = lead + (67 + m.RAMP_SYMBOLS) * 8 + 8
         header_time = self.sample_time(start, zero + 58 * 8)
         t = self.tracker
         if copy.header_result in (2, 3):
@@ -289,6 +291,20 @@ class Run:
                 merged = m.check_merge(copy.merge_with, copy, len(user))
             t.relay_verdict(end, index, crc_ok, copy.frame, (copy.phone_clk >> 2) & 0xFFFF, len(user), copy.ack,
                             user, merged=merged)
+
+    def steady(self, kind, clk, length=1100):
+        """A slot whose samples filter to one exact value: with an all-zero sync word at distance 0, the
+        access code is found once the hard-bit windows hold no stale bit, and the header reads as zeros."""
+        samples, first = m.steady_samples(length)
+        self.slot(kind, clk)
+        start = self.play(samples)
+        link = RELAY if kind else PHONE
+        header = m.whitening_bits(clk, 18)
+        if m.hec_register(header, link.uap) == 0:
+            raise ValueError("a header of zeros on air passes its HEC with this clock")
+        zero = first + 8 + 504 + 3
+        self.tracker.header_fail(self.sample_time(start, zero + 58 * 8), kind, 0)
+        self.wait_played()
 
     def nothing(self, kind, clk):
         """A slot with no packet: the search window runs out."""
@@ -398,6 +414,10 @@ class Run:
         self.command(OP_RESET_RF, cycles)
         self.time += (cycles + 3) * 31.25 / m.CORE_PERIOD_NS
 
+    def rf_pulse(self, hold=32):
+        self.command(OP_RF_PULSE, hold)
+        self.time += hold + 3
+
     # SET-UP AND END
     def configure(self, window=85, retry=3, interval=40, deadline=200, frame_base=0, ctrl=0x1F, irq_enable=0x1F):
         self.write("SYNC_PHONE_LO", PHONE.sync_word & 0xFFFFFFFF)
@@ -498,6 +518,24 @@ class Frames:
                              header_errors=header_errors, modulator=run.modulator)
         copy.clk = clk
         return copy
+
+    def weak_phone(self, user, positions, ptype, advance=4):
+        """8DPSK phone copy with weak errors. An error turned past its boundary can read strong one sample
+        off, so such an error is moved a symbol on until every reading of it stays within 4 of zero."""
+        run = self.run
+        clk = run.phone_clk
+        for attempt in range(8):
+            try:
+                copy = self.phone(user, errors=weak([position + 3 * attempt for position in positions]),
+                                  ptype=ptype, clk=clk)
+            except AssertionError:
+                continue
+            sent = copy.packet.payload
+            wrong = [k for k, value in enumerate(copy.soft_by_offset[0]) if (value > 0) != bool(sent[k])]
+            if all(abs(copy.soft_by_offset[offset][k]) <= 4 for offset in m.OFFSETS for k in wrong):
+                run.phone_clk += advance
+                return copy
+        raise ValueError("no weak 8DPSK error placement found")
 
     def relay(self, number, phone_copy, errors=(), ptype=m.TYPE_3DH1, ack=None, header_error=False, clk=None,
               advance=4, user=None, phone_clk=None):
@@ -629,6 +667,12 @@ def run_regs():
     run.nothing(0, 0x0123460)
     run.nothing(1, 0x0456780)
     run.read("HOP_LAST")
+
+    # An all-zero sync word at distance 0 over samples whose filtered value never moves
+    run.write("SYNC_RELAY_LO", 0)
+    run.write("SYNC_RELAY_HI", 0)
+    run.write("SYNC_CFG", 85 << 16)
+    run.steady(1, 0x0456788)
     run.finish()
     return run
 
@@ -688,23 +732,23 @@ def run_frames():
     run.command(OP_MSG_OUT_READY, 2)
 
     # Both copies pass; the phone copy is delivered
-    p = fr.phone(fr.user(12))
+    p = fr.phone(fr.user(5))
     fr.send(p)
     relay_zero = fr.relay(0, p)
     fr.send(relay_zero)
 
     # Basic-rate phone copy
     run.write("CTRL", 0x1D)
-    p = fr.phone(fr.user(11), ptype=m.TYPE_DH3, edr=False)
+    p = fr.phone(fr.user(3), ptype=m.TYPE_DH3, edr=False)
     fr.send(p)
     run.write("CTRL", 0x1F)
     fr.send(fr.relay(1, p, ptype=m.TYPE_3DH1))
 
     # Header check failure and an unsupported type on the phone link
-    p = fr.phone(fr.user(8), header_errors=[8])
+    p = fr.phone(fr.user(2), header_errors=[8])
     fr.send(p)
     fr.send(fr.relay(2, p, phone_clk=p.clk))
-    p = fr.phone(fr.user(8), ptype=0b0011)
+    p = fr.phone(fr.user(1), ptype=0b0011)
     fr.send(p)
     fr.send(fr.relay(3, p, phone_clk=p.clk))
 
@@ -715,8 +759,8 @@ def run_frames():
     fr.send(relay_zero)
 
     # A strobe during reception is counted and ignored; a strobe during a search restarts it
-    p = fr.phone(fr.user(16))
-    fr.send(p, miss_at=1400)
+    p = fr.phone(fr.user(6))
+    fr.send(p, miss_at=1000)
     run.message(0x7000_0000)
     run.message(message_answer(5, 1))
     run.slot(0, run.phone_clk)
@@ -725,7 +769,7 @@ def run_frames():
 
     # Uneven sample spacing, over a merge
     run.command(OP_RF_PATTERN, 1)
-    p = fr.phone(fr.user(12), errors=weak([90]))
+    p = fr.phone(fr.user(8), errors=weak([90]))
     fr.send(p)
     fr.send(fr.relay(6, p, errors=weak([30])))
     run.command(OP_RF_PATTERN, 0)
@@ -735,28 +779,30 @@ def run_frames():
 def run_controls():
     run = Run("controls", 14, 200_000)
     fr = Frames(run)
-    run.configure(interval=10, deadline=25, frame_base=0x40)
+    run.configure(interval=4, deadline=25, retry=5, frame_base=0x40)
     run.dsp(DSP_READY)
 
-    # Merging off: both copies fail and the frame is requested, then answered as gone
+    # Merging off: both copies fail and the frame is requested up to the retry limit, then answered as gone
     run.write("CTRL", 0x17)
-    p = fr.phone(fr.user(10), errors=weak([21]))
+    p = fr.phone(fr.user(4), errors=weak([21]))
     fr.send(p)
-    fr.send(fr.relay(0x40, p, errors=weak([90])))
-    run.wait_requests(1)
+    fr.send(fr.relay(0x40, p, errors=weak([50])))
+    run.wait_requests(5)
+    run.settle(3.5 * m.TICK_CYCLES)
     run.message(message_answer(0x40, 0))
     run.settle(3000)
 
     # Requests off: a later frame makes the head missing, and the deadline releases it
     run.write("CTRL", 0x0F)
-    p = fr.phone(fr.user(10))
+    run.write("DEADLINE", 8)
+    p = fr.phone(fr.user(4))
     fr.send(p)
     fr.send(fr.relay(0x42, p))
-    run.settle(32 * m.TICK_CYCLES)
+    run.settle(12 * m.TICK_CYCLES)
 
     # Reception off: strobes give channels only
     run.write("CTRL", 0x1E)
-    p = fr.phone(fr.user(10))
+    p = fr.phone(fr.user(3))
     fr.send(p, model=False)
     run.write("CTRL", 0x1F)
     fr.send(fr.relay(0x43, p))
@@ -770,20 +816,20 @@ def run_reset_core():
     fr = Frames(run)
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_PATTERN)
-    p = fr.phone(fr.user(10))
+    p = fr.phone(fr.user(4))
     fr.send(p)
     fr.send(fr.relay(0, p))
 
     # The DSP takes three words of frame 1 and stalls
     run.dsp(DSP_READY, stall_after=3)
-    p = fr.phone(fr.user(30))
+    p = fr.phone(fr.user(13))
     fr.send(p)
     fr.send(fr.relay(1, p))
     run.wait_code(m.EV_RELAY_OK, 2)
     run.settle(400)
 
     # Core reset in the middle of the next phone packet
-    p = fr.phone(fr.user(16), errors=weak([44]))
+    p = fr.phone(fr.user(8), errors=weak([44]))
     run.receive(p, p.clk, 0, wait=False, model=False)
     run.wait_played(1200)
     run.reset_core(40)
@@ -798,10 +844,10 @@ def run_reset_core():
     run.dsp(DSP_PATTERN)
 
     # Frames after the reset reuse the numbers delivered before it
-    p = fr.phone(fr.user(12), errors=weak([70]))
+    p = fr.phone(fr.user(9), errors=weak([70]))
     fr.send(p)
-    fr.send(fr.relay(0x00, p, errors=weak([100])))
-    p = fr.phone(fr.user(9))
+    fr.send(fr.relay(0x00, p, errors=weak([90])))
+    p = fr.phone(fr.user(3))
     fr.send(p)
     fr.send(fr.relay(0x01, p))
     run.finish()
@@ -814,7 +860,7 @@ def run_reset_rf():
     run.dsp(DSP_PATTERN)
 
     # Radio reset in the payload of a phone copy: the copy fails, the relay copy serves
-    p = fr.phone(fr.user(24))
+    p = fr.phone(fr.user(12))
     cut_at = 1350
     for count in range(14, 19):
         cut = p.samples[:cut_at] + p.samples[cut_at + count:]
@@ -828,7 +874,7 @@ def run_reset_rf():
     fr.send(fr.relay(0, p))
 
     # Radio reset before a packet, whose first sample comes in the first cycle after it
-    p = fr.phone(fr.user(12))
+    p = fr.phone(fr.user(5))
     run.slot(0, p.clk)
     run.reset_rf(40)
     start = run.play(p.samples)
@@ -839,9 +885,14 @@ def run_reset_rf():
     # And once in the idle gap, with traffic after it
     run.wait(300)
     run.reset_rf(24)
-    p = fr.phone(fr.user(12), errors=weak([20]))
+
+    # A pulse in test mode, which no clock edge sees: the FIFO restarts empty and counts no gap
+    run.wait(300)
+    run.rf_pulse()
+    run.wait(3000)
+    p = fr.phone(fr.user(6), errors=weak([20]))
     fr.send(p)
-    fr.send(fr.relay(2, p, errors=weak([110])))
+    fr.send(fr.relay(2, p, errors=weak([60])))
     run.finish()
     return run
 
@@ -850,27 +901,37 @@ def run_lost_frame():
     fr = Frames(run)
     run.configure(interval=60, deadline=150, retry=3)
     run.dsp(DSP_READY)
-    p = fr.phone(fr.user(8))
+    p = fr.phone(fr.user(3))
     fr.send(p)
     fr.send(fr.relay(0, p))
     run.wait_code(m.EV_DELIVERED, 1)
     run.dsp(DSP_STALL)
 
-    # Frame 1 is missing on both links; later frames fill the store while the DSP stalls
+    # Frame 1 is missing on both links; later frames fill the store while the DSP stalls. Frame 5 is
+    # merged from entries 3 and 4, and frame 6's phone copy is bound in entry 4.
     run.relay_clk += 4
     for number in range(2, 9):
-        fr.send(fr.relay(number, None, user=fr.user(4 + number)))
+        if number == 5:
+            p = fr.phone(fr.user(7), errors=weak([40]))
+            fr.send(p)
+            fr.send(fr.relay(5, p, errors=weak([70])))
+        elif number == 6:
+            p = fr.phone(fr.user(2))
+            fr.send(p)
+            fr.send(fr.relay(6, p))
+        else:
+            fr.send(fr.relay(number, None, user=fr.user(number % 4 + 1)))
 
     # The last entry takes a phone copy; its relay copy finds no entry and still binds it
-    p = fr.phone(fr.user(13))
+    p = fr.phone(fr.user(5))
     fr.send(p)
     fr.send(fr.relay(9, p))
     # With the DSP stalled the interface does not fix whether H has passed the frame waiting at the port
     run.read("STATUS", mask=0x300FF)
     late = {}
-    late[10] = fr.relay(10, None, user=fr.user(14))
+    late[10] = fr.relay(10, None, user=fr.user(3))
     fr.send(late[10])
-    p = fr.phone(fr.user(15))
+    p = fr.phone(fr.user(4))
     fr.send(p)
     late[11] = fr.relay(11, p)
     fr.send(late[11])
@@ -881,7 +942,7 @@ def run_lost_frame():
     # The DSP resumes: the lost-frame marker, then frames 2 to 9 in order
     run.dsp(DSP_PATTERN)
     run.wait_code(m.EV_DELIVERED, 9)
-    p = fr.phone(fr.user(16))
+    p = fr.phone(fr.user(2))
     fr.send(p)
     fr.send(fr.relay(12, p))
     requests = 3
@@ -899,20 +960,20 @@ def run_relay_header():
     run.dsp(DSP_PATTERN)
 
     # Relay header and payload both corrupted: no merge, the frame is requested
-    p = fr.phone(fr.user(12), errors=weak([30, 111]))
+    p = fr.phone(fr.user(6), errors=weak([30, 61]))
     fr.send(p)
-    fr.send(fr.relay(0, p, errors=weak([64, 120]), header_error=True))
-    p2 = fr.phone(fr.user(11))
+    fr.send(fr.relay(0, p, errors=weak([44, 72]), header_error=True))
+    p2 = fr.phone(fr.user(4))
     fr.send(p2)
     fr.send(fr.relay(1, p2))
     run.wait_requests(1)
     fr.send(fr.relay(0, p))
 
     # Relay header corrupted over a good payload, with a good phone copy held
-    p = fr.phone(fr.user(10))
+    p = fr.phone(fr.user(4))
     fr.send(p)
     fr.send(fr.relay(2, p, header_error=True))
-    p2 = fr.phone(fr.user(9))
+    p2 = fr.phone(fr.user(3))
     fr.send(p2)
     fr.send(fr.relay(3, p2))
     run.wait_requests(2)
@@ -926,7 +987,7 @@ def run_rmw_collision():
     run.configure(interval=50, deadline=160, frame_base=0x40)
     run.dsp(DSP_PATTERN)
 
-    def merge_with_answers(number, lead, answers, errors=((35, 120), (90, 140)), length=20):
+    def merge_with_answers(number, lead, answers, errors=((35, 70), (50, 90)), length=8):
         """A merge, with side-link answers offered from `lead` cycles before its verdict."""
         p = fr.phone(fr.user(length), errors=weak(errors[0]))
         fr.send(p)
@@ -941,30 +1002,30 @@ def run_rmw_collision():
     merge_with_answers(0x41, 0, [(0x41, 8)])
 
     # Answers for the frame whose relay verdict is written
-    p = fr.phone(fr.user(12))
+    p = fr.phone(fr.user(4))
     fr.send(p)
     relay = fr.relay(0x42, p)
     run.receive(relay, relay.clk, 1, wait=False)
-    run.wait_played(len(relay.samples) - 90)
+    run.wait_played(len(relay.samples) - 10)
     run.message(message_answer(0x42, 1), count=40)
     run.wait_played()
 
     # Answers for the frame being delivered
-    p = fr.phone(fr.user(60), ptype=m.TYPE_2DH3, advance=8)
+    p = fr.phone(fr.user(32), ptype=m.TYPE_2DH3, advance=8)
     fr.send(p)
     fr.send(fr.relay(0x43, p, ptype=m.TYPE_3DH3, advance=8))
     run.message(message_answer(0x43, 1), count=30)
 
     # A failed merge, its request answered twice back to back
-    p = fr.phone(fr.user(10), errors=strong([77]))
+    p = fr.phone(fr.user(6), errors=strong([61]))
     fr.send(p)
-    fr.send(fr.relay(0x44, p, errors=strong([77]), ptype=m.TYPE_2DH1))
+    fr.send(fr.relay(0x44, p, errors=strong([61]), ptype=m.TYPE_2DH1))
     run.wait_requests(1)
     run.message(message_answer(0x44, 0), count=2)
 
     # A merge whose relay copy comes again while the frame waits
     run.dsp(DSP_STALL)
-    p = fr.phone(fr.user(12), errors=weak([100]))
+    p = fr.phone(fr.user(8), errors=weak([80]))
     fr.send(p)
     relay = fr.relay(0x45, p, errors=weak([44]))
     fr.send(relay)
@@ -972,12 +1033,12 @@ def run_rmw_collision():
 
     # With 0x45 waiting: the merge verdict of 0x46, answers for 0x45, 0x46 and 0x06 (the row of
     # 0x46), and the delivery of 0x45 all meet in the status table
-    p = fr.phone(fr.user(30), errors=weak([60]))
+    p = fr.phone(fr.user(12), errors=weak([60]))
     fr.send(p)
-    fr.send(fr.relay(0x46, p, errors=weak([150])))
+    fr.send(fr.relay(0x46, p, errors=weak([110])))
     run.wait_code(m.EV_MERGE_START, run.code_total(m.EV_MERGE_START))
     run.dsp(DSP_READY)
-    run.wait(max(0, m.merge_cycles(30) - 12))
+    run.wait(max(0, m.merge_cycles(12) - 12))
     for frame in (0x45, 0x06, 0x46, 0x06, 0x45):
         run.message(message_answer(frame, 1), count=3)
     run.finish()
@@ -991,11 +1052,11 @@ def run_workload():
     run.dsp(DSP_PATTERN)
     run.command(OP_MSG_OUT_READY, 2)
 
-    # A 2-DH5 frame of 679 bytes fails on both links; 0xFF is named first, so 0xFE is missing when its relay
+    # A 3-DH5 frame of 679 bytes fails on both links; 0xFF is named first, so 0xFE is missing when its relay
     # copy comes and is merged
-    p_fe = fr.phone(fr.user(679), ptype=m.TYPE_2DH5, errors=weak([300, 2711, 5100]), advance=12)
+    p_fe = fr.weak_phone(fr.user(679), [300, 2711, 5100], m.TYPE_3DH5, advance=12)
     fr.send(p_fe)
-    p_ff = fr.phone(fr.user(54))
+    p_ff = fr.phone(fr.user(20), ptype=m.TYPE_2DH5)
     fr.send(p_ff)
     fr.send(fr.relay(0xFF, p_ff, ptype=m.TYPE_3DH1))
     run.wait_requests(1)
@@ -1008,15 +1069,15 @@ def run_workload():
     run.write("DEADLINE", 1000)
 
     # Shorter frames: a failing phone copy, a relay copy the primary missed, a short merge
-    p = fr.phone(fr.user(54), errors=weak([97]))
+    p = fr.phone(fr.user(20), errors=weak([97]))
     fr.send(p)
     fr.send(fr.relay(0x00, p))
-    held = fr.phone(fr.user(60), ptype=m.TYPE_2DH3, advance=8)
+    held = fr.phone(fr.user(24), ptype=m.TYPE_2DH3, advance=8)
     fr.send(held)
     run.relay_clk += 4
-    p = fr.phone(fr.user(40), errors=weak([75]))
+    p = fr.phone(fr.user(16), errors=weak([75]))
     fr.send(p)
-    fr.send(fr.relay(0x02, p, ptype=m.TYPE_3DH1, errors=weak([151])))
+    fr.send(fr.relay(0x02, p, ptype=m.TYPE_3DH1, errors=weak([120])))
     run.wait_requests(2)
     fr.send(fr.relay(0x01, held, ptype=m.TYPE_3DH3, advance=8))
     run.finish()
@@ -1038,18 +1099,18 @@ def run_models():
 
     # S1: a relay copy comes again for a frame that is good and not yet delivered
     run.dsp(DSP_STALL)
-    p2 = fr.phone(fr.user(12))
+    p2 = fr.phone(fr.user(4))
     fr.send(p2)
     t3 = run.phone_clk
     run.phone_clk += 4
-    fr.send(fr.relay(0x03, None, user=fr.user(11), errors=weak([40]), phone_clk=t3))
+    fr.send(fr.relay(0x03, None, user=fr.user(4), errors=weak([40]), phone_clk=t3))
     requests += 1
     run.wait_requests(requests)
     run.message(message_answer(0x02, 1))
     relay = fr.relay(0x02, p2, errors=weak([50]))
     fr.send(relay)
     fr.send(relay)
-    p4 = fr.phone(fr.user(10))
+    p4 = fr.phone(fr.user(3))
     fr.send(p4)
     fr.send(fr.relay(0x04, p4))
     run.dsp(DSP_READY)
@@ -1059,8 +1120,8 @@ def run_models():
     t5 = run.phone_clk
     t6 = t5 + 4
     run.phone_clk += 8
-    user5 = fr.user(9)
-    fr.send(fr.relay(0x06, None, user=fr.user(9), errors=weak([30]), phone_clk=t6))
+    user5 = fr.user(3)
+    fr.send(fr.relay(0x06, None, user=fr.user(3), errors=weak([30]), phone_clk=t6))
     requests += 1
     run.wait_requests(requests)
     run.dsp(DSP_STALL)
@@ -1071,43 +1132,59 @@ def run_models():
     answer_request(0x06)
 
     # S8: after a phone slot with nothing heard, a new frame with the SEQN of the one before is a duplicate
-    p7 = fr.phone(fr.user(10))
+    p7 = fr.phone(fr.user(3))
     fr.send(p7)
     t8 = run.phone_clk
     run.nothing(0, t8)
     run.phone_clk += 4
-    user9 = fr.user(8)
+    user9 = fr.user(3)
     p9 = fr.phone(user9, seqn=p7.packet.seqn)
     fr.send(p9)
     fr.send(fr.relay(0x07, p7))
-    fr.send(fr.relay(0x08, None, user=fr.user(8), phone_clk=t8))
+    fr.send(fr.relay(0x08, None, user=fr.user(3), phone_clk=t8))
     fr.send(fr.relay(0x09, None, user=user9, phone_clk=p9.clk))
 
     # S9: the primary relays the phone's retransmission, so the passed first copy is never bound
-    user10 = fr.user(11)
+    user10 = fr.user(4)
     p10 = fr.phone(user10)
     fr.send(p10)
     again = fr.phone(user10, seqn=p10.packet.seqn)
     fr.send(again)
-    fr.send(fr.relay(0x0A, None, user=user10, errors=weak([60]), phone_clk=again.clk))
+    fr.send(fr.relay(0x0A, None, user=user10, errors=weak([36]), phone_clk=again.clk))
     requests += 1
     run.wait_requests(requests)
     fr.send(fr.relay(0x0A, None, user=user10, phone_clk=again.clk))
 
     # S4: a relay copy far ahead of H releases everything before it at once
-    user51 = fr.user(9)
+    user51 = fr.user(3)
     fr.send(fr.relay(0x51, None, user=user51))
     requests += 1
     run.wait_requests(requests)
     fr.send(fr.relay(0x51, None, user=user51))
 
     # S6: frame 0x07 comes round again after 0x47, 0x87 and 0xC7 were lost; its row must not say delivered
-    fr.send(fr.relay(0xC8, None, user=fr.user(8)))
+    fr.send(fr.relay(0xC8, None, user=fr.user(3)))
     answer_request(0xC8)
-    fr.send(fr.relay(0x07, None, user=fr.user(10)))
+    fr.send(fr.relay(0x07, None, user=fr.user(3)))
     for number in range(0xC9, 0x107):
         answer_request(number & 0xFF)
     run.finish(settle_entries=False)
+    return run
+
+
+def run_deadline_race():
+    # Phone copies stored while the deadline sweep takes their entry's age:
+    # each must be held for DEADLINE ticks, not freed on its entry's old stamp.
+    run = Run("deadline_race", 31, 200_000)
+    fr = Frames(run)
+    run.configure(interval=50, deadline=200)
+    run.dsp(DSP_READY)
+    run.settle(202 * m.TICK_CYCLES)
+    for length in range(1, 9):
+        fr.send(fr.phone(fr.user(length)))
+        run.wait(300)
+        run.read("STATUS", mask=0xFF)
+    run.finish(settle_entries=True)
     return run
 
 

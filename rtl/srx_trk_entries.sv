@@ -133,20 +133,25 @@ module srx_trk_entries (
   logic [2:0]       sweep;
   logic [15:0]      age;
   logic [2:0]       age_entry;
+  logic             age_held;       // entry held when its age was taken
   logic             expire;
   logic [7:0][15:0] entry_stamp;
 
-  assign expire = (entry_state[age_entry] == E_HELD) & (age >= cfg_deadline) & ~deadline_hold;
+  // A copy stored in the cycle its age is taken has a stale stamp, so the
+  // entry must have been held already then.
+  assign expire = age_held & (entry_state[age_entry] == E_HELD) & (age >= cfg_deadline) & ~deadline_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep <= '0;
       age <= '0;
       age_entry <= '0;
+      age_held <= 1'b0;
     end else begin
       sweep <= sweep + 3'd1;
       age <= now - entry_stamp[sweep];
       age_entry <= sweep;
+      age_held <= entry_state[sweep] == E_HELD;
     end
   end
 
