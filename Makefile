@@ -18,7 +18,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 -include Makefile.flow
 -include Makefile.scan
 
-.PHONY: all ci cases model function early reset-xsim reset-xsim-bad clean
+.PHONY: all ci cases model function signoff early reset-xsim reset-xsim-bad clean
 
 all: ci
 
@@ -49,7 +49,11 @@ model:
 
 # SIGN-OFF CHECKS ON THE SOURCES
 function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/function -j $(JOBS)
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(JOBS)
+
+# WHOLE SIGN-OFF OF THE LAYOUT, THEN THE PROJECT'S OWN CHECKS
+signoff: layout
+	bash scripts/signoff_steps.sh $(SIGNOFF_CFG) $(BUILD)/signoff/full $(JOBS)
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/$(TOP).def --out $(BUILD)/signoff/early -j $(JOBS)

@@ -27,23 +27,23 @@ Data flow
 Units
 -----
 
-=============  ==============================================================  =====================
-instance       function                                                        memories
-=============  ==============================================================  =====================
-``u_clk_rst``  clock gates, reset synchronizers, test-mode bypass              none
-``u_rx_cdc``   I/Q capture on ``rf_clk``, Gray-pointer FIFO of eight samples   none
-``u_filter``   channel filter on I and Q, ``FILTER_TAPS`` taps, four           none
-               shared multipliers
-``u_demod``    CORDIC phase, symbol phase difference, soft bits                none
-``u_sync``     access-code search in eight timing phases                       none
-``u_packet``   header FEC, HEC, dewhitening, CRC-16, relay header, slot and    none
-               frame-store writes
-``u_slots``    eight slot banks, one write port, two read ports                8 x 512x64
-``u_combiner`` merge pipeline                                                  none
-``u_tracker``  entries, status table, requests, frame store, DSP stream        64x64, 4 x 512x32
-``u_hop``      hop selection kernel and AFH remapping                          none
-``u_regs``     register port, register bus, interrupt                          none
-=============  ==============================================================  =====================
+==============  ==============================================================  =====================
+instance        function                                                        memories
+==============  ==============================================================  =====================
+``u_clk_rst``   clock gates, reset synchronizers, test-mode bypass              none
+``u_rx_cdc``    I/Q capture on ``rf_clk``, Gray-pointer FIFO of eight samples   none
+``u_filter``    channel filter on I and Q, ``FILTER_TAPS`` taps, four           none
+                shared multipliers
+``u_demod``     CORDIC phase, symbol phase difference, soft bits                none
+``u_sync``      access-code search in eight timing phases                       none
+``u_packet``    header FEC, HEC, dewhitening, CRC-16, relay header, slot and    none
+                frame-store writes
+``u_slots``     eight slot banks, one write port, two read ports                8 x 512x64
+``u_combiner``  merge pipeline                                                  none
+``u_tracker``   entries, status table, requests, frame store, DSP stream        64x64, 4 x 512x32
+``u_hop``       hop selection kernel and AFH remapping                          none
+``u_regs``      register port, register bus, interrupt                          none
+==============  ==============================================================  =====================
 
 Packet formats
 --------------
@@ -393,8 +393,25 @@ The core is an L: a W x H rectangle with W = 1.5 H, less a north-east notch of
 0.35 W x 0.4 H that holds the radio front end. Its area is 0.86 W H = 1.29 H^2,
 so H = sqrt(4.06 / 1.29) = 1.77 mm and W = 2.66 mm, and the notch is
 0.93 x 0.71 mm. West of the notch the core is 0.65 W = 1.73 mm wide, and below
-it 0.6 H = 1.06 mm tall. These figures are recomputed from the synthesized and
-scan-inserted area at RTL freeze, and the outline is fixed from then on.
+it 0.6 H = 1.06 mm tall.
+
+At RTL freeze the outline was recomputed from the frozen netlist: 624,693 um2
+of standard cells after synthesis and the scan flop swap, and 1,570,188 um2 of
+macros, at 54%, give a core of 4.068 mm2. The outline is fixed from then on:
+
+==================  ==============================================================
+item                value
+==================  ==============================================================
+core                2,662.56 x 1,776.60 um bounding box, notch 931.68 x 710.64 um,
+                    4.068 mm2
+die                 core plus 9.60 um (x) and 7.56 um (y) on each side:
+                    2,681.76 x 1,791.72 um bounding box, 4.143 mm2
+die polygon (um)    (0, 0) (2681.76, 0) (2681.76, 1081.08) (1750.08, 1081.08)
+                    (1750.08, 1791.72) (0, 1791.72)
+==================  ==============================================================
+
+Die and core are given to the layout as these polygons; no notch blockage is
+needed.
 
 Regions
 ~~~~~~~

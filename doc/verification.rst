@@ -179,6 +179,9 @@ run                 what it checks                                            co
                     relay copy 70 frames ahead (S4); numbers round the
                     whole 256 after lost frames at each quarter, and frame
                     0x07 relayed again (S6)
+``deadline_race``   eight phone copies stored while the deadline sweep        tracker           579,184   3.6 s alone
+                    takes their entries' ages: each stays held (the           deadline
+                    ``STATUS`` count of entries in use after each copy)
 ``workload``        sustained traffic at 8 Msps: a 3-DH5 phone copy of 679    R8, S3, workload  701,129   4.0 s
                     bytes and its 3-DH5 relay copy, both failing and
                     merged while their frame is missing and its deadline
@@ -189,8 +192,10 @@ run                 what it checks                                            co
                     side-link ready patterns. Prints ``FIGURE merge_cycles``
 ==================  ========================================================  ================  ========  ======
 
-The eleven runs take 3.1 million cycles and 18.6 to 22.6 s together on this
-machine, with other work running beside them. Almost all of it is packets on
+The eleven runs before ``deadline_race`` take 3.1 million cycles and 18.6 to
+22.6 s together on this machine, with other work running beside them; the
+sign-off bench check of all twelve took 29 s (build/signoff/function, commit
+da69bb5). Almost all of it is packets on
 air. A copy takes at least about 1,300 samples (19,000 cycles) for its access
 code, header and EDR sync sequence, so the 112 copies of the runs set the
 floor, and the two copies of the 679-byte merge add 30,000 samples. Every

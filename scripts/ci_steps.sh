@@ -27,6 +27,8 @@ step equiv make equiv
 step early make early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+step reset-xsim make reset-xsim
+step reset-xsim-bad make reset-xsim-bad
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -34,12 +34,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # CROSSINGS
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rf_rst_n"]
-modes = ["shift"]
-reason = "in test mode the resets come straight from the ports, bypassing their synchronizers, so scan controls them"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rf_rst_n"]
 modes = ["func"]

@@ -18,7 +18,7 @@ global_connect
 # PORT BUFFERS
 # Every input and output that switches gets a buffer next to its pin, scan
 # ports included, so they come after the stitch.
-buffer_ports -inputs -outputs
+with_test_nets {buffer_ports -inputs -outputs}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -24,6 +24,8 @@ global_route -start_incremental
 repair_design_with_test_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Buffers that the timing repair strings in can leave slow edges behind them.
+repair_design_with_test_nets
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -23,14 +23,19 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
 }
 
-# The functional constraints hold scan_en and test_mode at 0, so a repair
-# leaves their trees alone, although sign-off judges their slew in every
-# mode. The case analysis is lifted for the repair and set again after it.
-proc repair_design_with_test_nets {} {
-  set test_ports [get_ports {scan_en test_mode}]
+# The functional constraints hold scan_en, test_mode and the scan inputs at
+# 0, so port buffering and repair leave those nets alone, although sign-off
+# judges them in every mode. The case analysis is lifted for those steps and
+# set again after them.
+proc with_test_nets {script} {
+  set test_ports [get_ports {scan_en test_mode scan_in*}]
   unset_case_analysis $test_ports
-  repair_design
+  uplevel 1 $script
   set_case_analysis 0 $test_ports
+}
+
+proc repair_design_with_test_nets {} {
+  with_test_nets repair_design
 }
 
 # STAGE RESULTS
