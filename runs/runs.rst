@@ -1,0 +1,91 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner
+(setup, with 5% derates and 0.25 ns uncertainty) and, for hold, the worse of
+the slow and fast corners, as the flow's own timer reports it at the stage
+reached. Overflow is the global router's, DRC the router's own check after
+detailed routing. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 10 10 10 10 8 10 10
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - 0e7a96a and a draft of the tracker
+     - placement
+     - -0.613
+     - -69.1
+     - -0.675
+     - not run
+     - not run
+     - 656,238
+     - 01-first-placement.rst
+   * - 02
+     - 3ceacb1
+     - final
+     - +0.763
+     - 0
+     - +0.100
+     - 0 at the end
+     - 0
+     - 735,398
+     - 02-first-route.rst
+   * - 03
+     - 8ea6be6
+     - final
+     - +0.323
+     - 0
+     - +0.101
+     - 0 at the end
+     - 0
+     - 738,833
+     - 03-filter-taps.rst
+   * - 04
+     - eeba3ff, old outline
+     - final
+     - +0.834
+     - 0
+     - +0.101
+     - 0 at the end
+     - 0
+     - 743,779
+     - 04-first-signoff.rst
+   * - 05
+     - eeba3ff
+     - final
+     - +0.758
+     - 0
+     - +0.100
+     - 0 at the end
+     - 0
+     - 741,447
+     - 05-frozen-outline.rst
+   * - 06
+     - 6afee1d (RTL da69bb5)
+     - final, sign-off
+     - +0.367 (sign-off +0.303)
+     - 0
+     - +0.101 (sign-off +0.095)
+     - 0 at the end
+     - 0
+     - 736,039
+     - 06-frozen-rtl.rst
+
+Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470 and
+-3.307 ns in runs 02 to 06; the records give the paths. Overflow is that at the
+end of global routing: each run's router reported the upper combiner junction
+at about 160% of what detailed routing fills, which detailed routing cleared.
+Runs before 01 brought the flow up with a placeholder for the tracker, which
+was not yet written; they set the power grid's strap placement, the fences and
+the global-route settings, and are not listed.
