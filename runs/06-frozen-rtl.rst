@@ -3,7 +3,10 @@ Run 06: frozen RTL to GDS, whole sign-off
 
 Layout of commit 6afee1d (RTL frozen at da69bb5), ``make layout``, then
 ``signoff run signoff/gjovik_srx.toml --record`` on it in a checkout of that
-commit.
+commit. DRC, the static IR drop, the goals and the record were still running
+when this record was written, so they are not judged here; the power check's
+instance table sums to 40.1 mW at the typical corner, and no marker had come
+from the DRC extra-rule tiles finished by then.
 
 The bench had found that the tracker freed a phone copy stored in the cycle in
 which the deadline sweep took its entry's age (the new run ``deadline_race``
@@ -49,8 +52,13 @@ The register comparison's 528 registers are all in the slot store (8 bank
 enables, 8 write enables, 512 capture bits), and 24 SRAM control pins follow
 from them. The equivalence proof of the placed netlist against the RTL (make
 equiv) passes, and so does equiv (synthesis against final), so the slot store
-is listed under ``[[retimed]]``, as the comparison's notes advise, and the
-check was run again alone (build/signoff/rtl6).
+is listed under ``[[retimed]]``, as the comparison's notes advise. Run again
+alone with that entry, the check passed:
+
+.. code-block:: text
+
+   note: not a full proof: 52 of 22602 compare points rest on 20000 random cycles (u_filter.product[10] ...)
+   SIGNOFF PARTIAL gjovik_srx (not signed off): 1 passed
 
 Project checks on the same layout: hold buffers 30,291 um2, 4.12% of
 736,039 um2; utilization 56.69% of the 4.068 mm2 L-shaped core (54.0% at the

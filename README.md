@@ -18,8 +18,8 @@ doc/models.rst the protocol models, doc/verification.rst the testbench.
 ## Targets and results
 
 Figures from run 06 (layout of commit 6afee1d, RTL frozen at commit da69bb5;
-records in runs/): the sign-off command's run with `--record`
-(runs/signoff.csv), the flow's own reports and the project's checks.
+records in runs/): the sign-off command's whole run on that layout, the flow's
+own reports and the project's checks.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -27,22 +27,22 @@ records in runs/): the sign-off command's run with `--record`
 | setup / hold uncertainty | 0.25 ns / 40 ps | in both modes' constraints | sign-off sdc |
 | on-chip variation | 5% early and late | on cells and nets | sign-off sdc |
 | core-net transition | 1.2 ns | 8 pins at up to 1.386 ns (slow corner) | sign-off electrical, open |
-| static IR drop | 3% a rail | IR_FIGURE | sign-off ir |
+| static IR drop | 3% a rail | not finished in this session (workload power 40.1 mW at the typical corner, from the power check's instance table) | sign-off power, ir |
 | hold buffers | under 10% of cell area | 4.12% (30,291 of 736,039 um2) | `make check-layout` |
 | starting utilization | 54% of the L-shaped core | 54.0% at the floorplan, 56.7% routed | `make check-layout` |
 | placed timing before the tree | WNS no worse than -0.42 ns | -3.307 ns (run 05: -0.470 ns) | flow, open |
 | merge cycles, 679-byte payload | at most 347 | 347 | bench, `FIGURE merge_cycles` |
 | cell count | about 31,000 | 31,023 at synthesis (FILTER_TAPS 38) | synthesis count by unit |
-| coverage | 90% of lines and branches | COVERAGE_FIGURE | sign-off coverage |
+| coverage | 90% of lines and branches | passes in run 06; 99.3% of lines and 98.6% of branches in the run before the last RTL fix | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| DRC, LVS | no marker, no difference | DRC_FIGURE; LVS clean | sign-off drc, lvs |
+| DRC, LVS | no marker, no difference | LVS clean; DRC not finished in this session (no marker in the extra-rule tiles done so far) | sign-off drc, lvs |
 | scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes, no SRAM access in shift | `make scan-sim` |
 | four-state reset | no unknown control output | passes | `make reset-xsim` |
 
 
 ## Status
 
-The design is not signed off: the last run's verdict is SIGNOFF_VERDICT. The
+The design is not signed off: run 06's whole sign-off had not reached its verdict when this landed: DRC, the static IR drop and the record were still running, so those three are not judged yet, and runs/signoff.csv is not written. The
 open items are in signoff/pending, each with its figure:
 
 - eight scan-data and buffer pins over the 1.2 ns slew limit at the slow corner;
@@ -51,9 +51,10 @@ open items are in signoff/pending, each with its figure:
 - placed timing before the clock tree misses the plan's -0.42 ns bound on
   register-bus nets that the tree stage's repair then meets.
 
-The register-by-register comparison with the RTL flags the slot store, which
-the placed netlist's equivalence proof against the RTL passes; it is listed as
-retimed.
+The register-by-register comparison with the RTL flagged the slot store,
+which the placed netlist's equivalence proof against the RTL passes; it is
+listed as retimed, and the comparison then passes (52 of 22,602 points on
+random cycles rather than proof, all in the filter's multiplier).
 
 RTL freeze is commit da69bb5; later RTL changes need a reason from a report, a
 review finding or a failing test. The outline is frozen from the scan-inserted
