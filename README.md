@@ -42,7 +42,7 @@ own reports and the project's checks.
 
 ## Status
 
-The design is not signed off: run 06's whole sign-off had not reached its verdict when this landed: DRC, the static IR drop and the record were still running, so those three are not judged yet, and runs/signoff.csv is not written. The
+The design is not signed off. Run 06's whole sign-off had not reached its verdict when this landed, because DRC, the static IR drop and the record were still running, so those three are not judged yet and runs/signoff.csv is not written. The
 open items are in signoff/pending, each with its figure:
 
 - eight scan-data and buffer pins over the 1.2 ns slew limit at the slow corner;
