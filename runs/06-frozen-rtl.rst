@@ -3,10 +3,21 @@ Run 06: frozen RTL to GDS, whole sign-off
 
 Layout of commit 6afee1d (RTL frozen at da69bb5), ``make layout``, then
 ``signoff run signoff/gjovik_srx.toml --record`` on it in a checkout of that
-commit. DRC, the static IR drop, the goals and the record were still running
-when this record was written, so they are not judged here; the power check's
-instance table sums to 40.1 mW at the typical corner, and no marker had come
-from the DRC extra-rule tiles finished by then.
+commit. The run ended ``SIGNOFF FAIL``: 24 checks passed, DRC (main and
+extra rules, 4,032 s) and LVS among them, and its figures are in
+runs/signoff.csv. Power and IR drop stopped with an error:
+
+.. code-block:: text
+
+   ERROR power  error run: the parasitics do not fit the layout (net scan_out_gate\[1\] not found)
+   ERROR ir     error run: the parasitics do not fit the layout (net scan_out_gate\[1\] not found)
+
+The scan stitch names its output gates scan_out_gate[N], with brackets in the
+instance name, and the extracted file then names a net after one of them. The
+same fault is the likely cause of the 24 partly extracted nets (one of them
+drives scan_out[0]'s buffer from scan_out_gate[0]). The fix, for the next run,
+is a bracket-free name. The power check's instance table still sums to
+40.1 mW at the typical corner.
 
 The bench had found that the tracker freed a phone copy stored in the cycle in
 which the deadline sweep took its entry's age (the new run ``deadline_race``
@@ -43,10 +54,11 @@ shift, fast            +7.850                +0.095
 
    PASS  lock design size bench structure placement crossings antenna grid coverage
          slack corners macros equiv clocks constrained exceptions sdc routing gatesim
-         mutants lvs
+         mutants lvs drc goals
    FAIL  electrical   slew/func/slow_1p08V_125C: 8 pins over; worst u_rx_cdc.write_gray[2]$_DFFE_PP0P_/SCD 1.386 ns (at most 1.2)
    FAIL  parasitics   24 of 42488 loaded nets have no or partial parasitics (unrouted or open?): net54625 ...
    FAIL  rtl          registers: 528 of 6429 registers' next states differ from the RTL: u_slots.bank_men[0] ...
+   ERROR power, ir    the parasitics do not fit the layout (net scan_out_gate\[1\] not found)
 
 The register comparison's 528 registers are all in the slot store (8 bank
 enables, 8 write enables, 512 capture bits), and 24 SRAM control pins follow

@@ -27,7 +27,7 @@ own reports and the project's checks.
 | setup / hold uncertainty | 0.25 ns / 40 ps | in both modes' constraints | sign-off sdc |
 | on-chip variation | 5% early and late | on cells and nets | sign-off sdc |
 | core-net transition | 1.2 ns | 8 pins at up to 1.386 ns (slow corner) | sign-off electrical, open |
-| static IR drop | 3% a rail | not finished in this session (workload power 40.1 mW at the typical corner, from the power check's instance table) | sign-off power, ir |
+| static IR drop | 3% a rail | not judged: power and drop stopped on a parasitics naming fault (workload power 40.1 mW at the typical corner from the power check's instance table) | sign-off power, ir, open |
 | hold buffers | under 10% of cell area | 4.12% (30,291 of 736,039 um2) | `make check-layout` |
 | starting utilization | 54% of the L-shaped core | 54.0% at the floorplan, 56.7% routed | `make check-layout` |
 | placed timing before the tree | WNS no worse than -0.42 ns | -3.307 ns (run 05: -0.470 ns) | flow, open |
@@ -35,19 +35,21 @@ own reports and the project's checks.
 | cell count | about 31,000 | 31,023 at synthesis (FILTER_TAPS 38) | synthesis count by unit |
 | coverage | 90% of lines and branches | passes in run 06; 99.3% of lines and 98.6% of branches in the run before the last RTL fix | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
-| DRC, LVS | no marker, no difference | LVS clean; DRC not finished in this session (no marker in the extra-rule tiles done so far) | sign-off drc, lvs |
+| DRC, LVS | no marker, no difference | DRC clean (main and extra rules), LVS clean | sign-off drc, lvs |
 | scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes, no SRAM access in shift | `make scan-sim` |
 | four-state reset | no unknown control output | passes | `make reset-xsim` |
 
 
 ## Status
 
-The design is not signed off. Run 06's whole sign-off had not reached its verdict when this landed, because DRC, the static IR drop and the record were still running, so those three are not judged yet and runs/signoff.csv is not written. The
+The design is not signed off. Run 06's whole sign-off ended SIGNOFF FAIL, with 24 checks passed (DRC and LVS among them), rtl failed before the slot store was listed as retimed, and power, ir, parasitics and electrical failed; its figures are in runs/signoff.csv. The
 open items are in signoff/pending, each with its figure:
 
 - eight scan-data and buffer pins over the 1.2 ns slew limit at the slow corner;
 - 24 nets that extraction leaves without full parasitics, though the routing
-  check finds no open on them;
+  check finds no open on them, and power and IR drop stopped by the same fault:
+  the extracted file names a net after the scan output gates, whose instance
+  names hold brackets;
 - placed timing before the clock tree misses the plan's -0.42 ns bound on
   register-bus nets that the tree stage's repair then meets.
 
