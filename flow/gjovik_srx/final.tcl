@@ -2,7 +2,7 @@ source flow/gjovik_srx/setup.tcl
 
 # DESIGN
 read_libraries $timing_corners
-read_db $flow_dir/route/gjovik_srx.odb
+read_db $flow_dir/eco/gjovik_srx.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -32,7 +32,8 @@ save_stage final
 # CHECKS
 drt::check_drc -output_file $flow_dir/final/drc.rpt
 check_antennas -report_file $flow_dir/final/antennas.txt
-write_report $flow_dir/final/wiring.txt check_wiring
+source $::env(PNR_HOOKS)
+report_routed_wiring $flow_dir/final/wiring.txt
 report_wire_length -summary -detailed_route
 
 # TIMING ON EXTRACTED WIRES

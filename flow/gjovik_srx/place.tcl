@@ -21,8 +21,15 @@ global_connect
 with_test_nets {buffer_ports -inputs -outputs}
 
 # REPAIR AND LEGALIZATION
+# One pass of the design repair leaves weak gates on the long register-bus
+# and frame-store nets (slews up to 2 ns), so a second pass follows, and the
+# setup repair then sizes what the clock tree will not change.
 estimate_parasitics -placement
 repair_design_with_test_nets
+detailed_placement
+estimate_parasitics -placement
+repair_design_with_test_nets
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

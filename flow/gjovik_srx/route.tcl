@@ -48,9 +48,8 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 # REPAIR ON EXTRACTED WIRES
 # Extracted wires move the clock arrivals away from the estimates, so setup
 # and hold are checked and repaired once more on them.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules] \
-  -route_args [list -droute_time_limit $route_time_limit]
+source $::env(PNR_HOOKS)
+repair_on_extracted_wires $setup_margin $hold_margin $platform_dir/IHP_rcx_patterns.rules $route_time_limit
 check_antennas -report_file $flow_dir/route/antennas.txt
 
 report_stage route

@@ -167,7 +167,7 @@ proc stitch_chain {index flops} {
       odb::dbInst_destroy $driver
     }
   }
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_output_gate] "scan_out_gate\[$index\]"]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_output_gate] "scan_out_gate_$index"]
   [$gate findITerm A] connect [$block findNet scan_en]
   [$gate findITerm B] connect $previous
   [$gate findITerm X] connect $scan_out

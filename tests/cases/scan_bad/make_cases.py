@@ -23,7 +23,10 @@ def sed_replacement(text):
     return re.sub(r"([\\&/])", r"\\\1", text)
 
 
+# Verilog escapes a name only when it holds more than letters, digits and _.
 def instance_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name):
+        return f" {name} "
     return f" \\{name} "
 
 
