@@ -14,11 +14,11 @@ set_case_analysis 0 [get_ports {scan_in*}]
 source constraints/gjovik_srx_common.sdc
 
 # RESET SYNCHRONIZERS
-# Both resets are asynchronous. They reach only the synchronizer stages, also
-# through the FIFO reset gate that feeds both domains, and each is bounded to
-# one core period without a hold check.
+# Both resets are asynchronous. They reach only the stages of the reset
+# synchronizers, the core reset one on each clock and the radio reset one on
+# rf_clk, and each is bounded to one core period without a hold check.
 set reset_ports [get_ports {core_rst_n rf_rst_n}]
-set reset_stages [get_pins {u_clk_rst*stage*/RESET_B}]
+set reset_stages [get_pins {u_clk_rst*_rst*stage*/RESET_B}]
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock rf_clk 0.0 [get_ports rf_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $reset_stages

@@ -88,3 +88,35 @@ in doc/verification.rst, runs in runs/).
      - The plan states the range; a larger error is corrected in the documents; the
        filter response at the chosen length is in the reference model.
      - first synthesis's cell count in runs/; model/filter_coef.py
+   * - C1
+     - ``rf_rst_n`` alone cleared ``core_clk`` flops of the FIFO's read side
+       (``smp_valid``, read pointer, write-pointer synchronizer)
+       asynchronously while the filter kept running, so a core flop could see
+       ``smp_valid`` change at its edge.
+     - serious
+     - The radio reset clears only its own synchronizer on ``rf_clk``; two more
+       flops then stop the capture synchronously and set the drop flag. The
+       core reset alone clears both FIFO sides, through a synchronizer on each
+       clock. Samples already written are still read, and the next one carries
+       the gap flag.
+     - ``make check-resets`` on the synthesized netlist (bad case in
+       ``make check-resets-bad``); bench run ``reset_rf``; ``make reset-xsim``
+   * - C2
+     - Registering ``dsp_ready`` and ``lc_msg_out_ready`` at the port, as the
+       rule for every input asks, would repeat or lose words on both output
+       streams.
+     - minor
+     - None needed: both act on their output registers in the cycle they
+       arrive. The interface states the exception, and each keeps its
+       interface's input delay.
+     - bench runs ``frames`` and ``models`` (ready after valid, every other
+       cycle, held high)
+   * - C4
+     - After a core reset the status table's SRAM keeps stale or random rows,
+       and ``lc_msg_in_ready`` rose three cycles after the release, while the
+       64 rows were still being cleared.
+     - minor
+     - ``lc_msg_in_ready`` stays low until the last row is written (67th edge
+       after the release); events already waited for the clear.
+     - bench run ``reset_core`` (a frame held across the reset, relayed
+       again); ``make reset-xsim`` (stale rows at power-up)

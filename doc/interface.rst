@@ -55,22 +55,37 @@ port                          dir    width   use
 A transfer on a valid/ready pair takes place at a rising edge of ``core_clk``
 where both are high. A sender keeps valid and data unchanged until the transfer.
 
+Every input is registered at the port, except ``dsp_ready`` and
+``lc_msg_out_ready``. Each of these acts on its output register (``dsp_*`` or
+``lc_msg_out_*``) in the cycle it arrives, because a ready delayed by a register
+would repeat or lose a word. Their input budget is that of their interface.
+
 Resets
 ------
 
-Each reset acts on its own clock domain. ``core_rst_n`` and ``rf_rst_n`` are
-asserted asynchronously and released through a two-stage synchronizer of their
-own domain. With ``test_mode`` high the synchronizers are bypassed.
+``core_rst_n`` and ``rf_rst_n`` are asserted asynchronously and released
+through two-stage synchronizers. The core reset acts on the core logic and the
+sample FIFO, and the radio reset on the radio capture alone. With ``test_mode``
+high the synchronizers are bypassed.
 
 - While ``core_rst_n`` is low, ``reg_ack``, ``lc_msg_in_ready``,
   ``lc_msg_out_valid``, ``dsp_valid``, ``lc_hop_valid`` and
   ``lc_status_valid`` are low, and every register holds its reset value.
-  The radio side drops every sample, because the sample FIFO is held empty.
-- While ``rf_rst_n`` is low, the sample FIFO is held empty on both sides, so
-  the core sees no sample. The core logic keeps running and treats the gap as
-  a lost signal: a packet in reception fails its check.
-- After either reset is released, the first sample written to the FIFO is the
+  The core reset clears both sides of the sample FIFO, so the radio side drops
+  every sample.
+- ``rf_rst_n`` alone only stops the radio capture. Samples already in the FIFO
+  are still read by the core, and the core logic keeps running. The missing
+  samples act as a lost signal, so a packet in reception fails its check.
+- The capture stops at the third rising edge of ``rf_clk`` after ``rf_rst_n``
+  falls and takes samples again from the fifth rising edge after it rises. The
+  first sample written after a radio reset carries the gap flag, so it counts
+  in ``SAMPLE_GAPS`` and sets the interrupt flag ``gap``.
+- After a core reset is released, the first sample written to the FIFO is the
   first one that the core reads. No stale sample is read.
+- After a core reset the status table is cleared, one row a cycle, and
+  ``lc_msg_in_ready`` stays low until the last row is written. It rises at the
+  67th rising edge of ``core_clk`` after the release at the port, so a message
+  waiting then is taken at the 68th.
 - A frame cut short on the DSP port by a core reset is not completed. The DSP
   recognizes the next frame by ``dsp_first`` and drops the partial one.
 - The first access after release is taken: a register request raised in the
@@ -158,8 +173,8 @@ available 0 marks the frame lost when it is 0 to 63 frames ahead of the delivery
 point and is neither good nor being merged; otherwise it changes nothing. An
 ``ANSWER`` with available 1 changes nothing, and the relayed copy is handled as
 any other.
-``lc_msg_in_ready`` is high whenever the two-entry input buffer has room and the
-core is out of reset.
+``lc_msg_in_ready`` is high whenever the two-entry input buffer has room, the
+core is out of reset and the status table has been cleared after it.
 
 To the primary (``lc_msg_out``):
 

@@ -253,7 +253,7 @@ nor being merged; otherwise it changes nothing. ``FRAME_BASE`` is taken only
 while no entry is in use (``STATUS[7:0]`` zero); a write sets H and clears the
 status table. After a core reset the tracker clears the 64 rows of the status
 table, one a cycle, before it takes the first event, because the SRAM keeps its
-contents through a reset.
+contents through a reset. ``lc_msg_in_ready`` stays low meanwhile.
 
 Status table. The 64x64 SRAM holds, for frame numbers F mod 64: the frame number,
 state (empty, merging, good, lost, delivered), the entry that holds it, and the
@@ -325,11 +325,20 @@ clock          source     period (func)   period (shift)   sinks
 =============  =========  ==============  ===============  =========================================
 
 The two clocks are asynchronous. The crossings are the sample FIFO (Gray pointers
-through two-stage synchronizers, data qualified by them), the reset
-synchronizers and the FIFO reset, which is the AND of both port resets and is
-released through a synchronizer in each domain. Each crossing and asynchronous
-input is bounded by ``set_max_delay -ignore_clock_latency`` of one core period,
-with ``set_false_path -hold``.
+through two-stage synchronizers, data qualified by them) and the reset
+synchronizers. Each crossing and asynchronous input is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period, with
+``set_false_path -hold``.
+
+The core reset is released through one synchronizer on each clock: on
+``core_clk`` for the core logic and the FIFO's read side, and on ``rf_clk`` for
+the FIFO's write side, its read-pointer synchronizer and the capture registers.
+Both sides of the FIFO are cleared together, so no pointer jumps while the other
+side runs. The radio reset clears only a synchronizer of its own on ``rf_clk``.
+Because its assertion is not aligned with the clock, its output passes two more
+``rf_clk`` flops, and the result clears the capture synchronously and sets the
+FIFO's drop flag. No ``core_clk`` flop sees ``rf_rst_n``, and samples already
+written are still read.
 
 Three clock gates (``sg13g2_slgcp_1`` behind ``srx_clock_gate``) stop the
 receive path while no slot is searched or received, the combiner between merges

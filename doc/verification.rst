@@ -40,8 +40,8 @@ sampled at the next rising edge in any simulator. Driven from the command
 process at the rising edge, an input was sampled by the block at that same
 edge under Verilator, one cycle early. The test-mode pulse raises ``test_mode``
 for 34 cycles and pulls ``rf_rst_n`` low for 1.5 ns inside the low half of one
-``core_clk`` cycle, so no ``core_clk`` edge falls within it and the core side of
-the sample FIFO sees it only through its asynchronous reset.
+``core_clk`` cycle. It clears only the radio reset synchronizer, and no
+``rf_clk`` edge falls within it, so the capture never stops and no gap counts.
 
 The monitors check on every rising edge:
 
@@ -57,7 +57,9 @@ The monitors check on every rising edge:
   took the request, and at no other time; ``reg_rdata`` is zero outside it;
   back-to-back accesses take six cycles;
 - ``dsp_*`` and ``lc_msg_out_*``, which must hold valid and data until taken,
-  and ``lc_msg_in_ready``, which must be high 200 cycles after the last message;
+  and ``lc_msg_in_ready``, which must be high 200 cycles after the last message
+  and low for the first 66 edges after a core reset is released (the status
+  table clear);
 - ``scan_out``, which must stay zero with ``scan_en`` low;
 - the control outputs (``reg_ack``, ``reg_irq``, ``lc_msg_in_ready``,
   ``lc_msg_out_valid``, ``dsp_valid``, ``dsp_first``, ``dsp_last``,
@@ -126,27 +128,32 @@ run                 what it checks                                            co
                     during a computation restarts it; addresses and map are
                     sampled with the strobe; ``HOP_LAST``
 ``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,      335,157   1.8 s
-                    unsupported type; empty payload; a late relay copy as     tracker rules
-                    ``DUPLICATE``; a strobe during reception
+                    unsupported type; empty payload; a late relay copy as     tracker rules,
+                    ``DUPLICATE``; a strobe during reception                  C2
                     (``SLOT_MISSED``) and during a search; a merge under
-                    uneven sample spacing
+                    uneven sample spacing; DSP ready raised only in the
+                    cycle after valid, then every other cycle
 ``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map      168,528   0.9 s
                     limit, attempts 1 to 5, then an ``ANSWER`` without a
                     copy gives ``LOST``); ``CTRL.request_en`` off (no
                     request, the deadline gives ``LOST``); ``CTRL.rx_en``
                     off (strobes give channels only)
-``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7        211,130   1.3 s
-                    frame (three of its words taken); a register write in
-                    the first cycle after the synchronized reset, a message
-                    and a slot strobe after it; frames after the reset start
-                    with a header word and reuse the numbers delivered
-                    before it; ``SAMPLE_GAPS`` stays zero
-``reset_rf``        radio reset in the payload of a phone copy (the copy      R1                145,710   1.1 s
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4    283,041   1.7 s
+                    frame (three of its words taken), with frame 3 held
+                    behind the missing frame 2; a register write in the
+                    first cycle after the synchronized reset, a message
+                    taken as soon as the status table is cleared, and a
+                    slot strobe; frames after the reset start with a header
+                    word and reuse the numbers delivered or held before it
+                    (3 relayed again, then 2, each delivered once and in
+                    order); ``SAMPLE_GAPS`` stays zero
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1            145,732   1.1 s
                     fails, the relay copy serves); radio reset before a
-                    packet whose first sample comes in the first ``rf_clk``
-                    cycle after the synchronized reset; a third in an idle
-                    gap; a pulse in test mode that no clock edge sees; no
-                    sample gap counted, no gap interrupt
+                    packet whose first sample comes at the first ``rf_clk``
+                    edge that the capture takes again; a third in an idle
+                    gap; a pulse in test mode that no clock edge sees;
+                    exactly one sample gap counted for each radio reset, and
+                    the gap interrupt
 ``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5            449,743   3.0 s
                     arrive and the DSP stalls: three requests, the deadline,
                     frame 5 merged from entries 3 and 4, frame 6's phone
@@ -171,14 +178,16 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   483,639   2.6 s
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   483,458   2.6 s
                     copy again for a frame good and not delivered (S1); an    S8, S9
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
                     the primary relaying the phone's retransmission (S9); a
                     relay copy 70 frames ahead (S4); numbers round the
                     whole 256 after lost frames at each quarter, and frame
-                    0x07 relayed again (S6)
+                    0x07 relayed again (S6), with DSP and side-link ready
+                    raised only in the cycle after valid, then every other
+                    cycle (C2)
 ``deadline_race``   eight phone copies stored while the deadline sweep        tracker           579,184   3.6 s alone
                     takes their entries' ages: each stays held (the           deadline
                     ``STATUS`` count of entries in use after each copy)
@@ -356,3 +365,13 @@ Not covered
 - A payload too long for a slot (unfit for merging).
 - Scan shift, which the project's scan simulation covers, and test mode beyond
   the radio reset pulse in ``reset_rf``.
+- A status table holding random rows at power-up, which the bench cannot set
+  from the ports. The four-state reset simulation (``make reset-xsim``) fills
+  the SRAM model with rows that mark frames 0 to 3 delivered, good, merging and
+  lost, and checks that no message is taken before every row is cleared and
+  that two ``ANSWER`` messages waiting from the release give the lost-frame
+  markers of frames 0 and 1, in order. It also holds ``rf_rst_n`` low alone
+  while the core answers a register read.
+- The radio reset's timing inside the block. Which flops ``rf_rst_n`` reaches is
+  checked on the synthesized netlist instead (``make check-resets``, with its
+  bad case in ``make check-resets-bad``).

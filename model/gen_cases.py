@@ -49,6 +49,8 @@ OPTIONAL = 0x40           # an expected result that the interface allows but doe
 DSP_STALL = 0
 DSP_READY = 1
 DSP_PATTERN = 2
+DSP_AFTER_VALID = 3     # ready only in the cycle after valid is seen
+DSP_ALTERNATE = 4       # ready every other cycle
 
 # REGISTER MAP: address -> (name, access, reset value, defined bits)
 REGISTERS = {
@@ -408,11 +410,16 @@ class Run:
         self.time += cycles + 3
         self.registers = {address: reset for address, (_, _, reset, _) in REGISTERS.items()}
         self.extra_counters = {"SLOT_MISSED": 0, "MSG_ERRORS": 0}
+        self.gap_range = None
         self.tracker.reset(self.time)
 
     def reset_rf(self, cycles):
         self.command(OP_RESET_RF, cycles)
-        self.time += (cycles + 3) * 31.25 / m.CORE_PERIOD_NS
+        self.time += (cycles + 5) * 31.25 / m.CORE_PERIOD_NS
+        # The first sample written after a radio reset carries the gap flag
+        low, high = self.gap_range or (0, 0)
+        self.gap_range = (low + 1, high + 1)
+        self.tracker.irq |= 8
 
     def rf_pulse(self, hold=32):
         self.command(OP_RF_PULSE, hold)
@@ -737,14 +744,16 @@ def run_frames():
     relay_zero = fr.relay(0, p)
     fr.send(relay_zero)
 
-    # Basic-rate phone copy
+    # Basic-rate phone copy, with the DSP raising ready only in the cycle after it sees valid
+    run.dsp(DSP_AFTER_VALID)
     run.write("CTRL", 0x1D)
     p = fr.phone(fr.user(3), ptype=m.TYPE_DH3, edr=False)
     fr.send(p)
     run.write("CTRL", 0x1F)
     fr.send(fr.relay(1, p, ptype=m.TYPE_3DH1))
 
-    # Header check failure and an unsupported type on the phone link
+    # Header check failure and an unsupported type on the phone link, with ready every other cycle
+    run.dsp(DSP_ALTERNATE)
     p = fr.phone(fr.user(2), header_errors=[8])
     fr.send(p)
     fr.send(fr.relay(2, p, phone_clk=p.clk))
@@ -753,6 +762,7 @@ def run_frames():
     fr.send(fr.relay(3, p, phone_clk=p.clk))
 
     # Empty payload, then a late relay copy of frame 0
+    run.dsp(DSP_PATTERN)
     p = fr.phone(b"")
     fr.send(p)
     fr.send(fr.relay(4, p))
@@ -828,6 +838,12 @@ def run_reset_core():
     run.wait_code(m.EV_RELAY_OK, 2)
     run.settle(400)
 
+    # Frame 3 held behind the missing frame 2, with requests off: the stalled frame 1 may let H move on
+    run.write("CTRL", 0x0F)
+    user3 = fr.user(5)
+    fr.send(fr.relay(0x03, None, user=user3))
+    run.settle(400)
+
     # Core reset in the middle of the next phone packet
     p = fr.phone(fr.user(8), errors=weak([44]))
     run.receive(p, p.clk, 0, wait=False, model=False)
@@ -850,6 +866,10 @@ def run_reset_core():
     p = fr.phone(fr.user(3))
     fr.send(p)
     fr.send(fr.relay(0x01, p))
+
+    # The primary relays frame 3 again and then frame 2: each is delivered once, in order
+    fr.send(fr.relay(0x03, None, user=user3))
+    fr.send(fr.relay(0x02, None, user=fr.user(6)))
     run.finish()
     return run
 
@@ -886,7 +906,7 @@ def run_reset_rf():
     run.wait(300)
     run.reset_rf(24)
 
-    # A pulse in test mode, which no clock edge sees: the FIFO restarts empty and counts no gap
+    # A pulse in test mode, which no clock edge sees: only the radio reset chain is cleared, and no gap counts
     run.wait(300)
     run.rf_pulse()
     run.wait(3000)
@@ -1167,6 +1187,13 @@ def run_models():
     answer_request(0xC8)
     fr.send(fr.relay(0x07, None, user=fr.user(3)))
     for number in range(0xC9, 0x107):
+        # The DSP and the primary raise ready only in the cycle after valid, then every other cycle
+        if number == 0xC9:
+            run.dsp(DSP_AFTER_VALID)
+            run.command(OP_MSG_OUT_READY, DSP_AFTER_VALID)
+        elif number == 0xE8:
+            run.dsp(DSP_ALTERNATE)
+            run.command(OP_MSG_OUT_READY, DSP_ALTERNATE)
         answer_request(number & 0xFF)
     run.finish(settle_entries=False)
     return run

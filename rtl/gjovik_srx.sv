@@ -48,8 +48,8 @@ module gjovik_srx #(
 
   // CLOCKS AND RESETS
   logic core_rst_sync_n;    // core domain
-  logic fifo_rd_rst_n;      // sample FIFO, core side
-  logic rf_rst_sync_n;      // radio domain and FIFO write side
+  logic fifo_wr_rst_n;      // sample FIFO, radio side
+  logic radio_stop;         // radio reset, on rf_clk
   logic rx_clk;             // receive path, gated
   logic comb_clk;           // combiner, gated
   logic hop_clk;            // hop kernel, gated
@@ -68,8 +68,8 @@ module gjovik_srx #(
     .comb_clk_en     (comb_clk_en),
     .hop_clk_en      (hop_clk_en),
     .core_rst_sync_n (core_rst_sync_n),
-    .fifo_rd_rst_n   (fifo_rd_rst_n),
-    .rf_rst_sync_n   (rf_rst_sync_n),
+    .fifo_wr_rst_n   (fifo_wr_rst_n),
+    .radio_stop      (radio_stop),
     .rx_clk          (rx_clk),
     .comb_clk        (comb_clk),
     .hop_clk         (hop_clk)
@@ -161,12 +161,13 @@ module gjovik_srx #(
 
   srx_rx_cdc u_rx_cdc (
     .rf_clk        (rf_clk),
-    .rf_rst_n      (rf_rst_sync_n),
+    .fifo_wr_rst_n (fifo_wr_rst_n),
+    .radio_stop    (radio_stop),
     .rf_i          (rf_i),
     .rf_q          (rf_q),
     .rf_valid      (rf_valid),
     .core_clk      (core_clk),
-    .fifo_rd_rst_n (fifo_rd_rst_n),
+    .rst_n         (core_rst_sync_n),
     .smp_valid     (smp_valid),
     .smp_i         (smp_i),
     .smp_q         (smp_q),

@@ -10,20 +10,16 @@ module srx_clk_rst (
   input  logic comb_clk_en,
   input  logic hop_clk_en,
   output logic core_rst_sync_n,
-  output logic fifo_rd_rst_n,
-  output logic rf_rst_sync_n,
+  output logic fifo_wr_rst_n,
+  output logic radio_stop,
   output logic rx_clk,
   output logic comb_clk,
   output logic hop_clk
 );
 
   // RESETS
-  // Either reset clears both sides of the sample FIFO, so neither side can
-  // read stale pointers after the other side alone was reset.
-  logic fifo_rst_n;
-
-  assign fifo_rst_n = core_rst_n & rf_rst_n;
-
+  // The core reset clears both sides of the sample FIFO, released through a
+  // synchronizer in each domain.
   srx_reset_sync u_core_rst (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
@@ -31,18 +27,36 @@ module srx_clk_rst (
     .rst_out_n (core_rst_sync_n)
   );
 
-  srx_reset_sync u_fifo_rd_rst (
-    .clk       (core_clk),
-    .rst_in_n  (fifo_rst_n),
+  srx_reset_sync u_fifo_wr_rst (
+    .clk       (rf_clk),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (fifo_rd_rst_n)
+    .rst_out_n (fifo_wr_rst_n)
   );
+
+  // RADIO RESET
+  // The radio reset clears only this chain. Its assertion is not aligned with
+  // rf_clk, so two more flops synchronize it before it stops the capture. No
+  // other flop sees rf_rst_n.
+  logic rf_rst_sync_n;
+  logic radio_held;
 
   srx_reset_sync u_rf_rst (
     .clk       (rf_clk),
-    .rst_in_n  (fifo_rst_n),
+    .rst_in_n  (rf_rst_n),
     .test_mode (test_mode),
     .rst_out_n (rf_rst_sync_n)
+  );
+
+  assign radio_held = ~rf_rst_sync_n;
+
+  srx_sync_ff #(
+    .WIDTH (1)
+  ) u_radio_stop (
+    .clk   (rf_clk),
+    .rst_n (fifo_wr_rst_n),
+    .d     (radio_held),
+    .q     (radio_stop)
   );
 
   // CLOCK GATES

@@ -1,12 +1,13 @@
 // Radio sample capture and the eight-sample FIFO from rf_clk to core_clk.
 module srx_rx_cdc (
   input  logic       rf_clk,
-  input  logic       rf_rst_n,
+  input  logic       fifo_wr_rst_n,
+  input  logic       radio_stop,
   input  logic [7:0] rf_i,
   input  logic [7:0] rf_q,
   input  logic       rf_valid,
   input  logic       core_clk,
-  input  logic       fifo_rd_rst_n,
+  input  logic       rst_n,
   output logic       smp_valid,
   output logic [7:0] smp_i,
   output logic [7:0] smp_q,
@@ -23,13 +24,13 @@ module srx_rx_cdc (
   logic [7:0] capture_i;
   logic [7:0] capture_q;
 
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
-    if (!rf_rst_n) begin
+  always_ff @(posedge rf_clk or negedge fifo_wr_rst_n) begin
+    if (!fifo_wr_rst_n) begin
       capture_valid <= 1'b0;
       capture_i     <= '0;
       capture_q     <= '0;
     end else begin
-      capture_valid <= rf_valid;
+      capture_valid <= rf_valid & ~radio_stop;
       if (rf_valid) begin
         capture_i <= rf_i;
         capture_q <= rf_q;
@@ -53,18 +54,22 @@ module srx_rx_cdc (
   assign write_bin_next = write_bin + 4'd1;
   assign full           = write_gray == {~read_gray_rf[3:2], read_gray_rf[1:0]};
 
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
-    if (!rf_rst_n) begin
+  // A radio reset marks a gap for the first sample written after it, while
+  // the samples already written stay in the FIFO for the core.
+  always_ff @(posedge rf_clk or negedge fifo_wr_rst_n) begin
+    if (!fifo_wr_rst_n) begin
       entry      <= '0;
       write_gray <= '0;
       dropped    <= 1'b0;
-    end else if (capture_valid) begin
-      if (full) begin
-        dropped <= 1'b1;
-      end else begin
+    end else begin
+      if (capture_valid && !full) begin
         entry[write_bin[2:0]] <= {dropped, capture_i, capture_q};
         write_gray            <= write_bin_next ^ (write_bin_next >> 1);
-        dropped               <= 1'b0;
+      end
+      if (radio_stop || (capture_valid && full)) begin
+        dropped <= 1'b1;
+      end else if (capture_valid) begin
+        dropped <= 1'b0;
       end
     end
   end
@@ -81,7 +86,7 @@ module srx_rx_cdc (
     .WIDTH (4)
   ) u_write_sync (
     .clk   (core_clk),
-    .rst_n (fifo_rd_rst_n),
+    .rst_n (rst_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
@@ -97,15 +102,15 @@ module srx_rx_cdc (
     .WIDTH (4)
   ) u_read_sync (
     .clk   (rf_clk),
-    .rst_n (rf_rst_n),
+    .rst_n (fifo_wr_rst_n),
     .d     (read_gray),
     .q     (read_gray_rf)
   );
 
   // The entry is read only after the synchronized write pointer has passed it,
   // so it has been stable for at least two core cycles.
-  always_ff @(posedge core_clk or negedge fifo_rd_rst_n) begin
-    if (!fifo_rd_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_gray  <= '0;
       wait_count <= '0;
       smp_valid  <= 1'b0;

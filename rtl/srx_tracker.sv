@@ -227,10 +227,12 @@ module srx_tracker (
   logic [7:0] request_frame;
   logic [3:0] request_attempt;
   logic       request_free;
+  logic       table_clearing;     // status table cleared after a reset
 
   srx_trk_link u_link (
     .clk              (clk),
     .rst_n            (rst_n),
+    .table_clearing   (table_clearing),
     .lc_msg_in_data   (lc_msg_in_data),
     .lc_msg_in_valid  (lc_msg_in_valid),
     .lc_msg_in_ready  (lc_msg_in_ready),
@@ -314,6 +316,7 @@ module srx_tracker (
     .frame_base_written (frame_base_written),
     .cfg_frame_base     (cfg_frame_base),
     .restart            (restart),
+    .clearing           (table_clearing),
     .mg_done            (mg_done),
     .mg_pass            (mg_pass),
     .mg_frame           (mg_frame),

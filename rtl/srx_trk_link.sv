@@ -2,6 +2,7 @@
 module srx_trk_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_clearing,
 
   input  logic [31:0] lc_msg_in_data,
   input  logic        lc_msg_in_valid,
@@ -27,7 +28,8 @@ module srx_trk_link (
   localparam logic [3:0] TYPE_REQUEST = 4'h8;
 
   // INPUT BUFFER
-  // Only the type and the answer fields are kept.
+  // Only the type and the answer fields are kept. No message is taken while
+  // the status table is cleared after a core reset.
   logic [1:0][3:0] entry_type;
   logic [1:0][8:0] entry_fields;
   logic            write_index;
@@ -65,7 +67,7 @@ module srx_trk_link (
       write_index <= write_index ^ accept;
       read_index <= read_index ^ pop;
       used <= used_next;
-      lc_msg_in_ready <= used_next != 2'd2;
+      lc_msg_in_ready <= (used_next != 2'd2) & ~table_clearing;
     end
   end
 

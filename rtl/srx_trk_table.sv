@@ -7,6 +7,7 @@ module srx_trk_table (
   input  logic             frame_base_written,
   input  logic [7:0]       cfg_frame_base,
   output logic             restart,
+  output logic             clearing,
 
   input  logic             mg_done,
   input  logic             mg_pass,
@@ -120,6 +121,15 @@ module srx_trk_table (
   assign pipeline_empty = stage_valid == 4'd0;
   assign clear_start = clear_wait & pipeline_empty;
   assign restart = clear_start;
+
+  // The side link takes no message until the clear after a reset is done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+    end else if (clear_run && clear_row == 6'd63) begin
+      clearing <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,6 +22,8 @@ step() {
 }
 
 step function make function
+step resets make check-resets
+step resets-bad make check-resets-bad
 step place make place-ci
 step equiv make equiv
 step early make early

@@ -37,7 +37,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 scheme = "reset"
 from = ["core_rst_n", "rf_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a two-stage synchronizer in its domain; their AND clears both sides of the sample FIFO"
+reason = "asynchronous resets; the core reset is released through a two-stage synchronizer on each clock and clears both sides of the sample FIFO, the radio reset reaches only its own synchronizer on rf_clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -98,6 +98,25 @@ module gjovik_srx_tb;
     .scan_out         (scan_out)
   );
 
+  // SIDE-LINK INPUT AFTER A CORE RESET
+  // lc_msg_in_ready stays low while the status table is cleared, 64 rows one a cycle after the two
+  // synchronizer edges, and rises at the 67th edge after the release
+  localparam int TABLE_CLEAR_EDGES = 66;
+  bit     table_check;       // a core reset was released and lc_msg_in_ready has not risen since
+  longint table_released;
+
+  always @(posedge core_clk) begin
+    if (table_check && core_rst_n && lc_msg_in_ready === 1'b1) begin
+      table_check = 1'b0;
+      if (cycle - table_released <= TABLE_CLEAR_EDGES) begin
+        fail($sformatf("lc_msg_in_ready high %0d cycles after the core reset, before the status table is cleared",
+                       cycle - table_released));
+      end else if (lc_msg_in_valid === 1'b1) begin
+        $display("a waiting side-link message is taken %0d cycles after the core reset", cycle - table_released);
+      end
+    end
+  end
+
   // RUN DATA
   string test_name;
   logic [63:0] cmd_mem [CMD_WORDS];
@@ -155,7 +174,7 @@ module gjovik_srx_tb;
   bit     msg_valid_r;
   int     msg_quiet;         // cycles since a message was last offered
   logic [31:0] msg_data_r;
-  int     dsp_mode;
+  int     dsp_mode;          // ready 0 low, 1 high, 2 random, 3 the cycle after valid, 4 every other cycle
   int     dsp_stall_after;
   int     out_mode;
   logic [15:0] dsp_lfsr;
@@ -482,6 +501,8 @@ module gjovik_srx_tb;
       case (dsp_mode)
         0: dsp_ready <= 1'b0;
         1: dsp_ready <= 1'b1;
+        3: dsp_ready <= dsp_valid && !dsp_ready;
+        4: dsp_ready <= !dsp_ready;
         default: dsp_ready <= dsp_lfsr[0] | dsp_lfsr[3];
       endcase
     end
@@ -521,6 +542,8 @@ module gjovik_srx_tb;
     case (out_mode)
       0: lc_msg_out_ready <= 1'b0;
       1: lc_msg_out_ready <= 1'b1;
+      3: lc_msg_out_ready <= lc_msg_out_valid && !lc_msg_out_ready;
+      4: lc_msg_out_ready <= !lc_msg_out_ready;
       default: lc_msg_out_ready <= out_lfsr[1] | out_lfsr[5];
     endcase
   end
@@ -621,6 +644,8 @@ module gjovik_srx_tb;
     repeat (low_cycles) @(negedge core_clk);
     core_rst_n = 1'b1;
     quiet_edges = 3;
+    table_check = 1'b1;
+    table_released = cycle;
     // Two synchronizer edges; what the caller drives next is sampled at the first edge out of reset
     @(posedge core_clk);
     @(posedge core_clk);
@@ -632,14 +657,15 @@ module gjovik_srx_tb;
     rf_rst_n = 1'b0;
     repeat (low_cycles) @(negedge rf_clk);
     rf_rst_n = 1'b1;
-    // A sample in the first rf_clk cycle after the synchronized reset ends
-    @(posedge rf_clk);
+    // A sample at the first rf_clk edge that the capture takes again: two synchronizer edges and two
+    // more that bring the release to the capture
+    repeat (3) @(posedge rf_clk);
     @(negedge rf_clk);
     force_sample = 1'b1;
     @(negedge core_clk);
   endtask
 
-  // A radio reset pulse in test mode, where it reaches both sides of the sample FIFO straight from the port.
+  // A radio reset pulse in test mode, where it reaches the radio reset chain straight from the port.
   // It is placed in the low half of a core cycle, so no core_clk edge samples it.
   task automatic rf_pulse_test_mode(input int hold_cycles);
     @(negedge core_clk);
@@ -754,7 +780,7 @@ module gjovik_srx_tb;
           @(negedge core_clk);
         end
         8'h09: begin
-          dsp_mode = int'(word[1:0]);
+          dsp_mode = int'(word[2:0]);
           dsp_stall_after = (word[31:8] == 24'hFFFFFF) ? -1 : int'(word[31:8]);
         end
         8'h0B: begin
@@ -767,7 +793,7 @@ module gjovik_srx_tb;
           rf_pulse_test_mode(int'(word[31:0]));
         end
         8'h0D: begin
-          out_mode = int'(word[1:0]);
+          out_mode = int'(word[2:0]);
         end
         8'h0E: begin
           wait_until_drained("waiting for the expected results");
@@ -830,6 +856,8 @@ module gjovik_srx_tb;
     max_errors = 1;
     started = 1'b0;
     quiet_edges = 0;
+    table_check = 1'b0;
+    table_released = 0;
     for (int s = 0; s < STREAMS; s++) begin
       stream_ptr[s] = 0;
     end
@@ -910,6 +938,8 @@ module gjovik_srx_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     quiet_edges = 3;
+    table_check = 1'b1;
+    table_released = cycle;
     repeat (6) @(posedge core_clk);
 
     run_commands();

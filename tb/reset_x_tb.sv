@@ -55,6 +55,56 @@ module reset_x_tb;
   int errors = 0;
   int checked = 0;
 
+  // STALE STATUS TABLE
+  // Rows that a power-up could leave: frame 0 delivered, frame 1 good in entry 5, frame 2 merging with
+  // entries 3 and 6, frame 3 lost, and random rows elsewhere.
+  task automatic fill_status_table();
+    logic [63:0] junk;
+    junk = 64'h9E37_79B9_7F4A_7C15;
+    for (int row = 0; row < 64; row++) begin
+      junk = {junk[62:0], junk[63] ^ junk[62] ^ junk[60] ^ junk[59]};
+      dut.u_tracker.u_status.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row] = junk;
+    end
+    dut.u_tracker.u_status.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[0] = {47'h0, 3'd0, 3'd0, 3'd4, 8'h00};
+    dut.u_tracker.u_status.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[1] = {47'h0, 3'd0, 3'd5, 3'd2, 8'h01};
+    dut.u_tracker.u_status.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[2] = {47'h0, 3'd6, 3'd3, 3'd1, 8'h02};
+    dut.u_tracker.u_status.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[3] = {47'h0, 3'd0, 3'd0, 3'd3, 8'h03};
+  endtask
+
+  // No message is taken before every row is cleared
+  int taken = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && lc_msg_in_valid && lc_msg_in_ready === 1'b1) begin
+      for (int row = 0; row < 64; row++) begin
+        if (dut.u_tracker.u_status.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row] !== 64'h0) begin
+          errors++;
+          $display("XCHECK FAIL at %0t: message taken while status row %0d holds %h", $time, row,
+                   dut.u_tracker.u_status.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row]);
+          break;
+        end
+      end
+      taken++;
+      if (taken == 1) begin
+        $display("first message taken at %0t", $time);
+      end
+    end
+  end
+
+  // The two answers mark frames 0 and 1 lost, and their markers leave in order
+  int markers = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && dsp_valid === 1'b1 && dsp_ready) begin
+      if (markers > 1 || !dsp_first || !dsp_last || (dsp_data & 32'hFFFC_00FF) !== (32'h8000_0000 | markers)) begin
+        errors++;
+        $display("XCHECK FAIL at %0t: DSP word %h first %b last %b, expected the lost marker of frame %0d",
+                 $time, dsp_data, dsp_first, dsp_last, markers);
+      end
+      markers++;
+    end
+  end
+
   task automatic check_known(input string phase);
     if ($isunknown(controls)) begin
       errors++;
@@ -73,12 +123,23 @@ module reset_x_tb;
     repeat (4) @(posedge core_clk);
     #1;
     check_known("in reset");
+    fill_status_table();
+
+    // Two answers wait from the first cycle out of reset
+    lc_msg_in_valid = 1'b1;
+    lc_msg_in_data = 32'h1000_0000;
     core_rst_n = 1'b1;
     rf_rst_n = 1'b1;
     repeat (4) @(posedge core_clk);
     repeat (400) begin
       @(negedge core_clk);
       check_known("after reset");
+      lc_msg_in_data = (taken == 0) ? 32'h1000_0000 : 32'h1000_0001;
+      lc_msg_in_valid = taken < 2;
+    end
+    if (taken != 2 || markers != 2) begin
+      errors++;
+      $display("XCHECK FAIL: %0d answers taken and %0d lost markers sent, 2 of each expected", taken, markers);
     end
 
     // A register read, a slot strobe and a message, so that the state machines move.
@@ -96,11 +157,30 @@ module reset_x_tb;
       check_known("after accesses");
     end
 
+    // The radio reset alone, placed off both clocks' edges; the core keeps answering
+    #3.1;
+    rf_rst_n = 1'b0;
+    repeat (40) begin
+      @(negedge core_clk);
+      check_known("in radio reset");
+    end
+    reg_req = 1'b1;
+    reg_addr = 8'h00;
+    wait (reg_ack);
+    @(negedge core_clk);
+    reg_req = 1'b0;
+    #5.3;
+    rf_rst_n = 1'b1;
+    repeat (200) begin
+      @(negedge core_clk);
+      check_known("after radio reset");
+    end
+
     if (errors == 0) begin
       $display("XCHECK PASS: %0d cycles checked", checked);
     end else begin
-      $display("XCHECK FAIL: %0d of %0d cycles with unknown controls", errors, checked);
-      $error("unknown control outputs");
+      $display("XCHECK FAIL: %0d failed checks in %0d cycles", errors, checked);
+      $error("reset check failed");
     end
     $finish;
   end
