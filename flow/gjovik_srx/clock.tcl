@@ -23,7 +23,7 @@ report_stage cts_tree
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_scan_inputs {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose
 

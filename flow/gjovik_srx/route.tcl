@@ -23,7 +23,7 @@ report_wire_length -summary -global_route
 global_route -start_incremental
 repair_design_with_test_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_scan_inputs {repair_timing -hold -hold_margin $hold_margin}
 # Buffers that the timing repair strings in can leave slow edges behind them.
 repair_design_with_test_nets
 detailed_placement
@@ -49,7 +49,9 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 # Extracted wires move the clock arrivals away from the estimates, so setup
 # and hold are checked and repaired once more on them.
 source $::env(PNR_HOOKS)
-repair_on_extracted_wires $setup_margin $hold_margin $platform_dir/IHP_rcx_patterns.rules $route_time_limit
+with_scan_inputs {
+  repair_on_extracted_wires $setup_margin $hold_margin $platform_dir/IHP_rcx_patterns.rules $route_time_limit
+}
 check_antennas -report_file $flow_dir/route/antennas.txt
 
 report_stage route

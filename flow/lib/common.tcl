@@ -38,6 +38,25 @@ proc repair_design_with_test_nets {} {
   with_test_nets repair_design
 }
 
+# The same case analysis leaves the paths from the scan inputs into the first
+# flop of each chain without a hold check, which shift mode has. For hold
+# repair they arrive as in shift, at the earliest at the mean clock arrival of
+# their chain's clock.
+proc with_scan_inputs {script} {
+  set radio_input [get_ports "scan_in\\\[$::rf_scan_chain\\\]"]
+  set core_inputs {}
+  foreach port [get_ports {scan_in*}] {
+    if {[get_full_name $port] ne [get_full_name $radio_input]} {
+      lappend core_inputs $port
+    }
+  }
+  unset_case_analysis [get_ports {scan_in*}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $core_inputs
+  set_input_delay {*}[at_mean_arrival rf_clk] -min 0.0 $radio_input
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports {scan_in*}]
+}
+
 # STAGE RESULTS
 proc save_stage {stage} {
   set folder $::flow_dir/$stage
