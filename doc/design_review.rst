@@ -88,3 +88,17 @@ in doc/verification.rst, runs in runs/).
      - The plan states the range; a larger error is corrected in the documents; the
        filter response at the chosen length is in the reference model.
      - first synthesis's cell count in runs/; model/filter_coef.py
+   * - C5
+     - A 679-byte 2-DH5 phone copy whose LENGTH reads 167 (the 512 bit wrong)
+       stopped after 171 bytes and stored 1,368 of its 5,464 soft bits, and
+       its LENGTH then disagreed with the relay copy's, so no merge ran. Read
+       as 935 (the 256 bit wrong), reception ran about 1 ms past the packet
+       and missed the next one. The payload header has no check, and the
+       relay header carried no length.
+     - serious
+     - The relay header grows to ten bytes and carries L under its CRC-8;
+       ``LENGTH_R`` is L + 14. A phone copy is received and stored up to its
+       type's maximum and checked at its LENGTH, a LENGTH above the maximum
+       fails it, and a relay copy ends at its L. The merge runs over L when L
+       is within the phone copy's type, and the frame is delivered with L.
+     - bench runs ``workload`` (frames 0xFE and 0xFF) and ``relay_header``

@@ -105,6 +105,10 @@ Slot start
   times of samples. If a packet is being received, the strobe does not affect
   reception, and ``SLOT_MISSED`` counts it. A strobe during a search restarts the
   search with the new kind and clock.
+- A phone packet is received up to its type's maximum payload, whatever its
+  LENGTH says, which ends within the slots that the type occupies. A relay
+  packet is received up to the end of the phone payload that its relay header
+  gives.
 - The slot's clock is sampled with the strobe. It gives the whitening seed and,
   for a phone slot, the copy's clock tag, CLK[17:2].
 
@@ -138,7 +142,7 @@ code  name             detail (``lc_status_info``)
 ====  ===============  ==========================================================
 
 The packet events (0x1 to 0x5, 0x9, 0xD for a copy) come once for each packet
-whose access code was found, when its last payload bit has been checked.
+whose access code was found, when its reception ends.
 
 Side link
 ~~~~~~~~~
@@ -188,6 +192,9 @@ bits     header word
 [30:18]  zero
 [31]     lost: no payload follows
 =======  ==================================================
+
+The length is the phone copy's LENGTH for a frame from the phone copy, and the
+L of the relay header for a frame from the relay copy or from a merge.
 
 Register port
 -------------

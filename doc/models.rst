@@ -36,7 +36,8 @@ protocol:
 - a phone copy: heard or not, kept or not, CRC passed or failed, received or
   missed by the primary, a new frame or a retransmission;
 - a relay copy: heard with its relay header passing or not, kept or not, CRC
-  passed or failed, fit for merging (both fit, LENGTH fields equal) or not;
+  passed or failed, fit for merging (both fit, the relay header's L within the
+  phone copy's type) or not;
 - a merge verdict, a phone copy's deadline, a request with the primary's
   answer (available or not), an answer taken from the input buffer, delivery
   of H as data or as a lost-frame marker;

@@ -77,18 +77,18 @@ starts at the link's UAP, and its polynomial is x^8+x^7+x^5+x^2+x+1:
 The FEC is decided per bit: a header bit is 1 when the sum of its three soft bits
 is greater than zero.
 
-Supported types (TYPE field):
+Supported types (TYPE field), with the largest LENGTH that each carries:
 
-======  ==========  ==========  ==============
-TYPE    edr = 1     edr = 0     payload
-======  ==========  ==========  ==============
-0100    2-DH1       (none)      DQPSK
-1010    2-DH3       (none)      DQPSK
-1110    2-DH5       (none)      DQPSK
-1000    3-DH1       (none)      8DPSK
-1011    3-DH3       DH3         8DPSK / GFSK
-1111    3-DH5       DH5         8DPSK / GFSK
-======  ==========  ==========  ==============
+======  ==========  ==========  ==============  ====================
+TYPE    edr = 1     edr = 0     payload         maximum user bytes
+======  ==========  ==========  ==============  ====================
+0100    2-DH1       (none)      DQPSK           54
+1010    2-DH3       (none)      DQPSK           367
+1110    2-DH5       (none)      DQPSK           679
+1000    3-DH1       (none)      8DPSK           83
+1011    3-DH3       DH3         8DPSK / GFSK    552 / 183
+1111    3-DH5       DH5         8DPSK / GFSK    1021 / 339
+======  ==========  ==========  ==============  ====================
 
 Any other type raises ``HEADER_FAIL`` with the unsupported flag, and its payload is
 not received.
@@ -105,9 +105,9 @@ x^16+x^12+x^5+1: ``fb = c[15] ^ bit; c = (c << 1) ^ (fb ? 16'h1021 : 0)``. The
 payload passes when ``c`` is zero after the 16 CRC bits.
 
 A phone packet's payload is exactly that. A relay packet's payload is a two-byte
-payload header with LENGTH = L + 12, an eight-byte relay header, and the phone's
-payload of L user bytes as the phone sent it (its payload header, user bytes and
-CRC), with no CRC of its own:
+payload header with LENGTH = L + 14 (``LENGTH_R``), a ten-byte relay header, and
+the phone's payload of L user bytes as the phone sent it (its payload header,
+user bytes and CRC), with no CRC of its own:
 
 =====  ==========================================================
 byte   relay header
@@ -115,8 +115,13 @@ byte   relay header
 0      frame number
 1..4   phone clock CLK[27:0] of the relayed copy, bits 31:28 zero
 5..6   acknowledgment state of the primary
-7      CRC-8 over bytes 0 to 6: x^8+x^2+x+1, register starts at 0xFF
+7..8   L, the relayed payload's LENGTH, in bits 9:0; bits 15:10 zero
+9      CRC-8 over bytes 0 to 8: x^8+x^2+x+1, register starts at 0xFF
 =====  ==========================================================
+
+The clock and L are sent least significant byte first. The payload header has no
+check of its own, so the length that ends a relay copy's payload is the checked
+L of the relay header, and no payload is received past its type's maximum.
 
 The relay header's HEC and whitening use the relay link's UAP and clock. The
 relayed phone payload's CRC uses the phone's UAP, as the phone sent it.
@@ -167,20 +172,39 @@ Packet. ``u_packet`` decides and dewhitens the header, checks its HEC and type,
 and tells the demodulator the payload's modulation and length in bits. It
 dewhitens the payload on the fly, takes the hard bits (one when the soft bit is
 greater than zero) through the CRC, and for a relay packet checks the relay
-header's CRC-8 first. It writes:
+header's CRC-8 first. Where a payload ends:
+
+- A phone copy is received from its payload header up to its type's maximum,
+  2 + maximum + 2 bytes, whatever LENGTH was decoded. A multi-slot packet
+  holds its slots whatever its length, so this reception ends before the next
+  packet. The CRC is checked after 2 + LENGTH + 2 bytes. A LENGTH above the
+  type's maximum fails the copy and is cut to the maximum.
+- A relay copy whose relay header passes ends after its relay header and
+  2 + L + 2 bytes of phone payload, where L is taken from the relay header, not
+  from ``LENGTH_R`` or the relayed payload header. A ``LENGTH_R`` that is not
+  L + 14 fails the copy, which is stored normally. An L + 14 above the relay
+  type's maximum fails the copy, marks it unfit for merging and is cut to that
+  maximum.
+- A relay copy whose relay header fails ends right after the relay header. It
+  is not kept and names no frame.
+
+It writes:
 
 - the soft bits as received (still whitened) of the phone payload, from its
-  payload header to its CRC, into the entry's slot, 16 soft bits a 64-bit word,
-  soft bit ``k`` at word ``k / 16``, lanes ``[4j+3:4j]`` for ``j = k mod 16``;
+  payload header to the end of its reception, into the entry's slot, 16 soft
+  bits a 64-bit word, soft bit ``k`` at word ``k / 16``, lanes ``[4j+3:4j]`` for
+  ``j = k mod 16``;
   with the whitening register's value at the first of those bits (the seed);
 - the dewhitened hard bits of the user bytes into the entry's frame buffer, four
   bytes a word, least significant byte first.
 
 For a relay packet, these are the bits of the relayed phone payload, so both
-copies of a frame hold the same bits under different whitening. A payload
-whose phone part is longer than 1,024 bytes (a 3-DH5 payload of more than 1,020
-user bytes) is checked on the fly, but only its first 8,192 soft bits fit the
-slot, and the entry is marked as unfit for merging.
+copies of a frame hold the same bits under different whitening. A phone copy
+writes soft bits up to its type's maximum and user bytes up to its LENGTH. A
+3-DH5 phone copy runs past the slot's 8,192 soft bits (a phone part of 1,024
+bytes), so only those are stored, and a phone copy whose LENGTH is above 1,020
+is marked as unfit for merging. A relay copy carries at most 1,007 user bytes,
+so its phone part always fits.
 
 Entries and frame store
 -----------------------
@@ -192,7 +216,9 @@ The tracker gives the lowest free entry to the next packet whose header passes.
 
 Each entry has a descriptor in registers: state (free, receiving, held, merging,
 good), kind, clock tag CLK[17:2], SEQN, frame number and whether it is known,
-CRC verdict, LENGTH, seed, and whether it is fit for merging.
+CRC verdict, length, the type's maximum LENGTH, seed, and whether it is fit for
+merging. The length is the decoded LENGTH of a phone copy, cut to the maximum,
+and the L of a relay copy's relay header.
 
 Tracker rules
 -------------
@@ -221,10 +247,12 @@ frame F:
   freed.
 - Else the relay copy passed: F is good from the relay copy, and any phone copy
   is freed.
-- Else both failed, both are fit for merging, their LENGTH fields agree and
-  ``CTRL.merge_en`` is set: F is merged. The merge writes the decided user bytes
-  into the phone copy's buffer. If it passes, F is good from the phone entry. If
-  it fails, both entries are freed and F is missing.
+- Else both failed, both are fit for merging, the relay copy's L is not above
+  the phone copy type's maximum and ``CTRL.merge_en`` is set: F is merged over
+  L, for both copies. The merge writes the decided user bytes into the phone
+  copy's buffer and L into its descriptor. If it passes, F is good from the
+  phone entry with length L. If it fails, both entries are freed and F is
+  missing.
 - Else F is missing, and both entries are freed.
 
 A relay copy that found no free entry (``STORE_FULL``) still applies these rules,
@@ -279,7 +307,8 @@ Merge pipeline
 --------------
 
 A merge reads both slots at the same word address, one word a cycle, from word
-0 to word ``ceil(8 (L + 4) / 16) - 1``: 342 reads for L = 679.
+0 to word ``ceil(8 (L + 4) / 16) - 1``, with L from the relay header: 342 reads
+for L = 679.
 
 =====  ======================================================================
 cycle  step
@@ -472,14 +501,14 @@ slot strobe, kind and clock to ``u_sync``      30
 UAPs and control bits to the receive path      18
 entry offer and claim                          5
 frame-store writes from ``u_packet``           45
-packet verdict record                          68
+packet verdict record                          78
 receive status and kind                        4
 merge command, writes and verdict (combiner)   104
-total                                          348
+total                                          358
 =============================================  =======
 
 The corridor's horizontal tracks are on Metal3 and Metal5 at a 0.42 um pitch,
-238 a layer over 100 um, of which Metal5 loses part to straps. About 350 of some
+238 a layer over 100 um, of which Metal5 loses part to straps. About 360 of some
 430 free tracks are needed, so the corridor is kept free of other long wires and
 its congestion is read at the first global route.
 

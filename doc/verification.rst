@@ -104,13 +104,13 @@ Runs
 ----
 
 Times are those of the sign-off bench check, which runs the RTL under Verilator
-with one thread a run and four runs at a time, and cycles are those of
+with one thread a run and three runs at a time, and cycles are those of
 ``core_clk``.
 
-==================  ========================================================  ================  ========  ======
-run                 what it checks                                            covers            cycles    time
-==================  ========================================================  ================  ========  ======
-``regs``            reset value of every register; read-write fields, their   register map,     26,514    0.2 s
+==================  ========================================================  ================  =========  ======
+run                 what it checks                                            covers            cycles     time
+==================  ========================================================  ================  =========  ======
+``regs``            reset value of every register; read-write fields, their   register map,     26,514     0.2 s
                     widths and patterns; read-only, write-one-to-clear and    filter, search
                     unmapped addresses ignore writes and read zero; a burst
                     of samples in every ``rf_clk`` cycle overflows the FIFO
@@ -120,34 +120,34 @@ run                 what it checks                                            co
                     out (``NO_SYNC``); an all-zero relay sync word at
                     distance 0 over samples that filter to one exact value
                     (the code is found and the header of zeros fails)
-``hop``             channels for six addresses and 90 clocks, with the        hop channel       10,090    0.1 s
+``hop``             channels for six addresses and 90 clocks, with the        hop channel       10,090     0.1 s
                     adaptive map off and on (full map, random map, every
                     fourth channel, two channels, one channel); a strobe
                     during a computation restarts it; addresses and map are
                     sampled with the strobe; ``HOP_LAST``
-``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,      335,157   1.8 s
+``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,      607,704    4.0 s
                     unsupported type; empty payload; a late relay copy as     tracker rules
                     ``DUPLICATE``; a strobe during reception
                     (``SLOT_MISSED``) and during a search; a merge under
                     uneven sample spacing
-``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map      168,528   0.9 s
+``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map      219,471    1.3 s
                     limit, attempts 1 to 5, then an ``ANSWER`` without a
                     copy gives ``LOST``); ``CTRL.request_en`` off (no
                     request, the deadline gives ``LOST``); ``CTRL.rx_en``
                     off (strobes give channels only)
-``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7        211,130   1.3 s
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7        307,550    1.8 s
                     frame (three of its words taken); a register write in
                     the first cycle after the synchronized reset, a message
                     and a slot strobe after it; frames after the reset start
                     with a header word and reuse the numbers delivered
                     before it; ``SAMPLE_GAPS`` stays zero
-``reset_rf``        radio reset in the payload of a phone copy (the copy      R1                145,710   1.1 s
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1                218,130    1.3 s
                     fails, the relay copy serves); radio reset before a
                     packet whose first sample comes in the first ``rf_clk``
                     cycle after the synchronized reset; a third in an idle
                     gap; a pulse in test mode that no clock edge sees; no
                     sample gap counted, no gap interrupt
-``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5            449,743   3.0 s
+``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5            608,250    3.6 s
                     arrive and the DSP stalls: three requests, the deadline,
                     frame 5 merged from entries 3 and 4, frame 6's phone
                     copy bound in entry 4, the store full at eight entries
@@ -158,12 +158,15 @@ run                 what it checks                                            co
                     after the DSP resumes, the lost-frame marker and frames
                     2 to 9 in order, then 10 and 11 requested and relayed
                     again
-``relay_header``    relay header CRC-8 failing over a failed payload while    R4                226,707   1.5 s
+``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5            373,782    2.7 s
                     the phone copy failed: ``HEADER_FAIL``, no merge, the
                     frame requested once a later frame is named, then
                     delivered from a relayed copy; the same over a good
-                    payload with a good phone copy held
-``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13    382,553   2.3 s
+                    payload with a good phone copy held; ``LENGTH_R`` read
+                    wrong over a good payload (the relay copy fails, its
+                    phone copy gives the frame); a relay copy whose L does
+                    not fit its type (fails, counted in ``PKT_FAIL``)
+``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13    531,796    3.3 s
                     verdicts of their own frames; answers around a relay
                     verdict and a delivery of their frame; a failed merge
                     whose request is answered twice back to back; a relay
@@ -171,7 +174,7 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   483,639   2.6 s
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   644,551    4.2 s
                     copy again for a frame good and not delivered (S1); an    S8, S9
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
@@ -179,26 +182,33 @@ run                 what it checks                                            co
                     relay copy 70 frames ahead (S4); numbers round the
                     whole 256 after lost frames at each quarter, and frame
                     0x07 relayed again (S6)
-``deadline_race``   eight phone copies stored while the deadline sweep        tracker           579,184   3.6 s alone
-                    takes their entries' ages: each stays held (the           deadline
-                    ``STATUS`` count of entries in use after each copy)
-``workload``        sustained traffic at 8 Msps: a 3-DH5 phone copy of 679    R8, S3, workload  701,129   4.0 s
-                    bytes and its 3-DH5 relay copy, both failing and
-                    merged while their frame is missing and its deadline
-                    runs out (S3); 2-DH1, 2-DH3, 2-DH5, 3-DH1 and 3-DH3
-                    frames with a failing copy, a relay copy that the
-                    primary missed and sends again on request, and a short
-                    merge; frame numbers wrapping from 0xFE; DSP and
-                    side-link ready patterns. Prints ``FIGURE merge_cycles``
-==================  ========================================================  ================  ========  ======
+``deadline_race``   eight phone copies stored while the deadline sweep        tracker           490,511    3.1 s
+                    takes their entries' ages, each into an entry whose       deadline
+                    stamp is older than ``DEADLINE``: each stays held for
+                    ``DEADLINE`` ticks, two at a time (the ``STATUS``
+                    count of entries in use after each copy)
+``workload``        sustained traffic at 8 Msps: two frames of 679 bytes      R8, S3, C5,       1,527,193  10.9 s
+                    whose 2-DH5 phone copies read a wrong LENGTH, 167 for     workload
+                    0xFE and 935 for 0xFF (above the type's maximum, with
+                    the relay copy right after the packet's slots), and
+                    whose 3-DH5 relay copies fail elsewhere; both merged
+                    over the relay header's L, 0xFE while it is missing
+                    and its deadline runs out (S3); 2-DH1, 2-DH3, 3-DH1
+                    and 3-DH3 frames with a failing copy, a relay copy
+                    that the primary missed and sends again on request,
+                    and a short merge; frame numbers wrapping from 0xFE;
+                    DSP and side-link ready patterns. Prints
+                    ``FIGURE merge_cycles``
+==================  ========================================================  ================  =========  ======
 
-The eleven runs before ``deadline_race`` take 3.1 million cycles and 18.6 to
-22.6 s together on this machine, with other work running beside them; the
-sign-off bench check of all twelve took 29 s (build/signoff/function, commit
-da69bb5). Almost all of it is packets on
-air. A copy takes at least about 1,300 samples (19,000 cycles) for its access
-code, header and EDR sync sequence, so the 112 copies of the runs set the
-floor, and the two copies of the 679-byte merge add 30,000 samples. Every
+The twelve runs take 5.6 million cycles and 36.5 s together in the sign-off
+bench check with three runs at a time, on this machine with other work running
+beside them (36 to 42 s over the last four checks). Almost all of it is packets on air. A relay copy takes at least about
+1,300 samples (19,000 cycles) for its access code, header and EDR sync
+sequence. A phone copy is received up to its type's maximum, about 3,000
+samples (45,000 cycles) for a one-slot type and 23,000 for 2-DH5, so the phone
+copies set the floor, and to keep the bench within its 40 s a run takes a
+multi-slot phone copy only where its case needs one. Every
 traffic run ends with the counters (``PKT_OK`` to ``MSG_ERRORS``),
 ``IRQ_STATUS``, ``reg_irq`` and ``STATUS`` read against the model.
 
@@ -243,8 +253,10 @@ place of the Core Specification's root-raised cosine because the receive filter
 is not matched to it, and the root-raised cosine left the 8DPSK points within
 one soft step of their boundaries. A copy starts with 8 noise samples and two
 symbols of carrier ahead of the preamble, and ends 40 samples after its last
-payload symbol, which leaves the receive path time to finish before the next
-slot strobe.
+payload symbol. The next slot strobe comes 40 samples after the last symbol
+that the copy's reception takes, which for a phone copy is the last symbol of
+its type's maximum payload, read from the idle noise. This leaves the receive
+path time to finish, as the slots of a real packet do.
 
 A copy is made to fail with weak wrong symbols: a DPSK symbol turned just past
 the nearest decision boundary (40 units of 1/1024 turn for DQPSK, 24 for
@@ -255,9 +267,10 @@ at every sample choice, and for a phone copy until every reading of the error
 stays within 4 of zero. Phone and relay copies get their errors at different
 bits, so their merge passes. A failing merge puts a strong error (the
 neighbouring point) at the same bit in both copies. Errors stay out of the
-payload header, whose LENGTH sets where a packet ends. Runs of odd seed give
-their phone slots clocks with CLK[17] set, so half of the runs have clock tags
-with their top bit set.
+payload header, but for the weak LENGTH errors of the two 679-byte phone
+copies in ``workload`` and a weak ``LENGTH_R`` error in ``relay_header``. Runs
+of odd seed give their phone slots clocks with CLK[17] set, so half of the runs
+have clock tags with their top bit set.
 
 One slot in ``regs`` carries no packet. Its I samples are 3 or 4 and its Q
 samples -4 or -3, placed one at a time at random and taken back whenever a
@@ -341,11 +354,12 @@ outside the packet step                     earlier. Held phone copies neither a
                                             nor expire while a relay verdict is in the status
                                             pipeline, so that search finds the same entry.
 ``u_packet.flush_done`` without the slot    The slot's last word would go unwritten only if the
-lane check                                  frame-buffer flush ended first, which needs a relay
-                                            copy whose ``LENGTH`` cuts its phone part short by
-                                            one byte. The plan defines neither the verdict of
-                                            such a copy nor the soft bits that a merge takes
-                                            for bytes it lacks.
+lane check                                  frame-buffer flush ended first. That needs a phone
+                                            copy on a type of odd maximum whose ``LENGTH`` is a
+                                            multiple of four. The word then holds the last byte
+                                            of the type's maximum, which a merge reads only
+                                            when L equals that maximum and the phone copy's
+                                            ``LENGTH`` was read wrong.
 ==========================================  ===================================================
 
 Not covered
@@ -353,6 +367,10 @@ Not covered
 
 - A full event queue (``EVENTS_DROPPED``, ``evt_ovf``) and counter saturation.
 - An interrupt flag set in the same cycle as the write that clears it.
-- A payload too long for a slot (unfit for merging).
+- A payload too long for a slot (unfit for merging), and a 3-DH5 phone copy,
+  whose reception runs past the slot's 8,192 soft bits.
+- A relay copy whose L is above the phone copy type's maximum (no merge), a
+  relay copy whose L does not fit its own type while a merge is wanted, and a
+  relay copy failed by its ``LENGTH_R`` alone and then merged.
 - Scan shift, which the project's scan simulation covers, and test mode beyond
   the radio reset pulse in ``reset_rf``.

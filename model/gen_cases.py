@@ -260,6 +260,26 @@ class Run:
             self.slot(1 - kind, clk + 2, miss=True)
         if wait:
             self.wait_played()
+            if model:
+                self.wait_received(copy, start, lead)
+
+    def reception_samples(self, copy, lead=m.LEAD_SAMPLES):
+        """Samples from the start of a copy to the end of its reception. A phone copy is received up to its
+        type's largest payload, which can run past the copy's own samples into the idle noise."""
+        packet = copy.packet
+        zero = lead + (67 + m.RAMP_SYMBOLS) * 8 + 8
+        first = 75 if packet.edr else 59
+        symbols = packet.payload_symbols()
+        if copy.kind == 0 and copy.header_result == 0:
+            maximum = m.maximum_length(packet.ptype, packet.edr)
+            symbols = -(-8 * (maximum + 4) // packet.bits_per_symbol)
+        return zero + (first + symbols) * 8
+
+    def wait_received(self, copy, start, lead=m.LEAD_SAMPLES, lost=0):
+        """The next slot strobe comes no earlier than the packet's slots allow: 40 samples after the last
+        symbol that the copy's reception takes, later by any samples lost on the way."""
+        end = start + (self.reception_samples(copy, lead) + lost + 40) * CYCLES_PER_SAMPLE
+        self.wait(end - self.time)
 
     def model_copy(self, copy, clk, kind, start, lead=m.LEAD_SAMPLES, cut=None, rf_gap=0):
         packet = copy.packet
@@ -275,7 +295,7 @@ class Run:
             symbols = -(-80 // packet.bits_per_symbol)
             t.header_fail(self.sample_time(start, zero + (first + symbols) * 8), kind, 2)
             return
-        end = self.sample_time(start, zero + (first + packet.payload_symbols()) * 8 + rf_gap)
+        end = self.sample_time(start, self.reception_samples(copy, lead) + rf_gap)
         index = t.claim(header_time, kind)
         user = copy.user
         if cut is not None:
@@ -283,14 +303,16 @@ class Run:
         else:
             crc_ok = copy.crc_ok
         if kind == 0:
-            t.phone_verdict(end, index, crc_ok, (clk >> 2) & 0xFFFF, packet.seqn, len(user))
+            t.phone_verdict(end, index, crc_ok, (clk >> 2) & 0xFFFF, packet.seqn, len(user),
+                            m.maximum_length(packet.ptype, packet.edr))
             self.last_phone_copy = copy
         else:
             merged = None
             if getattr(copy, "merge_with", None) is not None:
                 merged = m.check_merge(copy.merge_with, copy, len(user))
+            fit = len(user) + m.RELAY_OVERHEAD <= m.maximum_length(packet.ptype, packet.edr)
             t.relay_verdict(end, index, crc_ok, copy.frame, (copy.phone_clk >> 2) & 0xFFFF, len(user), copy.ack,
-                            user, merged=merged)
+                            user, merged=merged, fit=fit)
 
     def steady(self, kind, clk, length=1100):
         """A slot whose samples filter to one exact value: with an all-zero sync word at distance 0, the
@@ -503,7 +525,8 @@ class Frames:
     def user(self, length):
         return bytes(self.run.rng.integers(0, 256, length).tolist())
 
-    def phone(self, user, errors=(), ptype=None, edr=True, seqn=None, header_errors=(), clk=None, advance=4):
+    def phone(self, user, errors=(), ptype=None, edr=True, seqn=None, header_errors=(), clk=None, advance=4,
+              length_error=None):
         run = self.run
         if ptype is None:
             # 8DPSK keeps short copies short; a copy with weak errors uses DQPSK, whose errors stay weak
@@ -515,7 +538,7 @@ class Frames:
             clk = run.phone_clk
             run.phone_clk += advance
         copy = m.build_phone(PHONE, clk, user, ptype=ptype, edr=edr, seqn=seqn, errors=errors,
-                             header_errors=header_errors, modulator=run.modulator)
+                             header_errors=header_errors, modulator=run.modulator, length_error=length_error)
         copy.clk = clk
         return copy
 
@@ -538,7 +561,7 @@ class Frames:
         raise ValueError("no weak 8DPSK error placement found")
 
     def relay(self, number, phone_copy, errors=(), ptype=m.TYPE_3DH1, ack=None, header_error=False, clk=None,
-              advance=4, user=None, phone_clk=None):
+              advance=4, user=None, phone_clk=None, length_r_error=None):
         run = self.run
         if clk is None:
             clk = run.relay_clk
@@ -556,7 +579,8 @@ class Frames:
             moved = [(position + (0 if strong else 3 * attempt), strong) for position, strong in errors]
             try:
                 copy = m.build_relay(RELAY, clk, PHONE, number & 0xFF, phone_clk, ack, user, ptype=ptype,
-                                     errors=moved, modulator=run.modulator, header_error=header_error)
+                                     errors=moved, modulator=run.modulator, header_error=header_error,
+                                     length_r_error=length_r_error)
             except AssertionError:
                 if attempt == 7 or not errors:
                     raise
@@ -871,6 +895,7 @@ def run_reset_rf():
     run.wait_played(cut_at)
     run.reset_rf(64)
     run.wait_played()
+    run.wait_received(p, run.play_start, lost=40)
     fr.send(fr.relay(0, p))
 
     # Radio reset before a packet, whose first sample comes in the first cycle after it
@@ -880,6 +905,7 @@ def run_reset_rf():
     start = run.play(p.samples)
     run.model_copy(p, p.clk, 0, start)
     run.wait_played()
+    run.wait_received(p, start)
     fr.send(fr.relay(1, p))
 
     # And once in the idle gap, with traffic after it
@@ -959,13 +985,14 @@ def run_relay_header():
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_PATTERN)
 
-    # Relay header and payload both corrupted: no merge, the frame is requested
+    # Relay header and payload both corrupted: no merge, the frame is requested. The relay copy of frame 1
+    # reads LENGTH_R wrong over a good payload, so it fails while its phone copy gives the frame.
     p = fr.phone(fr.user(6), errors=weak([30, 61]))
     fr.send(p)
     fr.send(fr.relay(0, p, errors=weak([44, 72]), header_error=True))
     p2 = fr.phone(fr.user(4))
     fr.send(p2)
-    fr.send(fr.relay(1, p2))
+    fr.send(fr.relay(1, p2, length_r_error=4))
     run.wait_requests(1)
     fr.send(fr.relay(0, p))
 
@@ -978,6 +1005,10 @@ def run_relay_header():
     fr.send(fr.relay(3, p2))
     run.wait_requests(2)
     fr.send(fr.relay(2, p))
+
+    # A relay copy of frame 2 again, with 70 bytes in 3-DH1, so that L + 14 is above the type's maximum:
+    # the copy fails (PKT_FAIL), its reception ends at that maximum, and it is a duplicate
+    fr.send(fr.relay(2, None, user=fr.user(70), phone_clk=p.clk))
     run.finish()
     return run
 
@@ -1010,8 +1041,9 @@ def run_rmw_collision():
     run.message(message_answer(0x42, 1), count=40)
     run.wait_played()
 
-    # Answers for the frame being delivered
-    p = fr.phone(fr.user(32), ptype=m.TYPE_2DH3, advance=8)
+    # Answers for the frame being delivered. A one-slot phone copy keeps the run short, because a phone
+    # copy is received up to its type's maximum.
+    p = fr.phone(fr.user(32))
     fr.send(p)
     fr.send(fr.relay(0x43, p, ptype=m.TYPE_3DH3, advance=8))
     run.message(message_answer(0x43, 1), count=30)
@@ -1052,18 +1084,19 @@ def run_workload():
     run.dsp(DSP_PATTERN)
     run.command(OP_MSG_OUT_READY, 2)
 
-    # A 3-DH5 frame of 679 bytes fails on both links; 0xFF is named first, so 0xFE is missing when its relay
-    # copy comes and is merged
-    p_fe = fr.weak_phone(fr.user(679), [300, 2711, 5100], m.TYPE_3DH5, advance=12)
+    # Frames 0xFE and 0xFF, 679 bytes each, fail on both links. The phone copies are 2-DH5 with a wrong LENGTH
+    # bit: 0xFE reads 167, and 0xFF reads 935, above the type's maximum, with its relay copy right after the
+    # slots of the 2-DH5 packet. 0xFF is named first, so 0xFE is missing when its relay copy comes.
+    p_fe = fr.phone(fr.user(679), ptype=m.TYPE_2DH5, length_error=512, advance=12)
     fr.send(p_fe)
-    p_ff = fr.phone(fr.user(20), ptype=m.TYPE_2DH5)
+    p_ff = fr.phone(fr.user(679), ptype=m.TYPE_2DH5, length_error=256, advance=12)
     fr.send(p_ff)
-    fr.send(fr.relay(0xFF, p_ff, ptype=m.TYPE_3DH1))
+    fr.send(fr.relay(0xFF, p_ff, ptype=m.TYPE_3DH5, errors=weak([1000, 4001]), advance=12))
     run.wait_requests(1)
     fr.send(fr.relay(0xFE, p_fe, ptype=m.TYPE_3DH5, errors=weak([1000, 4001, 5300]), advance=12))
 
     # The deadline of the missing head runs out during its merge, which must not release it
-    run.wait_code(m.EV_MERGE_START, 1)
+    run.wait_code(m.EV_MERGE_START, 2)
     run.write("DEADLINE", 1)
     run.wait_code(m.EV_DELIVERED, 2)
     run.write("DEADLINE", 1000)
@@ -1177,9 +1210,11 @@ def run_deadline_race():
     # each must be held for DEADLINE ticks, not freed on its entry's old stamp.
     run = Run("deadline_race", 31, 200_000)
     fr = Frames(run)
-    run.configure(interval=50, deadline=200)
+    # A phone copy takes about 44 ticks to its type's maximum, so two are held at a time and every
+    # later copy reuses an entry whose stamp is older than the deadline
+    run.configure(interval=50, deadline=60)
     run.dsp(DSP_READY)
-    run.settle(202 * m.TICK_CYCLES)
+    run.settle(62 * m.TICK_CYCLES)
     for length in range(1, 9):
         fr.send(fr.phone(fr.user(length)))
         run.wait(300)

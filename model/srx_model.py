@@ -34,6 +34,15 @@ TYPE_DH5 = 0b1111
 EDR_TYPES = {TYPE_2DH1: 2, TYPE_2DH3: 2, TYPE_2DH5: 2, TYPE_3DH1: 3, TYPE_3DH3: 3, TYPE_3DH5: 3}
 BR_TYPES = {TYPE_DH3: 1, TYPE_DH5: 1}
 
+# Largest LENGTH of each type, in user bytes
+EDR_MAXIMUM = {TYPE_2DH1: 54, TYPE_2DH3: 367, TYPE_2DH5: 679, TYPE_3DH1: 83, TYPE_3DH3: 552, TYPE_3DH5: 1021}
+BR_MAXIMUM = {TYPE_DH3: 183, TYPE_DH5: 339}
+RELAY_OVERHEAD = 14        # relay header, and the phone payload header and CRC, in the relay payload
+
+
+def maximum_length(ptype, edr):
+    return (EDR_MAXIMUM if edr else BR_MAXIMUM)[ptype]
+
 # STATUS EVENT CODES
 EV_PHONE_OK = 0x1
 EV_PHONE_FAIL = 0x2
@@ -142,16 +151,16 @@ def phone_payload_bits(user, uap, llid=2, flow=1):
     return body + crc16_bits(body, uap)
 
 
-def relay_header_bits(frame, phone_clk, ack):
-    body = int_bits(frame, 8) + int_bits(phone_clk & 0x0FFFFFFF, 32) + int_bits(ack, 16)
+def relay_header_bits(frame, phone_clk, ack, length):
+    body = int_bits(frame, 8) + int_bits(phone_clk & 0x0FFFFFFF, 32) + int_bits(ack, 16) + int_bits(length, 16)
     return body + crc8_bits(body)
 
 
 def relay_payload_bits(frame, phone_clk, ack, phone_bits, header_override=None):
     """Relay payload header, relay header with CRC-8, then the phone payload as sent."""
-    length = 8 + len(phone_bits) // 8
-    header = relay_header_bits(frame, phone_clk, ack) if header_override is None else header_override
-    return payload_header_bits(length) + header + phone_bits
+    length = len(phone_bits) // 8 - 4
+    header = relay_header_bits(frame, phone_clk, ack, length) if header_override is None else header_override
+    return payload_header_bits(length + RELAY_OVERHEAD) + header + phone_bits
 
 
 def packet_header_bits(lt_addr, ptype, flow, arqn, seqn, uap):
@@ -555,23 +564,44 @@ def receive(samples, sync_word, uap, clk, edr_enabled, search_start=0, threshold
             k += 1
         return values[:count]
 
-    # Length is known once the payload header is in
-    head = read(16)
-    head_bits = [(1 if s > 0 else 0) ^ w for s, w in zip(head, whitening_bits(clk, 34)[18:])]
-    length = bits_int(head_bits[3:13])
-    total = 8 * (2 + length + 2) if not relay else 8 * (2 + length)
+    def hard(count):
+        soft = read(count)
+        return [(1 if s > 0 else 0) ^ w for s, w in zip(soft, whitening_bits(clk, 18 + count)[18:])]
+
+    # A phone copy is received up to its type's maximum whatever its LENGTH says, and checked at that
+    # LENGTH. A relay copy ends where the L of its relay header puts the end of the phone payload.
+    maximum = maximum_length(ptype, edr_enabled)
+    length = bits_int(hard(16)[3:13])
+    result.over = length > maximum
+    if relay:
+        relay_bits = hard(96)
+        result.relay_header_ok = crc8_register(relay_bits[16:96]) == 0
+        if result.relay_header_ok:
+            length = bits_int(relay_bits[72:82])
+            result.over = length + RELAY_OVERHEAD > maximum
+            length = min(length, maximum - RELAY_OVERHEAD)
+            total = 8 * (12 + length + 4)
+        else:
+            # Read on as LENGTH_R says, so that the bits can still be held to what was sent
+            total = 8 * (2 + length)
+        checked = total
+    else:
+        length = min(length, maximum)
+        total = 8 * (maximum + 4)
+        checked = 8 * (length + 4)
+    result.length = length
     soft = read(total)
     whitening = whitening_bits(clk, 18 + len(soft))[18:]
     result.soft = soft
     result.bits = [(1 if s > 0 else 0) ^ w for s, w in zip(soft, whitening)]
     result.dewhitened = [(-s if w else s) for s, w in zip(soft, whitening)]
     if relay:
-        header_bits = result.bits[16:80]
-        result.relay_header_ok = crc8_register(header_bits) == 0
-        phone = result.bits[80:]
-        result.crc_ok = crc16_register(phone, phone_uap) == 0
+        phone = result.bits[96:checked]
+        length_r = bits_int(result.bits[3:13])
+        result.crc_ok = (crc16_register(phone, phone_uap) == 0 and not result.over
+                         and length_r == length + RELAY_OVERHEAD)
     else:
-        result.crc_ok = crc16_register(result.bits, uap) == 0
+        result.crc_ok = crc16_register(result.bits[:checked], uap) == 0 and not result.over
     return result
 
 
@@ -690,7 +720,10 @@ def check_reception(samples, link, clk, edr, expect, error_positions, payload_bi
         elif relay:
             assert r.relay_header_ok, f"relay header failed at offset {offset}"
         dewhitened = r.dewhitened
-        assert len(r.bits) == len(payload_bits), f"payload of {len(r.bits)} bits read, {len(payload_bits)} sent"
+        if relay and r.over:
+            # Reception ends at the type's maximum, inside the relayed payload
+            payload_bits = payload_bits[:len(r.bits)]
+        assert len(r.bits) >= len(payload_bits), f"payload of {len(r.bits)} bits read, {len(payload_bits)} sent"
         for k, value in enumerate(dewhitened[:len(payload_bits)]):
             want = 1 if payload_bits[k] else -1
             if k in error_positions:
@@ -699,14 +732,16 @@ def check_reception(samples, link, clk, edr, expect, error_positions, payload_bi
                 assert value * want >= min_margin, f"bit {k} soft {value} at offset {offset}"
         if expect in ("ok", "fail"):
             assert r.crc_ok == (expect == "ok"), f"CRC verdict {r.crc_ok} at offset {offset}"
-        soft_by_offset[offset] = dewhitened
+        soft_by_offset[offset] = dewhitened[:len(payload_bits)]
     return soft_by_offset
 
 
 def build_phone(link, clk, user, ptype=TYPE_2DH1, edr=True, seqn=0, errors=(), header_errors=(),
-                modulator=None, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True):
-    """Phone copy. `errors` lists (payload bit, strong)."""
+                modulator=None, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True, length_error=None):
+    """Phone copy. `errors` lists (payload bit, strong); `length_error` is a LENGTH bit (1 to 512) read wrong."""
     _payload_errors_only(errors, len(user))
+    if length_error is not None:
+        errors = [(3 + length_error.bit_length() - 1, False)] + list(errors)
     bits = phone_payload_bits(user, link.uap)
     packet = Packet(link.sync_word, link.uap, clk, ptype, bits, edr=edr, seqn=seqn, header_errors=header_errors)
     symbol_errors, positions = _errors(packet, errors)
@@ -720,29 +755,34 @@ def build_phone(link, clk, user, ptype=TYPE_2DH1, edr=True, seqn=0, errors=(), h
 
 
 def build_relay(link, clk, phone_link, frame, phone_clk, ack, user, ptype=TYPE_2DH1, errors=(), modulator=None,
-                header_error=False, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True):
-    """Relay copy. `errors` lists (phone payload bit, strong); the relay header sits 80 bits earlier."""
+                header_error=False, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True, length_r_error=None):
+    """Relay copy. `errors` lists (phone payload bit, strong); the phone payload starts at relay payload bit 96.
+    `length_r_error` is a bit of LENGTH_R (1 to 512) read wrong."""
     _payload_errors_only(errors, len(user))
     phone_bits = phone_payload_bits(user, phone_link.uap)
     override = None
     if header_error:
-        override = relay_header_bits(frame, phone_clk, ack)
+        override = relay_header_bits(frame, phone_clk, ack, len(user))
         override[3] ^= 1
     bits = relay_payload_bits(frame, phone_clk, ack, phone_bits, header_override=override)
     packet = Packet(link.sync_word, link.uap, clk, ptype, bits, edr=True)
-    shifted = [(80 + position, strong) for position, strong in errors]
+    shifted = [(96 + position, strong) for position, strong in errors]
+    if length_r_error is not None:
+        shifted.append((3 + length_r_error.bit_length() - 1, False))
     symbol_errors, positions = _errors(packet, shifted)
     samples, _ = modulator.modulate(packet, lead=lead, tail=tail, errors=symbol_errors)
     if header_error:
         expect = "relay_header"
     else:
-        phone_ok = crc16_register(phone_bits, phone_link.uap) == 0 and not positions
+        # A relay header whose L the type cannot carry fails the copy
+        fits = len(user) + RELAY_OVERHEAD <= maximum_length(ptype, True)
+        phone_ok = crc16_register(phone_bits, phone_link.uap) == 0 and not positions and fits
         expect = "ok" if phone_ok else "fail"
     soft = {}
     if check:
         full = check_reception(samples, link, clk, True, expect, set(positions), bits, relay=True,
                                phone_uap=phone_link.uap, lead=lead)
-        soft = {offset: values[80:] for offset, values in full.items()}
+        soft = {offset: values[96:] for offset, values in full.items()}
     result = 4 if header_error else 0
     return Copy(1, samples, packet, expect == "ok", result, soft, user)
 
@@ -834,6 +874,7 @@ class Entry:
         self.crc_ok = False
         self.tag = None
         self.length = None
+        self.maximum = None
         self.fit = True
         self.expires = None
 
@@ -912,7 +953,7 @@ class Tracker:
                 return index
         return None
 
-    def phone_verdict(self, time, index, crc_ok, tag, seqn, length, fit=True):
+    def phone_verdict(self, time, index, crc_ok, tag, seqn, length, maximum, fit=True):
         self.advance(time)
         self.counters["PKT_OK" if crc_ok else "PKT_FAIL"] += 1
         previous = self.last_phone
@@ -929,6 +970,7 @@ class Tracker:
         entry.crc_ok = crc_ok
         entry.tag = tag
         entry.length = length
+        entry.maximum = maximum
         entry.fit = fit
         entry.expires = time + self.settings("DEADLINE") * TICK_CYCLES
         self.event(time, EV_PHONE_OK if crc_ok else EV_PHONE_FAIL, tag)
@@ -942,8 +984,9 @@ class Tracker:
         self.advance(time)
         self.event(time, EV_NO_SYNC, kind)
 
-    def relay_verdict(self, time, index, crc_ok, number, tag, length, ack, user, merged=None):
-        """`merged` is the merge verdict of the receive-chain model, used when both copies fail."""
+    def relay_verdict(self, time, index, crc_ok, number, tag, length, ack, user, merged=None, fit=True):
+        """`merged` is the merge verdict of the receive-chain model, used when both copies fail. A relay copy
+        is unfit for merging when its L does not fit its own type."""
         self.advance(time)
         self.counters["PKT_OK" if crc_ok else "PKT_FAIL"] += 1
         self.relay_ack = ack
@@ -1009,7 +1052,8 @@ class Tracker:
             state.state = "failed"
         else:
             phone = self.entries[phone_index]
-            if phone.fit and phone.length == length and self.settings("CTRL") & 8:
+            # Both copies are merged over the L of the relay header
+            if fit and phone.fit and length <= phone.maximum and self.settings("CTRL") & 8:
                 if merged is None:
                     raise ValueError("merge outcome not given")
                 start = max(time + MERGE_ISSUE_CYCLES, self.combiner_free)

@@ -279,6 +279,7 @@ module gjovik_srx #(
   logic [7:0]  pv_frame;
   logic [15:0] pv_ack;
   logic [9:0]  pv_length;
+  logic [9:0]  pv_max_length;
   logic [6:0]  pv_seed;
   logic        pv_merge_fit;
 
@@ -318,6 +319,7 @@ module gjovik_srx #(
     .pv_frame       (pv_frame),
     .pv_ack         (pv_ack),
     .pv_length      (pv_length),
+    .pv_max_length  (pv_max_length),
     .pv_seed        (pv_seed),
     .pv_merge_fit   (pv_merge_fit)
   );
@@ -426,6 +428,7 @@ module gjovik_srx #(
     .pv_frame         (pv_frame),
     .pv_ack           (pv_ack),
     .pv_length        (pv_length),
+    .pv_max_length    (pv_max_length),
     .pv_seed          (pv_seed),
     .pv_merge_fit     (pv_merge_fit),
     .mc_valid         (mc_valid),

@@ -35,6 +35,7 @@ module srx_packet (
   output logic [7:0]  pv_frame,
   output logic [15:0] pv_ack,
   output logic [9:0]  pv_length,
+  output logic [9:0]  pv_max_length,
   output logic [6:0]  pv_seed,
   output logic        pv_merge_fit
 );
@@ -54,7 +55,8 @@ module srx_packet (
     RELAY_HEADER,
     PHONE_LENGTH,    // phone payload header
     USER,
-    CHECKSUM
+    CHECKSUM,
+    TAIL             // phone copy past its CRC, up to the type's maximum
   } field_t;
 
   localparam logic [1:0] MOD_GFSK  = 2'd0;
@@ -85,8 +87,11 @@ module srx_packet (
   logic [1:0]  bits_left;
   logic [15:0] crc;
   logic [7:0]  relay_crc;
-  logic [9:0]  length;
-  logic        length_carry;
+  logic [9:0]  length;           // phone LENGTH, or L of the relay header
+  logic [9:0]  maximum;          // largest LENGTH of the type
+  logic [9:0]  relay_length;     // LENGTH_R
+  logic [10:0] relay_sum;        // L + 14
+  logic        over;             // length above what the type carries
   logic        length_mismatch;
   logic [6:0]  seed;
   logic [7:0]  frame_number;
@@ -143,6 +148,21 @@ module srx_packet (
   assign header_pass     = hec_ok && type_ok;
   assign type_modulation = type_8dpsk ? MOD_8DPSK : (type_dqpsk ? MOD_DQPSK : MOD_GFSK);
 
+  logic [9:0] type_maximum;
+
+  always_comb begin
+    case ({rx_edr, packet_type})
+      5'b1_0100: type_maximum = 10'd54;
+      5'b1_1010: type_maximum = 10'd367;
+      5'b1_1110: type_maximum = 10'd679;
+      5'b1_1000: type_maximum = 10'd83;
+      5'b1_1011: type_maximum = 10'd552;
+      5'b1_1111: type_maximum = 10'd1021;
+      5'b0_1011: type_maximum = 10'd183;
+      default:   type_maximum = 10'd339;
+    endcase
+  end
+
   // PAYLOAD BIT
   logic        bit_step;
   logic [3:0]  soft_bit;
@@ -154,45 +174,50 @@ module srx_packet (
   logic        relay_crc_feedback;
   logic [7:0]  relay_crc_next;
   logic        relay_fail;
+  logic        check_end;
+  logic        tail_wanted;
   logic        packet_end;
 
   assign bit_step           = (state == PAYLOAD) && (bits_left != 2'd0);
   assign soft_bit           = symbol_bits[3:0];
   assign data_bit           = (!soft_bit[3] && (soft_bit[2:0] != 3'd0)) ^ whitening[6];
   assign field_end          = bit_step && (bit_count == 13'd1);
-  assign phone_part         = (field == PHONE_LENGTH) || (field == USER) || (field == CHECKSUM);
+  assign phone_part         = (field == PHONE_LENGTH) || (field == USER) || (field == CHECKSUM) || (field == TAIL);
   assign crc_feedback       = crc[15] ^ data_bit;
   assign crc_next           = {crc[14:0], 1'b0} ^ (crc_feedback ? 16'h1021 : 16'h0000);
   assign relay_crc_feedback = relay_crc[7] ^ data_bit;
   assign relay_crc_next     = {relay_crc[6:0], 1'b0} ^ (relay_crc_feedback ? 8'h07 : 8'h00);
   assign relay_fail         = field_end && (field == RELAY_HEADER) && (relay_crc_next != 8'h00);
-  assign packet_end         = field_end && (field == CHECKSUM);
+  assign check_end          = field_end && (field == CHECKSUM);
+  assign tail_wanted        = !kind && (length != maximum);
+  assign packet_end         = (check_end && !tail_wanted) || (field_end && (field == TAIL));
 
   // FIELD POSITIONS
   // Positions count down from the field length. LENGTH is payload header bits 3 to 12, and the relay
-  // header holds the frame number in bits 0 to 7, CLK[17:2] in bits 10 to 25 and the acknowledgment
-  // in bits 40 to 55.
+  // header holds the frame number in bits 0 to 7, CLK[17:2] in bits 10 to 25, the acknowledgment in
+  // bits 40 to 55 and L in bits 56 to 65.
   logic length_window;
   logic number_window;
   logic tag_window;
   logic ack_window;
+  logic relay_l_window;
 
-  assign length_window = (bit_count[4:0] >= 5'd4) && (bit_count[4:0] <= 5'd13);
-  assign number_window = (bit_count[6:0] >= 7'd57);
-  assign tag_window    = (bit_count[6:0] >= 7'd39) && (bit_count[6:0] <= 7'd54);
-  assign ack_window    = (bit_count[6:0] >= 7'd9) && (bit_count[6:0] <= 7'd24);
+  assign length_window  = (bit_count[4:0] >= 5'd4) && (bit_count[4:0] <= 5'd13);
+  assign number_window  = (bit_count[6:0] >= 7'd73);
+  assign tag_window     = (bit_count[6:0] >= 7'd55) && (bit_count[6:0] <= 7'd70);
+  assign ack_window     = (bit_count[6:0] >= 7'd25) && (bit_count[6:0] <= 7'd40);
+  assign relay_l_window = (bit_count[6:0] >= 7'd15) && (bit_count[6:0] <= 7'd24);
 
-  // RELAY LENGTH CHECK
-  // The relayed phone LENGTH plus 12 is added bit-serially and compared with LENGTH_R as it shifts out.
-  logic length_check;
-  logic twelve_bit;
-  logic sum_bit;
-  logic carry_next;
+  // LENGTH CHECKS
+  // Each field is complete a few bits before its end: L + 14 is formed at relay header position 12 and
+  // compared at position 2, and the phone LENGTH is limited at payload header position 2.
+  logic relay_sum_step;
+  logic relay_check_step;
+  logic phone_check_step;
 
-  assign length_check = bit_step && (field == PHONE_LENGTH) && length_window;
-  assign twelve_bit   = (bit_count[4:0] == 5'd11) || (bit_count[4:0] == 5'd10);
-  assign sum_bit      = data_bit ^ twelve_bit ^ length_carry;
-  assign carry_next   = (data_bit && twelve_bit) || (length_carry && (data_bit ^ twelve_bit));
+  assign relay_sum_step   = bit_step && (field == RELAY_HEADER) && (bit_count[6:0] == 7'd12);
+  assign relay_check_step = bit_step && (field == RELAY_HEADER) && (bit_count[6:0] == 7'd2);
+  assign phone_check_step = bit_step && (field == PHONE_LENGTH) && !kind && (bit_count[4:0] == 5'd2);
 
   // WORD ASSEMBLY
   logic       slot_shift;
@@ -308,6 +333,7 @@ module srx_packet (
       kept       <= 1'b0;
       entry      <= '0;
       modulation <= MOD_GFSK;
+      maximum    <= '0;
     end else begin
       ent_claim <= (state == CHECK) && header_pass && ent_free_valid;
 
@@ -323,6 +349,7 @@ module srx_packet (
 
       if (state == CHECK) begin
         modulation <= type_modulation;
+        maximum    <= type_maximum;
       end
     end
   end
@@ -372,7 +399,7 @@ module srx_packet (
       case (field)
         RELAY_LENGTH: begin
           field     <= RELAY_HEADER;
-          bit_count <= 13'd64;
+          bit_count <= 13'd80;
         end
         RELAY_HEADER: begin
           field     <= PHONE_LENGTH;
@@ -386,6 +413,10 @@ module srx_packet (
             field     <= USER;
             bit_count <= {length, 3'b000};
           end
+        end
+        CHECKSUM: begin
+          field     <= TAIL;
+          bit_count <= {maximum - length, 3'b000};
         end
         default: begin
           field     <= CHECKSUM;
@@ -422,23 +453,47 @@ module srx_packet (
   end
 
   // LENGTH FIELDS
+  // A relay copy takes its length from the relay header, so the relayed payload header's LENGTH is
+  // not stored. A length that the type cannot carry fails the copy and is cut to what it can.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length          <= '0;
-      length_carry    <= 1'b0;
+      relay_length    <= '0;
+      relay_sum       <= '0;
+      over            <= 1'b0;
       length_mismatch <= 1'b0;
     end else if (start) begin
-      length_carry    <= 1'b0;
+      over            <= 1'b0;
       length_mismatch <= 1'b0;
-    end else if (bit_step && ((field == RELAY_LENGTH) || (field == PHONE_LENGTH)) && length_window) begin
-      length <= {data_bit, length[9:1]};
+    end else begin
+      if (bit_step && (field == RELAY_LENGTH) && length_window) begin
+        relay_length <= {data_bit, relay_length[9:1]};
+      end
 
-      if (length_check) begin
-        length_carry <= carry_next;
+      if (bit_step && (field == RELAY_HEADER) && relay_l_window) begin
+        length <= {data_bit, length[9:1]};
+      end
 
-        if ((sum_bit != length[0]) || ((bit_count[4:0] == 5'd4) && carry_next)) begin
-          length_mismatch <= 1'b1;
+      if (bit_step && (field == PHONE_LENGTH) && !kind && length_window) begin
+        length <= {data_bit, length[9:1]};
+      end
+
+      if (relay_sum_step) begin
+        relay_sum <= {1'b0, length} + 11'd14;
+      end
+
+      if (relay_check_step) begin
+        length_mismatch <= relay_sum != {1'b0, relay_length};
+
+        if (relay_sum > {1'b0, maximum}) begin
+          over   <= 1'b1;
+          length <= maximum - 10'd14;
         end
+      end
+
+      if (phone_check_step && (length > maximum)) begin
+        over   <= 1'b1;
+        length <= maximum;
       end
     end
   end
@@ -553,8 +608,8 @@ module srx_packet (
         result <= RESULT_TYPE;
       end else if (relay_fail) begin
         result <= RESULT_RELAY;
-      end else if (packet_end) begin
-        if ((crc_next == 16'h0000) && !buffer_overrun && !(kind && length_mismatch)) begin
+      end else if (check_end) begin
+        if ((crc_next == 16'h0000) && !buffer_overrun && !over && !length_mismatch) begin
           result <= RESULT_PASS;
         end else begin
           result <= RESULT_FAIL;
@@ -564,23 +619,24 @@ module srx_packet (
   end
 
   // OUTPUTS
-  assign rx_done      = done;
-  assign sw_slot      = entry;
-  assign sw_addr      = slot_addr[8:0];
-  assign sw_data      = slot_word;
-  assign fw_buf       = entry;
-  assign fw_addr      = buffer_addr;
-  assign pv_valid     = done;
-  assign pv_result    = result;
-  assign pv_kind      = kind;
-  assign pv_kept      = kept;
-  assign pv_entry     = entry;
-  assign pv_tag       = tag;
-  assign pv_seqn      = header_bits[6];
-  assign pv_frame     = frame_number;
-  assign pv_ack       = ack;
-  assign pv_length    = length;
-  assign pv_seed      = seed;
-  assign pv_merge_fit = kept && !((length[9:2] == 8'hFF) && (length[1:0] != 2'd0));
+  assign rx_done       = done;
+  assign sw_slot       = entry;
+  assign sw_addr       = slot_addr[8:0];
+  assign sw_data       = slot_word;
+  assign fw_buf        = entry;
+  assign fw_addr       = buffer_addr;
+  assign pv_valid      = done;
+  assign pv_result     = result;
+  assign pv_kind       = kind;
+  assign pv_kept       = kept;
+  assign pv_entry      = entry;
+  assign pv_tag        = tag;
+  assign pv_seqn       = header_bits[6];
+  assign pv_frame      = frame_number;
+  assign pv_ack        = ack;
+  assign pv_length     = length;
+  assign pv_max_length = maximum;
+  assign pv_seed       = seed;
+  assign pv_merge_fit  = kept && !(kind && over) && !((length[9:2] == 8'hFF) && (length[1:0] != 2'd0));
 
 endmodule

@@ -30,6 +30,7 @@ module srx_tracker (
   input  logic [7:0]  pv_frame,
   input  logic [15:0] pv_ack,
   input  logic [9:0]  pv_length,
+  input  logic [9:0]  pv_max_length,
   input  logic [6:0]  pv_seed,
   input  logic        pv_merge_fit,
 
@@ -173,7 +174,11 @@ module srx_tracker (
   logic [7:0]       entry_pass;
   logic [7:0]       entry_fit;
   logic [7:0][9:0]  entry_length;
+  logic [7:0][9:0]  entry_max_length;
   logic [7:0][6:0]  entry_seed;
+  logic             merge_issue;
+  logic [2:0]       merge_phone;
+  logic [9:0]       merge_length;
 
   srx_trk_entries u_entries (
     .clk               (clk),
@@ -192,6 +197,7 @@ module srx_tracker (
     .pv_tag            (pv_tag),
     .pv_seqn           (pv_seqn),
     .pv_length         (pv_length),
+    .pv_max_length     (pv_max_length),
     .pv_seed           (pv_seed),
     .pv_merge_fit      (pv_merge_fit),
     .packet_raise      (packet_raise),
@@ -209,11 +215,15 @@ module srx_tracker (
     .set_b_state       (set_b_state),
     .release_valid     (dsp_done & stream_data),
     .release_entry     (stream_entry),
+    .merge_issue       (merge_issue),
+    .merge_phone       (merge_phone),
+    .merge_length      (merge_length),
     .entry_state       (entry_state),
     .entry_tag         (entry_tag),
     .entry_pass        (entry_pass),
     .entry_fit         (entry_fit),
     .entry_length      (entry_length),
+    .entry_max_length  (entry_max_length),
     .entry_seed        (entry_seed),
     .entries_used      (entries_used)
   );
@@ -250,13 +260,10 @@ module srx_tracker (
   );
 
   // MERGE COMMAND
-  logic       merge_issue;
   logic [7:0] merge_frame;
-  logic [2:0] merge_phone;
   logic [2:0] merge_relay;
   logic [6:0] merge_phone_seed;
   logic [6:0] merge_relay_seed;
-  logic [9:0] merge_length;
   logic       merge_free;
 
   srx_trk_merge_port u_merge_port (
@@ -332,6 +339,7 @@ module srx_tracker (
     .entry_pass         (entry_pass),
     .entry_fit          (entry_fit),
     .entry_length       (entry_length),
+    .entry_max_length   (entry_max_length),
     .entry_seed         (entry_seed),
     .set_a_valid        (set_a_valid),
     .set_a_entry        (set_a_entry),

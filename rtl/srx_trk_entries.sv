@@ -19,6 +19,7 @@ module srx_trk_entries (
   input  logic [15:0]     pv_tag,
   input  logic            pv_seqn,
   input  logic [9:0]      pv_length,
+  input  logic [9:0]      pv_max_length,
   input  logic [6:0]      pv_seed,
   input  logic            pv_merge_fit,
 
@@ -38,12 +39,16 @@ module srx_trk_entries (
   input  logic [2:0]      set_b_state,
   input  logic            release_valid,
   input  logic [2:0]      release_entry,
+  input  logic            merge_issue,
+  input  logic [2:0]      merge_phone,
+  input  logic [9:0]      merge_length,
 
   output logic [7:0][2:0]  entry_state,
   output logic [7:0][15:0] entry_tag,
   output logic [7:0]       entry_pass,
   output logic [7:0]       entry_fit,
   output logic [7:0][9:0]  entry_length,
+  output logic [7:0][9:0]  entry_max_length,
   output logic [7:0][6:0]  entry_seed,
   output logic [3:0]       entries_used
 );
@@ -184,12 +189,15 @@ module srx_trk_entries (
     end
   end
 
+  // A merged frame is delivered with the relay header's L, which the merge writes into the phone
+  // copy's descriptor.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_tag <= '0;
       entry_pass <= '0;
       entry_fit <= '0;
       entry_length <= '0;
+      entry_max_length <= '0;
       entry_seed <= '0;
       entry_stamp <= '0;
     end else begin
@@ -199,8 +207,11 @@ module srx_trk_entries (
           entry_pass[e] <= copy_pass;
           entry_fit[e] <= pv_merge_fit;
           entry_length[e] <= pv_length;
+          entry_max_length[e] <= pv_max_length;
           entry_seed[e] <= pv_seed;
           entry_stamp[e] <= now;
+        end else if (merge_issue & (merge_phone == 3'(e))) begin
+          entry_length[e] <= merge_length;
         end
       end
     end

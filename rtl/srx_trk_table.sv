@@ -29,6 +29,7 @@ module srx_trk_table (
   input  logic [7:0]       entry_pass,
   input  logic [7:0]       entry_fit,
   input  logic [7:0][9:0]  entry_length,
+  input  logic [7:0][9:0]  entry_max_length,
   input  logic [7:0][6:0]  entry_seed,
   output logic             set_a_valid,
   output logic [2:0]       set_a_entry,
@@ -311,7 +312,7 @@ module srx_trk_table (
   logic       phone_found;
   logic [2:0] phone_entry;
   logic       phone_pass;
-  logic [9:0] phone_length;
+  logic [9:0] phone_max_length;
   logic [6:0] phone_seed;
   logic [6:0] relay_seed;
   logic       phone_fit;
@@ -337,7 +338,7 @@ module srx_trk_table (
       phone_found <= 1'b0;
       phone_entry <= '0;
       phone_pass <= 1'b0;
-      phone_length <= '0;
+      phone_max_length <= '0;
       phone_seed <= '0;
       relay_seed <= '0;
       phone_fit <= 1'b0;
@@ -347,7 +348,7 @@ module srx_trk_table (
       phone_found <= search_found;
       phone_entry <= search_entry;
       phone_pass <= entry_pass[search_entry];
-      phone_length <= entry_length[search_entry];
+      phone_max_length <= entry_max_length[search_entry];
       phone_seed <= entry_seed[search_entry];
       relay_seed <= entry_seed[packet_entry];
       phone_fit <= entry_fit[search_entry];
@@ -356,7 +357,8 @@ module srx_trk_table (
     end
   end
 
-  assign merge_fit = ctrl_merge_en & phone_fit & relay_fit & (phone_length == relay_length);
+  // Both copies are merged over the L of the relay header, which the phone copy's type must carry.
+  assign merge_fit = ctrl_merge_en & phone_fit & relay_fit & (relay_length <= phone_max_length);
 
   // READ DATA CAPTURE, CYCLE 2
   always_ff @(posedge clk or negedge rst_n) begin
@@ -544,7 +546,7 @@ module srx_trk_table (
   assign merge_relay = packet_entry;
   assign merge_phone_seed = phone_seed;
   assign merge_relay_seed = relay_seed;
-  assign merge_length = phone_length;
+  assign merge_length = relay_length;
 
   assign dsp_frame = frame3;
   assign dsp_length = entry_length[cap_entry];
