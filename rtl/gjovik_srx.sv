@@ -280,6 +280,7 @@ module gjovik_srx #(
   logic [7:0]  pv_frame;
   logic [15:0] pv_ack;
   logic [9:0]  pv_length;
+  logic [9:0]  pv_max_length;
   logic [6:0]  pv_seed;
   logic        pv_merge_fit;
 
@@ -319,6 +320,7 @@ module gjovik_srx #(
     .pv_frame       (pv_frame),
     .pv_ack         (pv_ack),
     .pv_length      (pv_length),
+    .pv_max_length  (pv_max_length),
     .pv_seed        (pv_seed),
     .pv_merge_fit   (pv_merge_fit)
   );
@@ -427,6 +429,7 @@ module gjovik_srx #(
     .pv_frame         (pv_frame),
     .pv_ack           (pv_ack),
     .pv_length        (pv_length),
+    .pv_max_length    (pv_max_length),
     .pv_seed          (pv_seed),
     .pv_merge_fit     (pv_merge_fit),
     .mc_valid         (mc_valid),
