@@ -24,6 +24,9 @@ step() {
 
 # The command's own verdict line is its last line; OPEN and PARTIAL exit 0.
 step signoff signoff run "${config}" --out "${out}" -j "${jobs}"
+# The ECO revision's configuration adds the comparison with the routed
+# database from before the ECO stage.
+step eco-frozen signoff run signoff/gjovik_srx_eco.toml --only frozen --out "${out}-eco" -j "${jobs}"
 step layout-checks make check-layout
 step layout-checks-bad make check-layout-bad
 step scan-shift make scan-sim
