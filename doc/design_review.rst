@@ -88,3 +88,32 @@ in doc/verification.rst, runs in runs/).
      - The plan states the range; a larger error is corrected in the documents; the
        filter response at the chosen length is in the reference model.
      - first synthesis's cell count in runs/; model/filter_coef.py
+   * - C3
+     - (a) Relay copy 10 is received (its frame had SEQN 0). A fade hides
+       phone copies 11 and 12 and relay copies 11 to 13, and phone copy 13
+       passes with SEQN 1, as frame 11 had. A tracker that numbers phone copies
+       by SEQN delivers it as 11. (b) The secondary keeps frame 11's phone copy
+       at clock A, the primary accepts only the repeat at clock B, which the
+       secondary misses, and the relay header names B.
+     - (a) none, (b) minor
+     - (a) Handled already: a phone copy is numbered only when a relay header
+       names its clock tag, never by SEQN, so copy 13 waits until relay copy 13
+       binds it. (b) Open: copy A is never bound, so frame 11 is requested and
+       delivered from a relayed copy, and A holds an entry until its age limit.
+       Nothing goes out under a wrong number. The closing rule (SEQN and the
+       accepted clocks of the frame and its predecessor in the relay header and
+       answers) changes the relay header format and is left open in the plan.
+     - bench runs ``models`` (a) and ``deadline_race`` (b)
+   * - C6
+     - ``DEADLINE`` (2,592 ticks, 22.5 ms) is about six 2-DH5 frame times. With
+       one-slot packets and frame n missing, up to 18 frames arrive before it,
+       against eight entries. Once n+1 to n+8 are held, every later good copy
+       gets ``STORE_FULL``, and the requested relay copy of n finds no entry
+       either, so n is lost and the stream stands until the deadline.
+     - serious
+     - While H is missing the last free entry is kept for a relay copy, so a
+       phone copy that finds only that one gets ``STORE_FULL``. When H is
+       missing and every entry holds a copy (none free, receiving or being
+       merged), H is released at once as a lost-frame marker. ``DEADLINE`` is
+       unchanged.
+     - bench run ``lost_frame`` (one-slot phases); message model

@@ -129,7 +129,9 @@ code  name             detail (``lc_status_info``)
 0x6   ``MERGE_START``  [7:0] frame; raised in the cycle of the first slot read
 0x7   ``MERGE_PASS``   [7:0] frame; merged copy passed the CRC
 0x8   ``MERGE_FAIL``   [7:0] frame; merged copy failed the CRC
-0x9   ``STORE_FULL``   [0] kind; no free entry, copy checked but not kept
+0x9   ``STORE_FULL``   [0] kind; no free entry, or for a phone copy only the
+                       last one while the delivery point is missing; copy
+                       checked but not kept
 0xA   ``REQUEST``      [7:0] frame, [11:8] attempt; a request was sent
 0xB   ``DELIVERED``    [7:0] frame; last word of a frame taken by the DSP
 0xC   ``LOST``         [7:0] frame; lost-frame marker taken by the DSP
@@ -179,6 +181,12 @@ starts with a header word marked by ``dsp_first``, followed by the payload's
 user bytes, four to a word, least significant byte first. Bytes past the
 length in the last word are zero. ``dsp_last`` marks the last word, which is the
 header itself for a lost frame or an empty payload.
+
+A missing frame (Gjovik-SRX plan, Tracker rules) goes as a lost-frame marker
+when ``DEADLINE`` ticks have passed, when an ``ANSWER`` says the primary holds no
+copy, or at once when all eight entries hold copies and none of them is still
+receiving or being merged. A frame being merged is never released before its
+verdict.
 
 =======  ==================================================
 bits     header word
@@ -264,8 +272,9 @@ Where requests meet
   slots, because an entry being merged is never given to a new packet. The order
   is free.
 - Frame buffer allocation: the lowest free entry is given to the next packet
-  whose header passes. A copy that finds none is checked, not kept, and raises
-  ``STORE_FULL``.
+  whose header passes. While the delivery point is missing, the last free entry
+  is given only to a relay copy. A copy that finds no entry is checked, not
+  kept, and raises ``STORE_FULL``.
 - Frame store access: combiner writes, packet writes and DSP reads share each
   frame-store SRAM, in that priority. A merge always completes at its full rate;
   the DSP stream may pause.

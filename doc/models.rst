@@ -33,8 +33,9 @@ phone copy's SEQN and verdict, and the two-entry side-link input buffer. The
 phone, the primary and the DSP are around it. Each rule is one step of the
 protocol:
 
-- a phone copy: heard or not, kept or not, CRC passed or failed, received or
-  missed by the primary, a new frame or a retransmission;
+- a phone copy: heard or not, kept or not (while H is missing only with two
+  entries free), CRC passed or failed, received or missed by the primary, a new
+  frame or a retransmission;
 - a relay copy: heard with its relay header passing or not, kept or not, CRC
   passed or failed, fit for merging (both fit, LENGTH fields equal) or not;
 - a merge verdict, a phone copy's deadline, a request with the primary's
@@ -71,7 +72,10 @@ What the model leaves out:
 - Time. Deadlines and request intervals are not counted, so a deadline may run
   out and a request may go at any moment after H becomes missing. Every order
   of these events is covered, but ``DEADLINE``, ``REQ_INTERVAL`` and "at once"
-  are not checked.
+  are not checked. The one exception is the release of a missing H while every
+  entry holds a copy: it takes some cycles and a packet takes a slot, so no
+  packet rule is enabled in that state, and the release (the lost-marker rule,
+  which a missing H enables at any time) goes first.
 - The steps within a packet. A copy is one step at its verdict, and it may be
   not kept even when an entry is free then (the entry may have been freed after
   its header). The primary's answer is written into the input buffer with the
@@ -104,15 +108,18 @@ Properties:
   in order and once. A lost marker is given only for a frame that was sent.
 - Unexpected messages: a relay copy or an answer for a frame in a state that
   the rules do not handle stops the check with an error.
+- Store: no copy arrives while H is missing and every entry holds a copy (an
+  assertion in the copy rules), so the requested copy of H and later frames
+  are never turned away by a store that only the release of H can empty.
 - Progress: after ``quiet`` every rule frees an entry, takes an answer, sends
   one of at most ``RETRY`` requests or moves H, so every run ends. It must end
   in the ``settled`` rule (every frame named by a relay header delivered or
   lost, every entry free). A state with no rule enabled is reported as stuck.
-- Eight ``cover`` statements must each be reached: a relay copy behind H, far
+- Nine ``cover`` statements must each be reached: a relay copy behind H, far
   ahead of H, and of a frame already good, lost or merging; a phone copy taken
   as a retransmission; a merge that passes; an answer without a copy for a
-  frame good or merging; a relay copy of a wrapped number taken; all entries in
-  use.
+  frame good or merging; a relay copy of a wrapped number taken; the requested
+  copy of H taking the last free entry; all entries in use.
 
 Pipeline model
 --------------
@@ -178,14 +185,19 @@ Results
 -------
 
 Both committed models pass. Times are for the checker on two threads, without
-the 10 s that each build takes. ``make model`` took 2 min 51 s in all.
+the 10 s that each build takes. ``make model`` took 3 min 4 s in all.
 
 ==============  ==========  ===========  ======  =======  =====================
 model           states      rules fired  time    memory   result
 ==============  ==========  ===========  ======  =======  =====================
-``sidelink``    2,044,951   17,444,394   81 s    92 MB    no error, covers hit
-``status_rmw``  6,963,856   17,855,538   76 s    367 MB   no error, cover hit
+``sidelink``    1,735,447   13,407,954   91 s    89 MB    no error, covers hit
+``status_rmw``  6,963,856   17,855,538   77 s    367 MB   no error, cover hit
 ==============  ==========  ===========  ======  =======  =====================
+
+Before the store rules of D14 the message model had 2,044,951 states and
+17,444,394 rules fired. It has fewer now, because a phone copy no longer takes
+the last entry while H is missing and no packet comes while the store is
+blocked.
 
 The first versions were larger. The message model with counted timers, a
 separate receive step for each copy and a free relay order passed five
@@ -282,6 +294,20 @@ just changed (S12). This is in D11's wording ("row (F mod 64)").
 D13. The model takes every granted event to write its row, changed or not. An
 answer with a copy, as in the design review's case R5, then needs the stall
 like any other event.
+
+D14. Store held behind a missing H (design review C6). With two entries the
+model reached a state in which H was missing and both entries held copies, one
+of them a phone copy still waiting for its number, and the next copy found no
+entry. In the design this is the blockage of one-slot frames, which the
+deadline ends only after up to 18 frames. Wording, now in Tracker rules: "While
+H is missing, the last free entry is kept for a relay copy", and "When H is
+missing and every entry holds a copy, H is released at once as a lost-frame
+marker." Every entry holds a copy when none is free, receiving or being merged.
+A phone copy waiting for its number counts as held, and the release does not
+wait for it. Bench: ``lost_frame``, the two one-slot phases. The reservation
+gives the requested copy of H its chance before H is released. No property of
+the model tells it apart, because the release alone keeps the store property,
+so the second one-slot phase of the bench shows it.
 
 Points left open
 ----------------
@@ -501,6 +527,10 @@ thread, so that the trace printed is a shortest one.
    * - single clock tag (S9)
      - ``frame lost while a passed phone copy of it is held``
      - 3,822
+   * - message model: no early release (packets enabled while the store is blocked)
+     - ``copy arrives while H is missing and every entry is held`` (after a failed phone copy of 2
+       kept, 3 unheard, and 3's relay copy kept and passed)
+     - 2,934
    * - pipeline model: no stall
      - ``write differs from the events applied one at a time``
      - 121,393

@@ -188,7 +188,15 @@ Entries and frame store
 An entry is a slot (one 512x64 SRAM, 8,192 soft bits) and a frame buffer (256
 words of the frame store) of the same index, 0 to 7. Buffers 2i and 2i+1 lie in
 ``u_frame`` i, at addresses 0 to 255 and 256 to 511. Each entry holds one copy.
-The tracker gives the lowest free entry to the next packet whose header passes.
+The tracker gives the lowest free entry to the next packet whose header passes,
+except that the last free entry is kept for a relay copy while the delivery
+point is missing.
+
+The deadline alone does not keep the store from filling behind a missing frame.
+``DEADLINE`` at its reset value (2,592 ticks, 22.5 ms) is six 2-DH5 frame times
+with one return slot, but with one-slot packets (two slots a frame, 1.25 ms) 18
+frames arrive within it, against eight entries. A missing frame is therefore also
+released as soon as every entry holds a copy (Tracker rules).
 
 Each entry has a descriptor in registers: state (free, receiving, held, merging,
 good), kind, clock tag CLK[17:2], SEQN, frame number and whether it is known,
@@ -233,8 +241,9 @@ F good if that copy passed, and it names F.
 
 A phone copy with the same SEQN as the previous phone copy whose header passed,
 when that one passed, is a retransmission: it is checked, not kept, and raises
-``DUPLICATE``. A phone copy that no relay header names within ``DEADLINE`` ticks
-is freed.
+``DUPLICATE``. SEQN never numbers a copy, because after a fade one bit cannot
+tell frame n from frame n + 2. A phone copy that no relay header names within
+``DEADLINE`` ticks is freed.
 
 Delivery. H starts at ``FRAME_BASE``. When H is good, its header word and user
 bytes go to the DSP, and the entry is freed. Delivery of H, as data or as a
@@ -244,9 +253,28 @@ nor lost; frames after the last one named wait until a later frame is named.
 While H is missing and ``CTRL.request_en`` is set, a ``REQUEST`` for H is sent at
 once and then every ``REQ_INTERVAL`` ticks, up to ``TRK_CFG.retry`` attempts. H
 is released as a lost-frame marker when ``DEADLINE`` ticks have passed since it
-became missing, or when an ``ANSWER`` says that the primary holds no copy. H is
-not released while it is being merged; if that merge fails and the deadline has
+became missing, when an ``ANSWER`` says that the primary holds no copy, or when
+every entry holds a copy (below). H is not released while it is being merged; if that merge fails and the deadline has
 passed, H is released at once.
+
+Store held behind a missing H. While H is missing, the last free entry is kept
+for a relay copy, which may be the requested copy of H: a phone copy whose header
+passes while only one entry is free is checked, not kept, and raises
+``STORE_FULL``, as with a full store. A relay copy takes that entry as usual.
+When H is missing and every entry holds a copy, only delivery can free one, so H
+is released at once as a lost-frame marker, as at its deadline, and the frames
+held behind it are delivered. If the next H is missing as well and still no entry
+is free, it goes the same way.
+
+Every entry holds a copy when none is free, receiving or being merged. A phone
+copy waiting for its number counts as held, because only a relay header or its
+own age frees it, so the release does not wait for it. An entry still receiving
+holds the release back until its verdict, because that copy may be H's own, and
+so does a merge, whose verdict frees at least the relay entry. A frame being
+merged is not missing, so the release never cuts a merge short. The marker waits
+for the DSP port as any delivery does. A relay copy of H that comes after the
+release is behind H, and is dropped as a duplicate with the phone copy that it
+binds.
 
 An ``ANSWER`` with available 0 marks F lost when F is ahead of H and neither good
 nor being merged; otherwise it changes nothing. ``FRAME_BASE`` is taken only
@@ -254,6 +282,19 @@ while no entry is in use (``STATUS[7:0]`` zero); a write sets H and clears the
 status table. After a core reset the tracker clears the 64 rows of the status
 table, one a cycle, before it takes the first event, because the SRAM keeps its
 contents through a reset.
+
+Open point, a repeated phone copy. A phone copy is bound only through the clock
+that a relay header names. When the secondary keeps the phone's first copy of a
+frame (clock A) and the primary accepts only the repeat (clock B), which the
+secondary missed, the header names B and the copy at A is never bound. The frame
+is requested and delivered from a relayed copy, and nothing is delivered under a
+wrong number, but a copy that passed is wasted and holds its entry for
+``DEADLINE`` ticks. The rule that would close this needs a new relay header and
+``ANSWER`` format. Both would carry the frame's SEQN, the phone clock at which
+the primary accepted the frame before it and the clock at which it accepted the
+frame itself. A held phone copy with that SEQN whose clock lies after the first
+and not after the second is then a copy of the frame and is bound to it. The
+relay header format is kept in this revision.
 
 Status table. The 64x64 SRAM holds, for frame numbers F mod 64: the frame number,
 state (empty, merging, good, lost, delivered), the entry that holds it, and the

@@ -147,17 +147,26 @@ run                 what it checks                                            co
                     cycle after the synchronized reset; a third in an idle
                     gap; a pulse in test mode that no clock edge sees; no
                     sample gap counted, no gap interrupt
-``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5            449,743   3.0 s
-                    arrive and the DSP stalls: three requests, the deadline,
-                    frame 5 merged from entries 3 and 4, frame 6's phone
-                    copy bound in entry 4, the store full at eight entries
-                    (``STATUS``); frame 9's relay copy finds no entry and
-                    still binds its phone copy; ``STORE_FULL`` for relay and
+``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5, C6        891,107   6.2 s
+                    arrive and the DSP stalls: three requests, then the
+                    deadline releases frame 1 before the store fills, so
+                    its marker waits at the stalled port and H is no longer
+                    missing; frame 5 merged from entries 3 and 4, frame 6's
+                    phone copy bound in entry 4, the store full at eight
+                    entries of good frames (``STATUS``); frame 9's phone
+                    copy takes the last entry, and its relay copy finds no
+                    entry and still binds it; ``STORE_FULL`` for relay and
                     phone copies of 10 and 11 and the store-full interrupt;
                     a ``FRAME_BASE`` write ignored with entries in use;
                     after the DSP resumes, the lost-frame marker and frames
                     2 to 9 in order, then 10 and 11 requested and relayed
-                    again
+                    again. Then 2-DH1 frames with ``DEADLINE`` at 2,592 and
+                    the DSP ready: frame 13 missing while relay copies of
+                    14 to 21 fill the store, 13 released as lost at once
+                    and 14 to 22 delivered; frame 23 missing while 24 to 30
+                    fill seven entries, the phone copy that finds one free
+                    entry gets ``STORE_FULL``, and the requested relay copy
+                    of 23 takes it, so 23 to 30 are delivered
 ``relay_header``    relay header CRC-8 failing over a failed payload while    R4                226,707   1.5 s
                     the phone copy failed: ``HEADER_FAIL``, no merge, the
                     frame requested once a later frame is named, then
@@ -171,16 +180,24 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   483,639   2.6 s
-                    copy again for a frame good and not delivered (S1); an    S8, S9
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   639,145   4.1 s
+                    copy again for a frame good and not delivered (S1); an    S8, S9, C3
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
                     the primary relaying the phone's retransmission (S9); a
                     relay copy 70 frames ahead (S4); numbers round the
                     whole 256 after lost frames at each quarter, and frame
-                    0x07 relayed again (S6)
-``deadline_race``   eight phone copies stored while the deadline sweep        tracker           579,184   3.6 s alone
-                    takes their entries' ages: each stays held (the           deadline
+                    0x07 relayed again (S6); after a fade over 0x09 to
+                    0x0B, phone copy 0x0B with the SEQN of 0x09 held
+                    unnumbered while 0x09 and 0x0A are requested, answered
+                    and relayed, then bound and delivered as 0x0B when a
+                    failed relay copy names its clock (C3)
+``deadline_race``   a phone copy of 0x0B that passed while the primary took   tracker           646,227   4.2 s alone
+                    the repeat that the secondary missed: never bound, 0x0B   deadline, C3
+                    requested and delivered from the relayed copy, and the
+                    copy's entry freed only by its age (``STATUS``); then
+                    eight phone copies stored while the deadline sweep
+                    takes their entries' ages: each stays held (the
                     ``STATUS`` count of entries in use after each copy)
 ``workload``        sustained traffic at 8 Msps: a 3-DH5 phone copy of 679    R8, S3, workload  701,129   4.0 s
                     bytes and its 3-DH5 relay copy, both failing and
@@ -192,15 +209,15 @@ run                 what it checks                                            co
                     side-link ready patterns. Prints ``FIGURE merge_cycles``
 ==================  ========================================================  ================  ========  ======
 
-The eleven runs before ``deadline_race`` take 3.1 million cycles and 18.6 to
-22.6 s together on this machine, with other work running beside them; the
-sign-off bench check of all twelve took 29 s (build/signoff/function, commit
-da69bb5). Almost all of it is packets on
-air. A copy takes at least about 1,300 samples (19,000 cycles) for its access
-code, header and EDR sync sequence, so the 112 copies of the runs set the
-floor, and the two copies of the 679-byte merge add 30,000 samples. Every
-traffic run ends with the counters (``PKT_OK`` to ``MSG_ERRORS``),
-``IRQ_STATUS``, ``reg_irq`` and ``STATUS`` read against the model.
+The eleven runs before ``deadline_race`` take 3.7 million cycles and 26.3 s
+together on this machine, with other work running beside them, and all twelve
+30.5 s. Almost all of it is packets on air. A copy takes at least about 1,300
+samples (19,000 cycles) for its access code, header and EDR sync sequence, so
+the 137 copies of the runs set the floor, and the two copies of the 679-byte
+merge add 30,000 samples. The one-slot phases of ``lost_frame`` need 18 copies,
+because the store must fill twice. Every traffic run ends with the counters
+(``PKT_OK`` to ``MSG_ERRORS``), ``IRQ_STATUS``, ``reg_irq`` and ``STATUS`` read
+against the model.
 
 The workload's merge of a 679-byte payload makes 342 reads, so the plan's
 pipeline gives 341 + 6 = 347 cycles from ``MERGE_START`` to ``MERGE_PASS``, and
@@ -273,14 +290,16 @@ and the search then runs out.
 Where the specification was read
 --------------------------------
 
-The model follows the rules decided with the protocol models (D1 to D13 in
+The model follows the rules decided with the protocol models (D1 to D14 in
 Protocol models, Rules decided). The ones that change expected results are: a
 relay copy binds only a phone copy still waiting for its number (D1); an
-``ANSWER`` without a copy changes nothing for a frame good or being merged
-(D2); H is not released during its merge (D3); a relay copy without a free
-entry still binds and names (D4); a relay copy of a frame far ahead releases
-every frame before it (D8); H is missing once a relay header has named it or a
-later frame (D9). We also read the interface as follows:
+``ANSWER`` without a copy changes nothing for a frame good or being merged (D2);
+H is not released during its merge (D3); a relay copy without a free entry still
+binds and names (D4); a relay copy of a frame far ahead releases every frame
+before it (D8); H is missing once a relay header has named it or a later frame
+(D9); while H is missing a phone copy does not take the last free entry, and H
+is released once every entry holds a copy (D14). We also read the interface as
+follows:
 
 - The packet events come once for each packet: a copy with no free entry
   raises ``STORE_FULL`` in place of its CRC event, a retransmission raises
@@ -297,6 +316,9 @@ later frame (D9). We also read the interface as follows:
 - The SEQN record and the clock tags follow the present rules (S8, S9): a
   phone slot with nothing heard leaves the previous SEQN in place, and a copy
   dropped as a retransmission lends its tag to nothing.
+- A missing H that is released because every entry holds a copy is marked lost
+  in the model at once, while the block offers the marker when the DSP port is
+  free, as at a deadline. The runs reach that point with the DSP port idle.
 - The ``lost`` interrupt flag is compared only after the lost-frame marker has
   been taken, so it does not matter whether the flag rises at the deadline or
   at the marker.
@@ -354,5 +376,8 @@ Not covered
 - A full event queue (``EVENTS_DROPPED``, ``evt_ovf``) and counter saturation.
 - An interrupt flag set in the same cycle as the write that clears it.
 - A payload too long for a slot (unfit for merging).
+- A store held behind a missing H while the DSP port is still busy with a
+  frame, where the release waits for the port, and a store held by phone copies
+  still waiting for their numbers.
 - Scan shift, which the project's scan simulation covers, and test mode beyond
   the radio reset pulse in ``reset_rf``.

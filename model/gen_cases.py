@@ -950,8 +950,37 @@ def run_lost_frame():
         requests += 1
         run.wait_requests(requests)
         fr.send(fr.relay(number, None, user=late[number].user, phone_clk=late[number].phone_clk))
+
+    # One-slot frames with the design's deadline: more frames than entries arrive while H is missing
+    run.write("DEADLINE", 2592)
+    run.write("REQ_INTERVAL", 4000)
+    store_blocked_by_head(run, fr, 13, recover=False)
+    store_blocked_by_head(run, fr, 23, recover=True, request=requests + 2)
     run.finish()
     return run
+
+
+def store_blocked_by_head(run, fr, missing, recover, request=None):
+    """Frame `missing` lost on both links while one-slot frames fill the store. Either the relay copy of the
+    eighth frame takes the last entry and the full store releases H as lost at once, or the phone copy that
+    would take it is checked, not kept, and the requested relay copy of H takes it."""
+    def relay_only(number):
+        copy = fr.relay(number, None, user=fr.user(1), ptype=m.TYPE_2DH1, phone_clk=run.phone_clk)
+        run.phone_clk += 4
+        return copy
+
+    run.phone_clk += 4
+    lost_copy = relay_only(missing)
+    for number in range(missing + 1, missing + 8):
+        fr.send(relay_only(number))
+    if recover:
+        fr.send(fr.phone(fr.user(1), ptype=m.TYPE_2DH1))
+        run.wait_requests(request)
+        fr.send(lost_copy)
+        return
+    fr.send(relay_only(missing + 8))
+    fr.send(relay_only(missing + 9))
+
 
 def run_relay_header():
     run = Run("relay_header", 18, 200_000)
@@ -1168,6 +1197,27 @@ def run_models():
     fr.send(fr.relay(0x07, None, user=fr.user(3)))
     for number in range(0xC9, 0x107):
         answer_request(number & 0xFF)
+
+    # A fade hides phone copies 0x09 and 0x0A and relay copies 0x09 to 0x0B. Phone copy 0x0B passes with the
+    # SEQN of 0x09, and waits for a relay header that names its clock.
+    p8 = fr.phone(fr.user(3), seqn=0)
+    fr.send(p8)
+    fr.send(fr.relay(0x08, p8))
+    hidden = [run.phone_clk, run.phone_clk + 4]
+    run.phone_clk += 8
+    p11 = fr.phone(fr.user(4), seqn=1)
+    fr.send(p11)
+    fr.send(fr.relay(0x0C, None, user=fr.user(2), phone_clk=run.phone_clk))
+    run.phone_clk += 4
+    for number, clock in ((0x09, hidden[0]), (0x0A, hidden[1])):
+        requests += 1
+        run.wait_requests(requests)
+        run.message(message_answer(number, 1))
+        fr.send(fr.relay(number, None, user=fr.user(3), phone_clk=clock))
+    requests += 1
+    run.wait_requests(requests)
+    run.message(message_answer(0x0B, 1))
+    fr.send(fr.relay(0x0B, p11, errors=weak([40])))
     run.finish(settle_entries=False)
     return run
 
@@ -1177,9 +1227,25 @@ def run_deadline_race():
     # each must be held for DEADLINE ticks, not freed on its entry's old stamp.
     run = Run("deadline_race", 31, 200_000)
     fr = Frames(run)
-    run.configure(interval=50, deadline=200)
+    run.configure(interval=50, deadline=200, frame_base=0x0B)
     run.dsp(DSP_READY)
+
+    # The secondary keeps the phone's first copy of 0x0B (clock A). The primary takes only the repeat at the
+    # next clock, which the secondary misses, and names that clock. Copy A is never bound: 0x0B is requested
+    # and delivered from the relay copy, and copy A holds its entry until its age runs out.
+    user = fr.user(4)
+    fr.send(fr.phone(user))
+    repeat = run.phone_clk
+    run.phone_clk += 4
+    fr.send(fr.relay(0x0B, None, user=user, errors=weak([40]), phone_clk=repeat))
+    run.wait_requests(1)
+    fr.send(fr.relay(0x0B, None, user=user, phone_clk=repeat))
+    run.wait_code(m.EV_DELIVERED, 1)
+    run.read("STATUS", mask=0xFF)
+
+    # Every entry's stamp is then older than DEADLINE, so a stale stamp would free a new copy at once
     run.settle(202 * m.TICK_CYCLES)
+    run.read("STATUS", mask=0xFF)
     for length in range(1, 9):
         fr.send(fr.phone(fr.user(length)))
         run.wait(300)

@@ -906,10 +906,13 @@ class Tracker:
     # COPIES
     def claim(self, time, kind):
         self.advance(time)
-        for index, entry in enumerate(self.entries):
-            if entry is None:
-                self.entries[index] = Entry(kind)
-                return index
+        free = [index for index, entry in enumerate(self.entries) if entry is None]
+        if kind == 0 and len(free) == 1 and self.head_missing():
+            # The last free entry is kept for a relay copy while H is missing
+            return None
+        if free:
+            self.entries[free[0]] = Entry(kind)
+            return free[0]
         return None
 
     def phone_verdict(self, time, index, crc_ok, tag, seqn, length, fit=True):
@@ -932,6 +935,7 @@ class Tracker:
         entry.fit = fit
         entry.expires = time + self.settings("DEADLINE") * TICK_CYCLES
         self.event(time, EV_PHONE_OK if crc_ok else EV_PHONE_FAIL, tag)
+        self.release_blocked(time)
 
     def header_fail(self, time, kind, flags):
         self.advance(time)
@@ -1104,8 +1108,27 @@ class Tracker:
             words.append((0, int(k + 4 >= len(user)), sum(b << (8 * j) for j, b in enumerate(chunk))))
         return words
 
+    # STORE BLOCKED BY A MISSING HEAD
+    def head_missing(self):
+        return self.missing_since is not None and self.frame(self.head).state not in ("good", "merging", "lost",
+                                                                                        "delivered")
+
+    def release_blocked(self, time):
+        """Every entry held and none receiving or merging: only delivery can free one, so a missing head is
+        released at once as lost."""
+        held = all(entry is not None and entry.done for entry in self.entries)
+        if held and self.pending_merge is None and self.head_missing():
+            self.frame(self.head).state = "lost"
+            self.cancel_timers(time)
+            self.missing_since = None
+            self.next_request = None
+
     # TIMERS AND DELIVERY
     def update(self, time):
+        self.mark_missing(time)
+        self.release_blocked(time)
+
+    def mark_missing(self, time):
         """Marks the head missing when the rules say so, and sends its first request."""
         state = self.frame(self.head)
         if self.release_to is not None:

@@ -127,6 +127,31 @@ begin
   return ENTRIES;
 end;
 
+function free_entries(): slot_t;
+var n: slot_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if entries[e].state = E_FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Every entry holds a copy, and none is receiving or being merged.
+function all_held(): boolean;
+begin
+  return forall e: entry_t do entries[e].state = E_HELD | entries[e].state = E_GOOD end;
+end;
+
+-- Only delivery can then free an entry, so H is released at once, before
+-- the next packet.
+function store_blocked(): boolean;
+begin
+  return missing() & all_held();
+end;
+
 procedure release(e: slot_t);
 begin
   if e < ENTRIES then
@@ -303,17 +328,19 @@ end;
 
 -- A copy is taken in one step at its verdict. It may have found no free entry
 -- at its header although one is free at its verdict, so it can be not kept.
--- The phone sends a frame again only when the primary missed it.
+-- While H is missing the last free entry is kept for a relay copy. The phone
+-- sends a frame again only when the primary missed it.
 ruleset again: boolean; heard: boolean; kept: boolean; relayed: boolean; pass: boolean do
 rule "phone copy"
-  !quiet &
+  !quiet & !store_blocked() &
   (again -> (phone_again & phone_next > 0 & !primary[phone_next - 1].has)) &
   (!again -> (phone_next < FRAMES & phone_next < dsp_next + LEAD)) &
   (!heard -> (!pass & !kept)) &
-  (kept -> lowest_free() < ENTRIES)
+  (kept -> (free_entries() >= 2 | (free_entries() = 1 & !missing())))
 ==>
 var f: frame_t; t: tag_t; e: slot_t;
 begin
+  assert !(heard & missing() & all_held()) "copy arrives while H is missing and every entry is held";
   if again then
     f := phone_next - 1;
     t := 2 * f + 1;
@@ -357,12 +384,14 @@ end;
 -- phone's next frame but one.
 ruleset f: frame_t; kept: boolean; pass: boolean; fit: boolean do
 rule "relay copy"
-  !quiet & primary[f].left > 0 &
+  !quiet & !store_blocked() & primary[f].left > 0 &
   (primary[f].sent = 0 -> phone_next <= f + 2) &
   dsp_next <= f + BEHIND &
   (kept -> lowest_free() < ENTRIES) & (pass -> !fit)
 ==>
 begin
+  assert !(missing() & all_held()) "copy arrives while H is missing and every entry is held";
+  cover "requested copy of H takes the last entry" kept & f = dsp_next & missing() & free_entries() = 1;
   primary[f].left := primary[f].left - 1;
   primary[f].sent := primary[f].sent + 1;
   relay_verdict(f, primary[f].tag, kept, pass, fit);
@@ -373,7 +402,7 @@ end;
 -- Header lost or relay header failed: nothing is kept or named.
 ruleset f: frame_t do
 rule "relay copy unheard"
-  !quiet & primary[f].left > 0 &
+  !quiet & !store_blocked() & primary[f].left > 0 &
   (primary[f].sent = 0 -> phone_next <= f + 2)
 ==>
 begin
@@ -492,7 +521,8 @@ begin
 end;
 
 -- A lost frame writes its row as well, so that no row keeps a number that
--- comes round again.
+-- comes round again. A missing H may go at any time, as at its deadline, and
+-- must go while the store is blocked.
 rule "deliver lost marker"
   state_of(head) = F_LOST |
   ((miss.active | skip > 0) & state_of(head) = F_EMPTY)

@@ -174,6 +174,8 @@ module srx_tracker (
   logic [7:0]       entry_fit;
   logic [7:0][9:0]  entry_length;
   logic [7:0][6:0]  entry_seed;
+  logic             head_missing;
+  logic             store_exhausted;
 
   srx_trk_entries u_entries (
     .clk               (clk),
@@ -181,6 +183,8 @@ module srx_tracker (
     .now               (now),
     .cfg_deadline      (cfg_deadline),
     .deadline_hold     (deadline_hold),
+    .head_missing      (head_missing),
+    .rx_kind           (rx_kind),
     .ent_free_valid    (ent_free_valid),
     .ent_free_idx      (ent_free_idx),
     .ent_claim         (ent_claim),
@@ -215,7 +219,8 @@ module srx_tracker (
     .entry_fit         (entry_fit),
     .entry_length      (entry_length),
     .entry_seed        (entry_seed),
-    .entries_used      (entries_used)
+    .entries_used      (entries_used),
+    .store_exhausted   (store_exhausted)
   );
 
   // SIDE LINK
@@ -356,6 +361,7 @@ module srx_tracker (
     .dsp_buf            (dsp_buf),
     .miss_active        (miss_active),
     .deadline_expired   (deadline_expired),
+    .store_exhausted    (store_exhausted),
     .head               (head),
     .head_known         (head_known),
     .head_state         (head_state),
@@ -383,6 +389,10 @@ module srx_tracker (
   );
 
   // MISSING FRAME AND REQUESTS
+  localparam logic [2:0] R_EMPTY = 3'd0;
+
+  assign head_missing = miss_active & head_known & (head_state == R_EMPTY);
+
   srx_trk_head u_head (
     .clk              (clk),
     .rst_n            (rst_n),

@@ -6,6 +6,8 @@ module srx_trk_entries (
   input  logic [15:0]     now,
   input  logic [15:0]     cfg_deadline,
   input  logic            deadline_hold,
+  input  logic            head_missing,
+  input  logic            rx_kind,
 
   output logic            ent_free_valid,
   output logic [2:0]      ent_free_idx,
@@ -45,12 +47,14 @@ module srx_trk_entries (
   output logic [7:0]       entry_fit,
   output logic [7:0][9:0]  entry_length,
   output logic [7:0][6:0]  entry_seed,
-  output logic [3:0]       entries_used
+  output logic [3:0]       entries_used,
+  output logic             store_exhausted
 );
 
   localparam logic [2:0] E_FREE      = 3'd0;
   localparam logic [2:0] E_RECEIVING = 3'd1;
   localparam logic [2:0] E_HELD      = 3'd2;
+  localparam logic [2:0] E_GOOD      = 3'd4;
 
   localparam logic [3:0] CODE_PHONE_OK    = 4'h1;
   localparam logic [3:0] CODE_PHONE_FAIL  = 4'h2;
@@ -210,11 +214,14 @@ module srx_trk_entries (
   logic       any_free;
   logic [2:0] lowest_free;
   logic [3:0] used_count;
+  logic       all_held;
+  logic       keep_last;
 
   always_comb begin
     any_free = 1'b0;
     lowest_free = 3'd0;
     used_count = 4'd0;
+    all_held = 1'b1;
     for (int e = 7; e >= 0; e--) begin
       if (entry_state[e] == E_FREE) begin
         any_free = 1'b1;
@@ -222,18 +229,27 @@ module srx_trk_entries (
       end else begin
         used_count = used_count + 4'd1;
       end
+      if ((entry_state[e] != E_HELD) & (entry_state[e] != E_GOOD)) begin
+        all_held = 1'b0;
+      end
     end
   end
+
+  // While H is missing the last free entry is kept for a relay copy, which
+  // may be the requested copy of H. A phone slot is then offered no entry.
+  assign keep_last = head_missing & (used_count == 4'd7) & ~rx_kind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ent_free_valid <= 1'b0;
       ent_free_idx <= '0;
       entries_used <= '0;
+      store_exhausted <= 1'b0;
     end else begin
-      ent_free_valid <= any_free & ~ent_claim;
+      ent_free_valid <= any_free & ~ent_claim & ~keep_last;
       ent_free_idx <= lowest_free;
       entries_used <= used_count;
+      store_exhausted <= all_held;
     end
   end
 

@@ -56,6 +56,7 @@ module srx_trk_table (
 
   input  logic             miss_active,
   input  logic             deadline_expired,
+  input  logic             store_exhausted,
   output logic [7:0]       head,
   output logic             head_known,
   output logic [2:0]       head_state,
@@ -402,6 +403,7 @@ module srx_trk_table (
   logic       duplicate;
   logic       deliver_data;
   logic       deliver_lost;
+  logic       release_due;
 
   logic [7:0] new_number;
   logic [2:0] new_state;
@@ -426,9 +428,12 @@ module srx_trk_table (
   assign state3 = (cap_number == frame3) ? cap_state : R_EMPTY;
   assign duplicate = ~ahead | (state3 != R_EMPTY);
 
+  // A missing H goes as a lost marker at its deadline, or at once when every
+  // entry is held, because only delivery can then free one.
+  assign release_due = deadline_expired | store_exhausted;
   assign deliver_data = (state3 == R_GOOD) & dsp_idle;
   assign deliver_lost = dsp_idle & ((state3 == R_LOST) |
-                        ((state3 == R_EMPTY) & ((skip != 8'd0) | (miss_active & deadline_expired))));
+                        ((state3 == R_EMPTY) & ((skip != 8'd0) | (miss_active & release_due))));
 
   always_comb begin
     new_number = cap_number;
@@ -607,7 +612,7 @@ module srx_trk_table (
 
   assign deliverable = head_known & dsp_idle &
                        ((head_state == R_GOOD) | (head_state == R_LOST) |
-                        ((head_state == R_EMPTY) & ((skip != 8'd0) | (miss_active & deadline_expired))));
+                        ((head_state == R_EMPTY) & ((skip != 8'd0) | (miss_active & release_due))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
