@@ -179,6 +179,8 @@ module srx_tracker (
   logic             merge_issue;
   logic [2:0]       merge_phone;
   logic [9:0]       merge_length;
+  logic             head_missing;
+  logic             store_exhausted;
 
   srx_trk_entries u_entries (
     .clk               (clk),
@@ -186,6 +188,8 @@ module srx_tracker (
     .now               (now),
     .cfg_deadline      (cfg_deadline),
     .deadline_hold     (deadline_hold),
+    .head_missing      (head_missing),
+    .rx_kind           (rx_kind),
     .ent_free_valid    (ent_free_valid),
     .ent_free_idx      (ent_free_idx),
     .ent_claim         (ent_claim),
@@ -225,7 +229,8 @@ module srx_tracker (
     .entry_length      (entry_length),
     .entry_max_length  (entry_max_length),
     .entry_seed        (entry_seed),
-    .entries_used      (entries_used)
+    .entries_used      (entries_used),
+    .store_exhausted   (store_exhausted)
   );
 
   // SIDE LINK
@@ -367,6 +372,7 @@ module srx_tracker (
     .dsp_buf            (dsp_buf),
     .miss_active        (miss_active),
     .deadline_expired   (deadline_expired),
+    .store_exhausted    (store_exhausted),
     .head               (head),
     .head_known         (head_known),
     .head_state         (head_state),
@@ -394,6 +400,10 @@ module srx_tracker (
   );
 
   // MISSING FRAME AND REQUESTS
+  localparam logic [2:0] R_EMPTY = 3'd0;
+
+  assign head_missing = miss_active & head_known & (head_state == R_EMPTY);
+
   srx_trk_head u_head (
     .clk              (clk),
     .rst_n            (rst_n),
