@@ -54,7 +54,7 @@ report_stage eco_before
 
 # REPAIR
 # The limit is tightened by a margin, because sign-off extracts the wires on
-# its own and has read up to a fifth more slew than this flow on long nets.
+# its own and has read up to 30% more slew than this flow on long nets.
 set before [net_signatures]
 global_route -start_incremental
 with_test_nets {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin}

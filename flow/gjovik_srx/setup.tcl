@@ -133,7 +133,7 @@ set route_time_limit 3600
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_slew_margin 20                ;# percent below the 1.2 ns limit
+set eco_slew_margin 30                ;# percent below the 1.2 ns limit
 set eco_cap_margin 10
 
 # SCAN
