@@ -58,7 +58,6 @@ report_stage eco_before
 set before [net_signatures]
 global_route -start_incremental
 with_test_nets {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin}
-with_scan_inputs {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose
 
