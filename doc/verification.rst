@@ -106,13 +106,13 @@ Runs
 ----
 
 Times are those of the sign-off bench check, which runs the RTL under Verilator
-with one thread a run and three runs at a time, and cycles are those of
+with one thread a run and four runs at a time, and cycles are those of
 ``core_clk``.
 
-==================  ========================================================  ================  =========  ======
+==================  ========================================================  ================  =========  =====
 run                 what it checks                                            covers            cycles     time
-==================  ========================================================  ================  =========  ======
-``regs``            reset value of every register; read-write fields, their   register map,     26,514     0.2 s
+==================  ========================================================  ================  =========  =====
+``regs``            reset value of every register; read-write fields, their   register map,        26,514  0.1 s
                     widths and patterns; read-only, write-one-to-clear and    filter, search
                     unmapped addresses ignore writes and read zero; a burst
                     of samples in every ``rf_clk`` cycle overflows the FIFO
@@ -122,23 +122,23 @@ run                 what it checks                                            co
                     out (``NO_SYNC``); an all-zero relay sync word at
                     distance 0 over samples that filter to one exact value
                     (the code is found and the header of zeros fails)
-``hop``             channels for six addresses and 90 clocks, with the        hop channel       10,090     0.1 s
+``hop``             channels for six addresses and 90 clocks, with the        hop channel          10,090  0.1 s
                     adaptive map off and on (full map, random map, every
                     fourth channel, two channels, one channel); a strobe
                     during a computation restarts it; addresses and map are
                     sampled with the strobe; ``HOP_LAST``
-``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,      335,157   1.8 s
+``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,        562,536  3.3 s
                     unsupported type; empty payload; a late relay copy as     tracker rules,
                     ``DUPLICATE``; a strobe during reception                  C2
                     (``SLOT_MISSED``) and during a search; a merge under
                     uneven sample spacing; DSP ready raised only in the
                     cycle after valid, then every other cycle
-``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map      168,528   0.9 s
+``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map        174,303  1.3 s
                     limit, attempts 1 to 5, then an ``ANSWER`` without a
                     copy gives ``LOST``); ``CTRL.request_en`` off (no
                     request, the deadline gives ``LOST``); ``CTRL.rx_en``
                     off (strobes give channels only)
-``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4    283,041   1.7 s
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4      246,009  1.7 s
                     frame (three of its words taken), with frame 3 held
                     behind the missing frame 2; a register write in the
                     first cycle after the synchronized reset, a message
@@ -147,14 +147,14 @@ run                 what it checks                                            co
                     word and reuse the numbers delivered or held before it
                     (3 relayed again, then 2, each delivered once and in
                     order); ``SAMPLE_GAPS`` stays zero
-``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1            145,732   1.1 s
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1              172,984  1.0 s
                     fails, the relay copy serves); radio reset before a
                     packet whose first sample comes at the first ``rf_clk``
                     edge that the capture takes again; a third in an idle
                     gap; a pulse in test mode that no clock edge sees;
                     exactly one sample gap counted for each radio reset, and
                     the gap interrupt
-``lost_frame``      frame 1 missing on both links while frames 2 to 12        R2, S5, C6        891,107   6.2 s
+``lost_frame``      frame 1 missing on both links while frames 2 to 11        R2, S5, C6          911,147  4.8 s
                     arrive and the DSP stalls: three requests, then the
                     deadline releases frame 1 before the store fills, so
                     its marker waits at the stalled port and H is no longer
@@ -167,14 +167,14 @@ run                 what it checks                                            co
                     a ``FRAME_BASE`` write ignored with entries in use;
                     after the DSP resumes, the lost-frame marker and frames
                     2 to 9 in order, then 10 and 11 requested and relayed
-                    again. Then 2-DH1 frames with ``DEADLINE`` at 2,592 and
-                    the DSP ready: frame 13 missing while relay copies of
-                    14 to 21 fill the store, 13 released as lost at once
-                    and 14 to 22 delivered; frame 23 missing while 24 to 30
+                    again. Then one-slot frames with ``DEADLINE`` at 2,592
+                    and the DSP ready: frame 12 missing while relay copies
+                    of 13 to 20 fill the store, 12 released as lost at once
+                    and 13 to 20 delivered; frame 21 missing while 22 to 28
                     fill seven entries, the phone copy that finds one free
                     entry gets ``STORE_FULL``, and the requested relay copy
-                    of 23 takes it, so 23 to 30 are delivered
-``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5            373,782    2.7 s
+                    of 21 takes it, so 21 to 28 are delivered
+``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5              328,615  2.0 s
                     the phone copy failed: ``HEADER_FAIL``, no merge, the
                     frame requested once a later frame is named, then
                     delivered from a relayed copy; the same over a good
@@ -182,7 +182,7 @@ run                 what it checks                                            co
                     wrong over a good payload (the relay copy fails, its
                     phone copy gives the frame); a relay copy whose L does
                     not fit its type (fails, counted in ``PKT_FAIL``)
-``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13    531,796    3.3 s
+``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      441,461  2.3 s
                     verdicts of their own frames; answers around a relay
                     verdict and a delivery of their frame; a failed merge
                     whose request is answered twice back to back; a relay
@@ -190,7 +190,7 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,   644,551    4.2 s
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,     853,706  4.8 s
                     copy again for a frame good and not delivered (S1); an    S8, S9, C3
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
@@ -204,7 +204,7 @@ run                 what it checks                                            co
                     unnumbered while 0x09 and 0x0A are requested, answered
                     and relayed, then bound and delivered as 0x0B when a
                     failed relay copy names its clock (C3)
-``deadline_race``   a phone copy of 0x0B that passed while the primary took   tracker           646,227   4.2 s
+``deadline_race``   a phone copy of 0x0B that passed while the primary took   tracker             539,662  2.9 s
                     the repeat that the secondary missed: never bound, 0x0B   deadline, C3
                     requested and delivered from the relayed copy, and the
                     copy's entry freed only by its age (``STATUS``); then
@@ -213,29 +213,40 @@ run                 what it checks                                            co
                     stamp is older than ``DEADLINE``: each stays held for
                     ``DEADLINE`` ticks, two at a time (the ``STATUS``
                     count of entries in use after each copy)
-``workload``        sustained traffic at 8 Msps: two frames of 679 bytes      R8, S3, C5,       1,527,193  10.9 s
-                    whose 2-DH5 phone copies read a wrong LENGTH, 167 for     workload
-                    0xFE and 935 for 0xFF (above the type's maximum, with
-                    the relay copy right after the packet's slots), and
-                    whose 3-DH5 relay copies fail elsewhere; both merged
-                    over the relay header's L, 0xFE while it is missing
-                    and its deadline runs out (S3); 2-DH1, 2-DH3, 3-DH1
-                    and 3-DH3 frames with a failing copy, a relay copy
-                    that the primary missed and sends again on request,
-                    and a short merge; frame numbers wrapping from 0xFE;
-                    DSP and side-link ready patterns. Prints
-                    ``FIGURE merge_cycles``
-==================  ========================================================  ================  =========  ======
+``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,037,106  6.1 s
+                    whose 2-DH5 phone copy reads LENGTH 167 and whose 3-DH5   workload
+                    relay copy fails elsewhere, and frame 0xFF of 60
+                    bytes, whose 2-DH3 phone copy reads 572 (above the
+                    type's maximum, with the relay copy right after the
+                    packet's slots); both merged over the relay header's
+                    L, 0xFE while it is missing and its deadline runs out
+                    (S3); 2-DH1, 3-DH1 and 3-DH3 frames with a failing
+                    copy, a relay copy that the primary missed and sends
+                    again on request, and a short merge; frame numbers
+                    wrapping from 0xFE; DSP and side-link ready patterns.
+                    Prints ``FIGURE merge_cycles``
+==================  ========================================================  ================  =========  =====
 
-The twelve runs take 5.6 million cycles and 36.5 s together in the sign-off
-bench check with three runs at a time, on this machine with other work running
-beside them (36 to 42 s over the last four checks). Almost all of it is packets on air. A relay copy takes at least about
-1,300 samples (19,000 cycles) for its access code, header and EDR sync
-sequence. A phone copy is received up to its type's maximum, about 3,000
-samples (45,000 cycles) for a one-slot type and 23,000 for 2-DH5, so the phone
-copies set the floor, and to keep the bench within its 40 s a run takes a
-multi-slot phone copy only where its case needs one. Every
-traffic run ends with the counters (``PKT_OK`` to ``MSG_ERRORS``),
+The twelve runs take 5.3 million cycles and 30.3 s together in the sign-off
+bench check with four runs at a time, on this machine with other work running
+beside them (30.3 s and 29.9 s in two checks in a row). Almost all of it is
+packets on air. A relay copy takes at least about 1,300 samples (19,000 cycles)
+for its access code, header and EDR sync sequence, and about 1,600 samples
+(24,000 cycles) with a short payload. A phone copy is received up to its type's
+maximum, about 3,000 samples (45,000 cycles) for a one-slot type and 23,000 for
+2-DH5. The 92 relay copies take 2.5 million cycles and the 42 one-slot phone
+copies 1.8 million. The three long phone copies (2-DH5 and 2-DH3 in
+``workload``, DH3 in ``frames``) take 0.7 million, and idle gaps, settle times,
+searches that run out and register accesses the remaining 0.35 million. The
+679-byte merge of ``workload`` alone takes 0.58 million cycles for its 2-DH5
+phone copy and 3-DH5 relay copy, and ``lost_frame`` fills the store of eight
+entries three times.
+
+To keep the bench well within its 40 s, a run takes a phone copy only where its
+case needs one (a copy that fails, is held, merged, cut or dropped as a
+duplicate), a frame that only has to be there comes as a relay copy alone, and a
+multi-slot copy is used only where the case depends on the length or the type.
+Every traffic run ends with the counters (``PKT_OK`` to ``MSG_ERRORS``),
 ``IRQ_STATUS``, ``reg_irq`` and ``STATUS`` read against the model.
 
 The workload's merge of a 679-byte payload makes 342 reads, so the plan's
@@ -293,8 +304,8 @@ at every sample choice, and for a phone copy until every reading of the error
 stays within 4 of zero. Phone and relay copies get their errors at different
 bits, so their merge passes. A failing merge puts a strong error (the
 neighbouring point) at the same bit in both copies. Errors stay out of the
-payload header, but for the weak LENGTH errors of the two 679-byte phone
-copies in ``workload`` and a weak ``LENGTH_R`` error in ``relay_header``. Runs
+payload header, but for the weak LENGTH errors of the phone copies of 0xFE
+and 0xFF in ``workload`` and a weak ``LENGTH_R`` error in ``relay_header``. Runs
 of odd seed give their phone slots clocks with CLK[17] set, so half of the runs
 have clock tags with their top bit set.
 

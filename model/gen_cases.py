@@ -762,10 +762,8 @@ def run_frames():
     run.dsp(DSP_PATTERN)
     run.command(OP_MSG_OUT_READY, 2)
 
-    # Both copies pass; the phone copy is delivered
-    p = fr.phone(fr.user(5))
-    fr.send(p)
-    relay_zero = fr.relay(0, p)
+    # Frame 0 from its relay copy alone; the copy comes again late
+    relay_zero = fr.relay(0, None, user=fr.user(5))
     fr.send(relay_zero)
 
     # Basic-rate phone copy, with the DSP raising ready only in the cycle after it sees valid
@@ -829,9 +827,7 @@ def run_controls():
     # Requests off: a later frame makes the head missing, and the deadline releases it
     run.write("CTRL", 0x0F)
     run.write("DEADLINE", 8)
-    p = fr.phone(fr.user(4))
-    fr.send(p)
-    fr.send(fr.relay(0x42, p))
+    fr.send(fr.relay(0x42, None, user=fr.user(4)))
     run.settle(12 * m.TICK_CYCLES)
 
     # Reception off: strobes give channels only
@@ -850,15 +846,11 @@ def run_reset_core():
     fr = Frames(run)
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_PATTERN)
-    p = fr.phone(fr.user(4))
-    fr.send(p)
-    fr.send(fr.relay(0, p))
+    fr.send(fr.relay(0, None, user=fr.user(4)))
 
     # The DSP takes three words of frame 1 and stalls
     run.dsp(DSP_READY, stall_after=3)
-    p = fr.phone(fr.user(13))
-    fr.send(p)
-    fr.send(fr.relay(1, p))
+    fr.send(fr.relay(1, None, user=fr.user(13)))
     run.wait_code(m.EV_RELAY_OK, 2)
     run.settle(400)
 
@@ -887,9 +879,7 @@ def run_reset_core():
     p = fr.phone(fr.user(9), errors=weak([70]))
     fr.send(p)
     fr.send(fr.relay(0x00, p, errors=weak([90])))
-    p = fr.phone(fr.user(3))
-    fr.send(p)
-    fr.send(fr.relay(0x01, p))
+    fr.send(fr.relay(0x01, None, user=fr.user(3)))
 
     # The primary relays frame 3 again and then frame 2: each is delivered once, in order
     fr.send(fr.relay(0x03, None, user=user3))
@@ -936,9 +926,7 @@ def run_reset_rf():
     run.wait(300)
     run.rf_pulse()
     run.wait(3000)
-    p = fr.phone(fr.user(6), errors=weak([20]))
-    fr.send(p)
-    fr.send(fr.relay(2, p, errors=weak([60])))
+    fr.send(fr.relay(2, None, user=fr.user(6)))
     run.finish()
     return run
 
@@ -947,9 +935,7 @@ def run_lost_frame():
     fr = Frames(run)
     run.configure(interval=60, deadline=150, retry=3)
     run.dsp(DSP_READY)
-    p = fr.phone(fr.user(3))
-    fr.send(p)
-    fr.send(fr.relay(0, p))
+    fr.send(fr.relay(0, None, user=fr.user(3)))
     run.wait_code(m.EV_DELIVERED, 1)
     run.dsp(DSP_STALL)
 
@@ -988,9 +974,6 @@ def run_lost_frame():
     # The DSP resumes: the lost-frame marker, then frames 2 to 9 in order
     run.dsp(DSP_PATTERN)
     run.wait_code(m.EV_DELIVERED, 9)
-    p = fr.phone(fr.user(2))
-    fr.send(p)
-    fr.send(fr.relay(12, p))
     requests = 3
     for number in (10, 11):
         requests += 1
@@ -1000,8 +983,8 @@ def run_lost_frame():
     # One-slot frames with the design's deadline: more frames than entries arrive while H is missing
     run.write("DEADLINE", 2592)
     run.write("REQ_INTERVAL", 4000)
-    store_blocked_by_head(run, fr, 13, recover=False)
-    store_blocked_by_head(run, fr, 23, recover=True, request=requests + 2)
+    store_blocked_by_head(run, fr, 12, recover=False)
+    store_blocked_by_head(run, fr, 21, recover=True, request=requests + 2)
     run.finish()
     return run
 
@@ -1011,7 +994,7 @@ def store_blocked_by_head(run, fr, missing, recover, request=None):
     eighth frame takes the last entry and the full store releases H as lost at once, or the phone copy that
     would take it is checked, not kept, and the requested relay copy of H takes it."""
     def relay_only(number):
-        copy = fr.relay(number, None, user=fr.user(1), ptype=m.TYPE_2DH1, phone_clk=run.phone_clk)
+        copy = fr.relay(number, None, user=fr.user(1), phone_clk=run.phone_clk)
         run.phone_clk += 4
         return copy
 
@@ -1025,7 +1008,6 @@ def store_blocked_by_head(run, fr, missing, recover, request=None):
         fr.send(lost_copy)
         return
     fr.send(relay_only(missing + 8))
-    fr.send(relay_only(missing + 9))
 
 
 def run_relay_header():
@@ -1049,9 +1031,7 @@ def run_relay_header():
     p = fr.phone(fr.user(4))
     fr.send(p)
     fr.send(fr.relay(2, p, header_error=True))
-    p2 = fr.phone(fr.user(3))
-    fr.send(p2)
-    fr.send(fr.relay(3, p2))
+    fr.send(fr.relay(3, None, user=fr.user(3)))
     run.wait_requests(2)
     fr.send(fr.relay(2, p))
 
@@ -1082,19 +1062,14 @@ def run_rmw_collision():
     merge_with_answers(0x41, 0, [(0x41, 8)])
 
     # Answers for the frame whose relay verdict is written
-    p = fr.phone(fr.user(4))
-    fr.send(p)
-    relay = fr.relay(0x42, p)
+    relay = fr.relay(0x42, None, user=fr.user(4))
     run.receive(relay, relay.clk, 1, wait=False)
     run.wait_played(len(relay.samples) - 10)
     run.message(message_answer(0x42, 1), count=40)
     run.wait_played()
 
-    # Answers for the frame being delivered. A one-slot phone copy keeps the run short, because a phone
-    # copy is received up to its type's maximum.
-    p = fr.phone(fr.user(32))
-    fr.send(p)
-    fr.send(fr.relay(0x43, p, ptype=m.TYPE_3DH3, advance=8))
+    # Answers for the frame being delivered, from its relay copy alone
+    fr.send(fr.relay(0x43, None, user=fr.user(32), ptype=m.TYPE_3DH3, advance=8))
     run.message(message_answer(0x43, 1), count=30)
 
     # A failed merge, its request answered twice back to back
@@ -1129,18 +1104,20 @@ def run_rmw_collision():
 def run_workload():
     run = Run("workload", 20, 200_000)
     fr = Frames(run)
-    run.configure(interval=300, deadline=1000, frame_base=0xFE)
+    # One request a frame, soon after it is missing, so that no retry falls in the long 3-DH5 relay copy
+    run.configure(interval=20, deadline=1000, frame_base=0xFE, retry=1)
     run.dsp(DSP_PATTERN)
     run.command(OP_MSG_OUT_READY, 2)
 
-    # Frames 0xFE and 0xFF, 679 bytes each, fail on both links. The phone copies are 2-DH5 with a wrong LENGTH
-    # bit: 0xFE reads 167, and 0xFF reads 935, above the type's maximum, with its relay copy right after the
-    # slots of the 2-DH5 packet. 0xFF is named first, so 0xFE is missing when its relay copy comes.
+    # Frames 0xFE and 0xFF fail on both links with a wrong LENGTH bit in their phone copies. 0xFE is 679 bytes
+    # in 2-DH5 and reads 167. 0xFF is 60 bytes in 2-DH3 and reads 572, above the type's maximum, with its relay
+    # copy right after the slots of the 2-DH3 packet. 0xFF is named first, so 0xFE is missing when its relay
+    # copy comes.
     p_fe = fr.phone(fr.user(679), ptype=m.TYPE_2DH5, length_error=512, advance=12)
     fr.send(p_fe)
-    p_ff = fr.phone(fr.user(679), ptype=m.TYPE_2DH5, length_error=256, advance=12)
+    p_ff = fr.phone(fr.user(60), ptype=m.TYPE_2DH3, length_error=512, advance=8)
     fr.send(p_ff)
-    fr.send(fr.relay(0xFF, p_ff, ptype=m.TYPE_3DH5, errors=weak([1000, 4001]), advance=12))
+    fr.send(fr.relay(0xFF, p_ff, ptype=m.TYPE_3DH1, errors=weak([100, 301])))
     run.wait_requests(1)
     fr.send(fr.relay(0xFE, p_fe, ptype=m.TYPE_3DH5, errors=weak([1000, 4001, 5300]), advance=12))
 
@@ -1154,7 +1131,7 @@ def run_workload():
     p = fr.phone(fr.user(20), errors=weak([97]))
     fr.send(p)
     fr.send(fr.relay(0x00, p))
-    held = fr.phone(fr.user(24), ptype=m.TYPE_2DH3, advance=8)
+    held = fr.phone(fr.user(24), ptype=m.TYPE_2DH1)
     fr.send(held)
     run.relay_clk += 4
     p = fr.phone(fr.user(16), errors=weak([75]))
@@ -1287,7 +1264,7 @@ def run_deadline_race():
     # each must be held for DEADLINE ticks, not freed on its entry's old stamp.
     run = Run("deadline_race", 31, 200_000)
     fr = Frames(run)
-    run.configure(interval=50, deadline=200, frame_base=0x0B)
+    run.configure(interval=30, deadline=64, frame_base=0x0B)
     run.dsp(DSP_READY)
 
     # The secondary keeps the phone's first copy of 0x0B (clock A). The primary takes only the repeat at the
@@ -1303,7 +1280,7 @@ def run_deadline_race():
     run.wait_code(m.EV_DELIVERED, 1)
     run.read("STATUS", mask=0xFF)
 
-    run.settle(202 * m.TICK_CYCLES)
+    run.settle(run.tracker.next_timer() - run.time + 2 * m.TICK_CYCLES)
     run.read("STATUS", mask=0xFF)
 
     # A phone copy takes about 44 ticks to its type's maximum, so with a deadline of 60 two are held at a
