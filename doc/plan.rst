@@ -311,8 +311,8 @@ While H is missing and ``CTRL.request_en`` is set, a ``REQUEST`` for H is sent a
 once and then every ``REQ_INTERVAL`` ticks, up to ``TRK_CFG.retry`` attempts. H
 is released as a lost-frame marker when ``DEADLINE`` ticks have passed since it
 became missing, when an ``ANSWER`` says that the primary holds no copy, or when
-every entry holds a copy (below). H is not released while it is being merged; if that merge fails and the deadline has
-passed, H is released at once.
+every entry holds a copy (below). H is not released while it is being merged;
+if that merge fails and the deadline has passed, H is released at once.
 
 Store held behind a missing H. While H is missing, the last free entry is kept
 for a relay copy, which may be the requested copy of H: a phone copy whose header
