@@ -204,21 +204,15 @@ run                 what it checks                                            co
                     unnumbered while 0x09 and 0x0A are requested, answered
                     and relayed, then bound and delivered as 0x0B when a
                     failed relay copy names its clock (C3)
-``deadline_race``   phone copy A of 0x0B passed while the primary took the    tracker             681,979  4.7 s
-                    repeat that the secondary missed: the relay header names  deadline, C3
-                    the repeat's clock, the SEQN of 0x0B and the clock at
-                    which the primary took 0x0A, so A is bound and gives
-                    0x0B with no request, although the relay copy fails;
-                    then, between the clocks that 0x0D's relay header gives,
-                    a repeat of 0x0C and two copies of 0x0D, one failed and
-                    one passed: both copies of 0x0D are bound, the passed
-                    one gives 0x0D and the failed one is freed, and the
-                    repeat stays held (``STATUS``) until a lower
-                    ``DEADLINE`` frees it; then eight phone copies stored
-                    while the deadline sweep takes their entries' ages, each
-                    into an entry whose stamp is older than ``DEADLINE``:
-                    each stays held for ``DEADLINE`` ticks, two at a time
-                    (the ``STATUS`` count of entries in use after each copy)
+``deadline_race``   a phone copy of 0x0B that passed while the primary took   tracker             539,662  2.9 s
+                    the repeat that the secondary missed: never bound, 0x0B   deadline, C3
+                    requested and delivered from the relayed copy, and the
+                    copy's entry freed only by its age (``STATUS``); then
+                    eight phone copies stored while the deadline sweep
+                    takes their entries' ages, each into an entry whose
+                    stamp is older than ``DEADLINE``: each stays held for
+                    ``DEADLINE`` ticks, two at a time (the ``STATUS``
+                    count of entries in use after each copy)
 ``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,037,106  6.1 s
                     whose 2-DH5 phone copy reads LENGTH 167 and whose 3-DH5   workload
                     relay copy fails elsewhere, and frame 0xFF of 60
@@ -355,13 +349,6 @@ follows:
 - The SEQN record and the clock tags follow the present rules (S8, S9): a
   phone slot with nothing heard leaves the previous SEQN in place, and a copy
   dropped as a retransmission lends its tag to nothing.
-- A held phone copy's age is compared with ``DEADLINE`` as it stands, so a
-  lower value written while copies are held frees the older ones at once, as
-  tracker settings act from the next cycle.
-- Relay copies carry P equal to B's tag, as from a primary that has not
-  accepted the frame before, except in ``deadline_race``. The other runs
-  therefore bind phone copies by clock tag alone, and their expected results
-  did not change with the twelve-byte relay header.
 - A missing H that is released because every entry holds a copy is marked lost
   in the model at once, while the block offers the marker when the DSP port is
   free, as at a deadline. The runs reach that point with the DSP port idle.
@@ -404,11 +391,10 @@ at 1                                        last access: a write stores the same
 cycle                                       header word has gone out, and the packet unit and
                                             the combiner both write zeros past the length, so
                                             the mask never changes a word.
-``u_tracker.u_table.phone_seed`` taken      The seed then comes from the entry that the
-outside the packet step                     binding scan chose, in an earlier cycle. That
-                                            choice holds from the end of the scan to the next
-                                            relay verdict, and a held copy's seed never
-                                            changes.
+``u_tracker.u_table.phone_seed`` taken      The seed then comes from the search one cycle
+outside the packet step                     earlier. Held phone copies neither arrive, leave
+                                            nor expire while a relay verdict is in the status
+                                            pipeline, so that search finds the same entry.
 ``u_packet.flush_done`` without the slot    The slot's last word would go unwritten only if the
 lane check                                  frame-buffer flush ended first. That needs a phone
                                             copy on a type of odd maximum whose ``LENGTH`` is a
@@ -428,11 +414,6 @@ Not covered
 - A relay copy whose L is above the phone copy type's maximum (no merge), a
   relay copy whose L does not fit its own type while a merge is wanted, and a
   relay copy failed by its ``LENGTH_R`` alone and then merged.
-- The binding between P and B beyond the cases of ``deadline_race``: two
-  copies in the span that passed (the earliest gives the frame), a failed copy
-  at B beside a passed one in the span, a relay copy with ``STORE_FULL`` that
-  binds in the span, and P and B on either side of the wrap of the 16-bit
-  tags.
 - A store held behind a missing H while the DSP port is still busy with a
   frame, where the release waits for the port, and a store held by phone copies
   still waiting for their numbers.
