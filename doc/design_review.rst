@@ -128,6 +128,8 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        Nothing goes out under a wrong number. The closing rule (SEQN and the
        accepted clocks of the frame and its predecessor in the relay header and
        answers) changes the relay header format and is left open in the plan.
+       Built with a 12-byte relay header, it passed the bench and the message
+       model, but its layout did not route at this floorplan (run 08).
      - bench runs ``models`` (a) and ``deadline_race`` (b)
    * - C4
      - After a core reset the status table's SRAM keeps stale or random rows,

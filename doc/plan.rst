@@ -322,7 +322,10 @@ wrong number, but a copy that passed is wasted and holds its entry for
 the primary accepted the frame before it and the clock at which it accepted the
 frame itself. A held phone copy with that SEQN whose clock lies after the first
 and not after the second is then a copy of the frame and is bound to it. The
-relay header format is kept in this revision.
+relay header format is kept in this revision: built with a 12-byte relay header
+and a binding scan over the eight entries, the rule passed the bench and the
+message model, but the layout left 1,395 routing violations at the mouths of
+the upper slot pin channels (run 08).
 
 Status table. The 64x64 SRAM holds, for frame numbers F mod 64: the frame number,
 state (empty, merging, good, lost, delivered), the entry that holds it, and the
