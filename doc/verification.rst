@@ -369,34 +369,48 @@ runs (every cycle, or at a tick inside its 347 cycles).
 Mutation check
 --------------
 
-The sign-off mutation check runs every run against each mutant. Five mutants of
-its default draw survive, because no input that the specification defines can
-show them at the ports:
+The sign-off mutation check runs every run against each mutant. In run 09 it
+passed, and seven mutants of its default draw survived (numbers as the check
+prints them). Six of them no input that the specification defines can show at
+the ports; one (96) shows a case that the bench lacks:
 
 ==========================================  ===================================================
 mutant                                      why no run can fail
 ==========================================  ===================================================
 ``u_slots.bank_men``: the hit OR stuck      A bank that is neither written nor read repeats its
-at 1                                        last access: a write stores the same word at the
+at 1 (15)                                   last access: a write stores the same word at the
                                             same address again, and a read fetches the word
                                             that the capture register already holds, which a
                                             read port takes only after a real read.
+``u_rx_cdc.u_write_sync.q`` never reset     The synchronizer samples the write pointer, which
+(25)                                        the same core reset holds at 0, at every
+                                            ``core_clk`` edge of the reset, so it holds 0 two
+                                            edges before the read side leaves reset. Only a
+                                            core clock stopped through the reset would show
+                                            it, which the interface does not allow.
 ``u_clk_rst.u_rx_gate`` enable stuck at 1   The receive path runs between slots, so its
-                                            filter line, phase history and hard-bit windows
+(20)                                        filter line, phase history and hard-bit windows
                                             follow the idle samples. A search meets them only
                                             in its first 45 samples and in windows that still
                                             hold bits from before it, which the interface
                                             does not count and where no access code lies.
 ``u_tracker.u_dsp.length`` taken in every   Only the last-word mask reads ``length`` after the
-cycle                                       header word has gone out, and the packet unit and
+cycle (93)                                  header word has gone out, and the packet unit and
                                             the combiner both write zeros past the length, so
                                             the mask never changes a word.
 ``u_tracker.u_table.phone_seed`` taken      The seed then comes from the search one cycle
-outside the packet step                     earlier. Held phone copies neither arrive, leave
+outside the packet step (98)                earlier. Held phone copies neither arrive, leave
                                             nor expire while a relay verdict is in the status
                                             pipeline, so that search finds the same entry.
+``u_tracker.u_entries.entry_max_length``     Not shown for want of a case: the entry then holds
+update condition inverted (96)              the type maximum of whichever packet came last,
+                                            which matters only when a relay header's L is above
+                                            the phone copy type's maximum. No run has such a
+                                            copy (see Not covered), because the reference
+                                            model cannot build a phone packet longer than its
+                                            type.
 ``u_packet.flush_done`` without the slot    The slot's last word would go unwritten only if the
-lane check                                  frame-buffer flush ended first. That needs a phone
+lane check (100)                            frame-buffer flush ended first. That needs a phone
                                             copy on a type of odd maximum whose ``LENGTH`` is a
                                             multiple of four. The word then holds the last byte
                                             of the type's maximum, which a merge reads only
