@@ -174,14 +174,19 @@ run                 what it checks                                            co
                     fill seven entries, the phone copy that finds one free
                     entry gets ``STORE_FULL``, and the requested relay copy
                     of 21 takes it, so 21 to 28 are delivered
-``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5              328,615  2.0 s
-                    the phone copy failed: ``HEADER_FAIL``, no merge, the
+``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5, tracker     460,016  3.4 s
+                    the phone copy failed: ``HEADER_FAIL``, no merge, the     rules
                     frame requested once a later frame is named, then
                     delivered from a relayed copy; the same over a good
                     payload with a good phone copy held; ``LENGTH_R`` read
                     wrong over a good payload (the relay copy fails, its
                     phone copy gives the frame); a relay copy whose L does
-                    not fit its type (fails, counted in ``PKT_FAIL``)
+                    not fit its type (fails, counted in ``PKT_FAIL``); a
+                    60-byte payload in a 2-DH1 phone copy (fails, cut at
+                    54 bytes) and a failed 3-DH1 relay copy of it: no
+                    merge, since L is above the phone copy type's maximum,
+                    the frame requested and delivered from a good relay
+                    copy
 ``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      441,461  2.3 s
                     verdicts of their own frames; answers around a relay
                     verdict and a delivery of their frame; a failed merge
@@ -227,14 +232,17 @@ run                 what it checks                                            co
                     Prints ``FIGURE merge_cycles``
 ==================  ========================================================  ================  =========  =====
 
-The twelve runs take 5.3 million cycles and 30.3 s together in the sign-off
+The twelve runs take 5.4 million cycles. Before ``relay_header`` gained its
+2-DH1 copy of a 60-byte payload, they took 30.3 s together in the sign-off
 bench check with four runs at a time, on this machine with other work running
-beside them (30.3 s and 29.9 s in two checks in a row). Almost all of it is
-packets on air. A relay copy takes at least about 1,300 samples (19,000 cycles)
+beside them (30.3 s and 29.9 s in two checks in a row). The time of
+``relay_header`` comes from a later check with three runs at a time on a busier
+machine, where the other runs took about a quarter longer than listed and the
+twelve 38.5 s. Almost all of it is packets on air. A relay copy takes at least about 1,300 samples (19,000 cycles)
 for its access code, header and EDR sync sequence, and about 1,600 samples
 (24,000 cycles) with a short payload. A phone copy is received up to its type's
 maximum, about 3,000 samples (45,000 cycles) for a one-slot type and 23,000 for
-2-DH5. The 92 relay copies take 2.5 million cycles and the 42 one-slot phone
+2-DH5. The 94 relay copies take 2.5 million cycles and the 43 one-slot phone
 copies 1.8 million. The three long phone copies (2-DH5 and 2-DH3 in
 ``workload``, DH3 in ``frames``) take 0.7 million, and idle gaps, settle times,
 searches that run out and register accesses the remaining 0.35 million. The
@@ -372,10 +380,11 @@ Mutation check
 The sign-off mutation check runs every run against each mutant. In run 09 it
 passed, and seven mutants of its default draw survived (numbers as the check
 prints them). Six of them no input that the specification defines can show at
-the ports; one (96) shows a case that the bench lacks:
+the ports. The seventh (96) needed a case that the bench lacked, and
+``relay_header`` has it now:
 
 ==========================================  ===================================================
-mutant                                      why no run can fail
+mutant                                      why it survived
 ==========================================  ===================================================
 ``u_slots.bank_men``: the hit OR stuck      A bank that is neither written nor read repeats its
 at 1 (15)                                   last access: a write stores the same word at the
@@ -402,13 +411,13 @@ cycle (93)                                  header word has gone out, and the pa
 outside the packet step (98)                earlier. Held phone copies neither arrive, leave
                                             nor expire while a relay verdict is in the status
                                             pipeline, so that search finds the same entry.
-``u_tracker.u_entries.entry_max_length``     Not shown for want of a case: the entry then holds
-update condition inverted (96)              the type maximum of whichever packet came last,
-                                            which matters only when a relay header's L is above
-                                            the phone copy type's maximum. No run has such a
-                                            copy (see Not covered), because the reference
-                                            model cannot build a phone packet longer than its
-                                            type.
+``u_tracker.u_entries.entry_max_length``     The entry then holds the type maximum of whichever
+update condition inverted (96)              packet came last, which matters only when a relay
+                                            header's L is above the phone copy type's maximum.
+                                            ``relay_header`` now fails on it: its 2-DH1 phone
+                                            copy of a 60-byte payload takes the 3-DH1 maximum
+                                            of its relay copy, and the unexpected
+                                            ``MERGE_START`` ends the run.
 ``u_packet.flush_done`` without the slot    The slot's last word would go unwritten only if the
 lane check (100)                            frame-buffer flush ended first. That needs a phone
                                             copy on a type of odd maximum whose ``LENGTH`` is a
@@ -425,9 +434,8 @@ Not covered
 - An interrupt flag set in the same cycle as the write that clears it.
 - A payload too long for a slot (unfit for merging), and a 3-DH5 phone copy,
   whose reception runs past the slot's 8,192 soft bits.
-- A relay copy whose L is above the phone copy type's maximum (no merge), a
-  relay copy whose L does not fit its own type while a merge is wanted, and a
-  relay copy failed by its ``LENGTH_R`` alone and then merged.
+- A relay copy whose L does not fit its own type while a merge is wanted, and
+  a relay copy failed by its ``LENGTH_R`` alone and then merged.
 - A store held behind a missing H while the DSP port is still busy with a
   frame, where the release waits for the port, and a store held by phone copies
   still waiting for their numbers.

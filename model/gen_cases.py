@@ -533,7 +533,7 @@ class Frames:
         return bytes(self.run.rng.integers(0, 256, length).tolist())
 
     def phone(self, user, errors=(), ptype=None, edr=True, seqn=None, header_errors=(), clk=None, advance=4,
-              length_error=None):
+              length_error=None, oversized=False):
         run = self.run
         if ptype is None:
             # 8DPSK keeps short copies short; a copy with weak errors uses DQPSK, whose errors stay weak
@@ -545,7 +545,8 @@ class Frames:
             clk = run.phone_clk
             run.phone_clk += advance
         copy = m.build_phone(PHONE, clk, user, ptype=ptype, edr=edr, seqn=seqn, errors=errors,
-                             header_errors=header_errors, modulator=run.modulator, length_error=length_error)
+                             header_errors=header_errors, modulator=run.modulator, length_error=length_error,
+                             oversized=oversized)
         copy.clk = clk
         return copy
 
@@ -1038,6 +1039,14 @@ def run_relay_header():
     # A relay copy of frame 2 again, with 70 bytes in 3-DH1, so that L + 14 is above the type's maximum:
     # the copy fails (PKT_FAIL), its reception ends at that maximum, and it is a duplicate
     fr.send(fr.relay(2, None, user=fr.user(70), phone_clk=p.clk))
+
+    # A 60-byte payload sent in 2-DH1, whose maximum is 54: the phone copy fails, cut at 54 bytes, and its
+    # failed relay copy in 3-DH1 must not merge with it, since L is above the phone copy type's maximum
+    p = fr.phone(fr.user(60), ptype=m.TYPE_2DH1, oversized=True)
+    fr.send(p)
+    fr.send(fr.relay(4, p, errors=weak([100, 300])))
+    run.wait_requests(3)
+    fr.send(fr.relay(4, p))
     run.finish()
     return run
 

@@ -699,7 +699,7 @@ OFFSETS = (-1, 0, 1)
 
 
 def check_reception(samples, link, clk, edr, expect, error_positions, payload_bits, relay=False, phone_uap=None,
-                    min_margin=2, lead=LEAD_SAMPLES):
+                    min_margin=2, lead=LEAD_SAMPLES, oversized=False):
     """Runs the receive chain at the chosen sample and one sample either side, and holds it to `expect`."""
     soft_by_offset = {}
     for offset in OFFSETS:
@@ -720,8 +720,8 @@ def check_reception(samples, link, clk, edr, expect, error_positions, payload_bi
         elif relay:
             assert r.relay_header_ok, f"relay header failed at offset {offset}"
         dewhitened = r.dewhitened
-        if relay and r.over:
-            # Reception ends at the type's maximum, inside the relayed payload
+        if (relay or oversized) and r.over:
+            # Reception ends at the type's maximum, inside the payload
             payload_bits = payload_bits[:len(r.bits)]
         assert len(r.bits) >= len(payload_bits), f"payload of {len(r.bits)} bits read, {len(payload_bits)} sent"
         for k, value in enumerate(dewhitened[:len(payload_bits)]):
@@ -737,9 +737,13 @@ def check_reception(samples, link, clk, edr, expect, error_positions, payload_bi
 
 
 def build_phone(link, clk, user, ptype=TYPE_2DH1, edr=True, seqn=0, errors=(), header_errors=(),
-                modulator=None, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True, length_error=None):
-    """Phone copy. `errors` lists (payload bit, strong); `length_error` is a LENGTH bit (1 to 512) read wrong."""
+                modulator=None, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True, length_error=None,
+                oversized=False):
+    """Phone copy. `errors` lists (payload bit, strong); `length_error` is a LENGTH bit (1 to 512) read wrong.
+    `oversized` sends more user bytes than the type carries, so that the copy fails and is cut at the maximum."""
     _payload_errors_only(errors, len(user))
+    if oversized and len(user) <= maximum_length(ptype, edr):
+        raise ValueError("an oversized copy needs more user bytes than its type carries")
     if length_error is not None:
         errors = [(3 + length_error.bit_length() - 1, False)] + list(errors)
     bits = phone_payload_bits(user, link.uap)
@@ -747,9 +751,12 @@ def build_phone(link, clk, user, ptype=TYPE_2DH1, edr=True, seqn=0, errors=(), h
     symbol_errors, positions = _errors(packet, errors)
     samples, _ = modulator.modulate(packet, lead=lead, tail=tail, errors=symbol_errors)
     expect = _expectation(packet, edr, header_errors, positions)
+    if oversized and expect == "ok":
+        expect = "fail"
     soft = {}
     if check:
-        soft = check_reception(samples, link, clk, edr, expect, set(positions), bits, lead=lead)
+        soft = check_reception(samples, link, clk, edr, expect, set(positions), bits, lead=lead,
+                               oversized=oversized)
     result = {"ok": 0, "fail": 0, "hec": 2, "type": 3}[expect]
     return Copy(0, samples, packet, expect == "ok", result, soft, user)
 
