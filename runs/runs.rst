@@ -81,11 +81,45 @@ detailed routing. Area is standard-cell area without fill.
      - 0
      - 736,039
      - 06-frozen-rtl.rst
+   * - 07
+     - f6ecb4c (RTL da69bb5)
+     - final, sign-off in part
+     - +0.701 (sign-off +0.718)
+     - 0
+     - +0.103 (sign-off -0.024, shift)
+     - 0 at the end
+     - 0
+     - 737,109
+     - 07-placement-repair-eco.rst
+   * - 08
+     - 4af6098
+     - detailed route, stopped
+     - -0.833 (global route)
+     - -3.1
+     - +0.038
+     - 602
+     - 1,395
+     - 761,564
+     - 08-seqn-binding-unroutable.rst
+   * - 09
+     - 84eac23
+     - final, sign-off
+     - +0.634 (sign-off +0.404)
+     - 0
+     - +0.102 (sign-off +0.092)
+     - 103
+     - 0
+     - 748,440
+     - 09-review-fixes.rst
 
-Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470 and
--3.307 ns in runs 02 to 06; the records give the paths. Overflow is that at the
-end of global routing: each run's router reported the upper combiner junction
-at about 160% of what detailed routing fills, which detailed routing cleared.
+Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470,
+-3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09; the records give the
+paths. Overflow is that at the end of global routing, in tracks from run 08
+on: each run's router reported the upper combiner junction at about 160% of
+what detailed routing fills, which detailed routing cleared in every run but
+run 08. Run 08 placed the same at 10 and at 3 threads; run 09 ran 3 threads
+up to detailed routing and 6 after it, and its routed database repeated that of
+an earlier run of the same inputs at the same thread counts bit for bit.
 Runs before 01 brought the flow up with a placeholder for the tracker, which
 was not yet written; they set the power grid's strap placement, the fences and
 the global-route settings, and are not listed.

@@ -12,76 +12,100 @@ side link. It is one flat block, `gjovik_srx`, in IHP SG13G2 at 118 MHz
 
 The specification is doc/plan.rst (units, packet formats, tracker rules,
 floorplan, clocks, budgets) and doc/interface.rst (ports, registers, events,
-messages). doc/design_review.rst keeps the review findings and their tests,
+messages). doc/integration.rst is for the chip team (views, outline, supplies,
+clocks, test). doc/design_review.rst keeps the review findings and their tests,
 doc/models.rst the protocol models, doc/verification.rst the testbench.
 
 ## Targets and results
 
-Figures from run 06 (layout of commit 6afee1d, RTL frozen at commit da69bb5;
-records in runs/): the sign-off command's whole run on that layout, the flow's
-own reports and the project's checks.
+Figures from run 09 (layout of commit 84eac23; later commits change test
+inputs and documents only; records in runs/): the sign-off command's whole run
+on that layout, the flow's own reports and the project's checks.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 8.474 ns | setup slack +0.303 ns (func, slow), hold +0.095 ns (fast), every mode and corner met | sign-off slack |
+| clock, slow corner (1.08 V, 125 C) | 8.474 ns | setup slack +0.404 ns (func, slow), hold +0.092 ns (func, fast), every mode and corner met | sign-off slack |
 | setup / hold uncertainty | 0.25 ns / 40 ps | in both modes' constraints | sign-off sdc |
 | on-chip variation | 5% early and late | on cells and nets | sign-off sdc |
-| core-net transition | 1.2 ns | 8 pins at up to 1.386 ns (slow corner) | sign-off electrical, open |
-| static IR drop | 3% a rail | not judged: power and drop stopped on a parasitics naming fault (workload power 40.1 mW at the typical corner from the power check's instance table) | sign-off power, ir, open |
-| hold buffers | under 10% of cell area | 4.12% (30,291 of 736,039 um2) | `make check-layout` |
-| starting utilization | 54% of the L-shaped core | 54.0% at the floorplan, 56.7% routed | `make check-layout` |
-| placed timing before the tree | WNS no worse than -0.42 ns | -3.307 ns (run 05: -0.470 ns) | flow, open |
+| core-net transition | 1.2 ns | 0 pins over, worst 1.128 ns (slow corner) | sign-off electrical |
+| static IR drop | 3% a rail | 0.079% on VSS, 0.085% on VDD, fed at the TopMetal1 block pins | sign-off ir |
+| power | none | 40.3 mW at the typical corner, bench workload | sign-off power |
+| hold buffers | under 10% of cell area | 3.78% (28,294 of 748,440 um2) | `make check-layout` |
+| starting utilization | 54% of the L-shaped core | 54.4% at the floorplan, 57.0% routed | flow, `make check-layout` |
+| placed timing before the tree | WNS no worse than -0.42 ns | +0.876 ns | flow |
 | merge cycles, 679-byte payload | at most 347 | 347 | bench, `FIGURE merge_cycles` |
-| cell count | about 31,000 | 31,023 at synthesis (FILTER_TAPS 38) | synthesis count by unit |
-| coverage | 90% of lines and branches | passes in run 06; 99.3% of lines and 98.6% of branches in the run before the last RTL fix | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
+| cell count | about 31,000 | 31,803 at synthesis (FILTER_TAPS 38) | synthesis count by unit |
+| bench run time | under 40 s | 33.0 s of runs (commit df4a1c5), 41 s with the mutation check and DRC beside it | sign-off bench |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.6% of branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (commit 7611a38; run 09: 27, 16) | sign-off mutants |
 | DRC, LVS | no marker, no difference | DRC clean (main and extra rules), LVS clean | sign-off drc, lvs |
 | scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes, no SRAM access in shift | `make scan-sim` |
-| four-state reset | no unknown control output | passes | `make reset-xsim` |
+| four-state reset | no unknown control output | passes, stale status rows at power-up cleared | `make reset-xsim` |
+| radio reset reach | only its own synchronizer | 2 flops, both in it | `make check-resets` |
 
 
 ## Status
 
-The design is not signed off. Run 06's whole sign-off ended SIGNOFF FAIL, with 24 checks passed (DRC and LVS among them), rtl failed before the slot store was listed as retimed, and power, ir, parasitics and electrical failed; its figures are in runs/signoff.csv. The
-open items are in signoff/pending, each with its figure:
+Run 09's whole sign-off ended **SIGNOFF PASS** (29 checks passed; frozen,
+rebuilt, levels, faults and record had nothing to judge), and
+`signoff/pending` is empty. Its figures are in runs/signoff.csv. The ECO
+revision's configuration (`signoff/gjovik_srx_eco.toml`) passed its comparison
+with the routed database from before the ECO stage. The project's own checks
+passed on the same layout, each also seen to fail on its bad inputs, and
+`.ci/run` from a clean clone of commit 9455cb3 with an empty HOME ended
+`10 passed, 0 failed` in about 16 minutes of steps.
 
-- eight scan-data and buffer pins over the 1.2 ns slew limit at the slow corner;
-- 24 nets that extraction leaves without full parasitics, though the routing
-  check finds no open on them, and power and IR drop stopped by the same fault:
-  the extracted file names a net after the scan output gates, whose instance
-  names hold brackets;
-- placed timing before the clock tree misses the plan's -0.42 ns bound on
-  register-bus nets that the tree stage's repair then meets.
+After run 09, commit 7611a38 added a bench case (a relay copy whose length is
+above the phone copy type's maximum) that catches one more mutant; bench,
+coverage and mutants were run again on it (table above). The layout, whose
+design and flow files are unchanged since 84eac23, was not run again.
 
-The register-by-register comparison with the RTL flagged the slot store,
-which the placed netlist's equivalence proof against the RTL passes; it is
-listed as retimed, and the comparison then passes (52 of 22,602 points on
-random cycles rather than proof, all in the filter's multiplier).
+Open points, none of them a sign-off item:
 
-RTL freeze is commit da69bb5; later RTL changes need a reason from a report, a
-review finding or a failing test. The outline is frozen from the scan-inserted
-area of that RTL at 54%: core 2,662.56 x 1,776.60 um with a 931.68 x 710.64 um
+- Review case C3(b): a good phone copy of a frame that the primary accepted
+  only on a repeat the secondary missed is not bound to the frame, which is
+  then requested and delivered from a relayed copy. The closing rule, with a
+  12-byte relay header, passed the bench and the message model, but its layout
+  did not route at this floorplan (run 08); the plan keeps it as an open point.
+- The upper combiner junction and the mouths of the upper slot pin channels
+  are the floorplan's tightest place: the global router ends at 103 tracks over
+  there, and run 08 shows how little more logic it takes to break detailed
+  routing.
+- The early release of a missing frame (review C6) counts phone copies still
+  waiting for their number as held, so it can drop a frame whose good phone
+  copy is among them; the kept last entry can refuse the newest phone copy.
+- Six mutants survive that no input at the ports can show
+  (doc/verification.rst).
+- The hop selection's PERM5 control and the AFH table order follow the core
+  specification as written in the plan, and are not checked against published
+  test vectors; the protocol model's points S8 and S9 are kept as the plan has
+  them.
+
+The outline is frozen: core 2,662.56 x 1,776.60 um with a 931.68 x 710.64 um
 north-east notch (4.068 mm2), die 2,681.76 x 1,791.72 um (4.143 mm2), die
 polygon (0, 0) (2681.76, 0) (2681.76, 1081.08) (1750.08, 1081.08)
-(1750.08, 1791.72) (0, 1791.72) um.
+(1750.08, 1791.72) (0, 1791.72) um. RTL changes after the freeze at commit
+da69bb5 answer review findings C1, C4, C5 and C6 of doc/design_review.rst;
+each has a test that failed before it.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
-
 
 ## Test
 
     make ci
 
 runs what CI runs: the sign-off command on the sources (lock, design, bench,
-coverage, mutants), the flow through placement with its checks, the
-equivalence proof of the placed netlist against the RTL, the early sign-off
-run on the placed design, and the floorplan check with its bad inputs.
-`.ci/run` installs what it needs and calls it.
+coverage, mutants), the radio-reset reach check on the synthesized netlist,
+the flow through placement with its checks, the equivalence proof of the
+placed netlist against the RTL, the early sign-off run on the placed design,
+the floorplan check and the four-state reset simulation, each check with its
+bad inputs. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make layout` (synthesis to GDS and a picture), `make signoff`
-(the whole sign-off and the project's own checks on the layout),
-`make model` (protocol models, outside CI), `make cases` (test inputs from the
-reference model).
+Other targets: `make layout` (synthesis to GDS, the ECO stage, the hand-off
+views and a picture), `make signoff` (the whole sign-off, the ECO revision's
+comparison and the project's own checks on the layout), `make model`
+(protocol models, outside CI), `make cases` (test inputs from the reference
+model).
 
 ## Tools
 
