@@ -124,7 +124,7 @@ set hold_margin 0.1                   ;# hold into the SRAMs
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 # The upper junction of the combiner channel stays near 160% of what detailed
 # routing fills in global routing, and the detailed router has cleared it in
-# every run so far, so global routing goes on past its overflow there.
+# every run but run 08, so global routing goes on past its overflow there.
 set global_route_args {-verbose -allow_congestion}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                 ;# percent below the kit's ratios

@@ -19,7 +19,7 @@ doc/models.rst the protocol models, doc/verification.rst the testbench.
 ## Targets and results
 
 Figures from run 09 (layout of commit 84eac23; later commits change test
-inputs and documents only; records in runs/): the sign-off command's whole run
+inputs, documents and one comment of the flow settings only; records in runs/): the sign-off command's whole run
 on that layout, the flow's own reports and the project's checks.
 
 | target | limit | measured | source |
@@ -58,7 +58,8 @@ passed on the same layout, each also seen to fail on its bad inputs, and
 After run 09, commit 7611a38 added a bench case (a relay copy whose length is
 above the phone copy type's maximum) that catches one more mutant; bench,
 coverage and mutants were run again on it (table above). The layout, whose
-design and flow files are unchanged since 84eac23, was not run again.
+design and flow files are unchanged since 84eac23 but for that comment, was not
+run again.
 
 Open points, none of them a sign-off item:
 
