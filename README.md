@@ -52,8 +52,8 @@ rebuilt, levels, faults and record had nothing to judge), and
 revision's configuration (`signoff/gjovik_srx_eco.toml`) passed its comparison
 with the routed database from before the ECO stage. The project's own checks
 passed on the same layout, each also seen to fail on its bad inputs, and
-`.ci/run` from a clean clone of commit 9455cb3 with an empty HOME ended
-`10 passed, 0 failed` in about 16 minutes of steps.
+`.ci/run` from a clean clone of commit 078ff25 with an empty HOME ended
+`10 passed, 0 failed` in about 13 minutes of steps.
 
 After run 09, commit 7611a38 added a bench case (a relay copy whose length is
 above the phone copy type's maximum) that catches one more mutant; bench,
