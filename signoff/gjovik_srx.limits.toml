@@ -73,3 +73,9 @@ load_ff = 25
 [[goal]]                         # a 679-byte 2-DH5 merge: 342 reads, verdict at most 6 cycles after the last
 figure = "bench_merge_cycles"
 max = 347
+
+# OUTLINE
+
+[[goal]]                         # fixed at RTL freeze: 54% starting utilization of the L-shaped core, bounding box 2,681.76 x 1,791.72 um
+figure = "die_area_um2"
+max = 4805000
