@@ -8,6 +8,10 @@ JOBS         ?= 8
 RTL          := $(shell $(PYTHON) scripts/design_files.py files)
 BENCH        := $(shell $(PYTHON) scripts/design_files.py bench)
 
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT is not set; the IHP SG13G2 kit is read from $$PDK_ROOT/ihp-sg13g2)
+endif
+
 -include tools/tools.mk
 -include tools/xsim.mk
 

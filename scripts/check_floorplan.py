@@ -11,6 +11,15 @@ import re
 import sys
 from pathlib import Path
 
+
+def kit_root():
+    """The kit's root; there is no default path."""
+    root = os.environ.get("PDK_ROOT")
+    if not root:
+        raise SystemExit("PDK_ROOT is not set; the IHP SG13G2 kit is read from $PDK_ROOT/ihp-sg13g2")
+    return Path(root)
+
+
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
@@ -146,7 +155,7 @@ def on_grid(value, origin, step):
 # RULES
 def check(args):
     settings = read_settings(args.setup)
-    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+    kit = kit_root() / "ihp-sg13g2/libs.ref"
     lefs = [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + sorted((kit / "sg13g2_sram/lef").glob("RM_IHPSG13_1P_*.lef"))
     sizes = read_lef_sizes(lefs)
     points, components, pins = read_def(args.def_file)

@@ -4,12 +4,20 @@ import re
 from pathlib import Path
 
 
+def kit_root():
+    """The kit's root; there is no default path."""
+    root = os.environ.get("PDK_ROOT")
+    if not root:
+        raise SystemExit("PDK_ROOT is not set; the IHP SG13G2 kit is read from $PDK_ROOT/ihp-sg13g2")
+    return Path(root)
+
+
 class InputError(Exception):
     pass
 
 
 def kit_lefs():
-    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+    kit = kit_root() / "ihp-sg13g2/libs.ref"
     return [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + sorted((kit / "sg13g2_sram/lef").glob("RM_IHPSG13_1P_*.lef"))
 
 

@@ -7,9 +7,18 @@ import subprocess
 import sys
 from pathlib import Path
 
+
+def kit_root():
+    """The kit's root; there is no default path."""
+    root = os.environ.get("PDK_ROOT")
+    if not root:
+        raise SystemExit("PDK_ROOT is not set; the IHP SG13G2 kit is read from $PDK_ROOT/ihp-sg13g2")
+    return Path(root)
+
+
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "lib"
+KIT = kit_root() / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "lib"
 LIBERTY = KIT / "sg13g2_stdcell_slow_1p08V_125C.lib"
 
 
