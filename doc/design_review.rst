@@ -122,15 +122,22 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        secondary misses, and the relay header names B.
      - (a) none, (b) minor
      - (a) Handled already: a phone copy is numbered only when a relay header
-       names its clock tag, never by SEQN, so copy 13 waits until relay copy 13
-       binds it. (b) Open: copy A is never bound, so frame 11 is requested and
-       delivered from a relayed copy, and A holds an entry until its age limit.
-       Nothing goes out under a wrong number. The closing rule (SEQN and the
-       accepted clocks of the frame and its predecessor in the relay header and
-       answers) changes the relay header format and is left open in the plan.
-       Built with a 12-byte relay header, it passed the bench and the message
-       model, but its layout did not route at this floorplan (run 08).
-     - bench runs ``models`` (a) and ``deadline_race`` (b)
+       binds it, never by SEQN alone, so copy 13 waits until relay copy 13
+       binds it. (b) Fixed after the freeze. Copy A was never bound, so
+       frame 11 was requested, and lost if the relayed answer failed too,
+       while A held an entry until its age limit. The relay header grows to
+       twelve bytes (``LENGTH_R`` is L + 16) and adds frame 11's SEQN and the
+       tag P at which the primary accepted frame 10. A relay copy also binds
+       every held copy with that SEQN whose tag lies between P and B, and one
+       that passed gives the frame. A repeat of frame 10 in that span carries
+       the other SEQN and stays unbound. Its layout did not route at this
+       floorplan (run 08), so it was left out of run 09. It is back in the
+       RTL, and its layout waits for the rework of the slot-block junction.
+     - bench runs ``models`` (a) and ``deadline_race`` (b: copy A gives frame
+       0x0B with no request, and a repeat of 0x0C between P and B is not
+       bound to 0x0D). With binding by B alone ``deadline_race`` fails on an
+       unexpected ``REQUEST`` 0x0B, and without the SEQN comparison on 0x0D
+       delivered with the repeat's bytes; message model
    * - C4
      - After a core reset the status table's SRAM keeps stale or random rows,
        and ``lc_msg_in_ready`` rose three cycles after the release, while the
@@ -149,7 +156,7 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        relay header carried no length.
      - serious
      - The relay header grows to ten bytes and carries L under its CRC-8;
-       ``LENGTH_R`` is L + 14. A phone copy is received and stored up to its
+       ``LENGTH_R`` is L + 14 (twelve bytes and L + 16 since C3(b)). A phone copy is received and stored up to its
        type's maximum and checked at its LENGTH, a LENGTH above the maximum
        fails it, and a relay copy ends at its L. The merge runs over L when L
        is within the phone copy's type, and the frame is delivered with L.

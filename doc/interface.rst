@@ -124,6 +124,12 @@ Slot start
   LENGTH says, which ends within the slots that the type occupies. A relay
   packet is received up to the end of the phone payload that its relay header
   gives.
+- A relay header gives the frame, the clock B of the phone copy that the
+  primary accepted, the frame's SEQN and the tag P at which the primary
+  accepted the frame before (Gjovik-SRX plan, Packet formats). The primary
+  sends P equal to B's tag when it has not accepted that frame. The relay copy
+  numbers the held phone copy whose tag is B, and the held copies with that
+  SEQN whose tags lie between P and B.
 - The slot's clock is sampled with the strobe. It gives the whitening seed and,
   for a phone slot, the copy's clock tag, CLK[17:2].
 

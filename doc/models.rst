@@ -15,7 +15,7 @@ the script runs
 
 .. code-block:: sh
 
-   rumur --threads 2 --deadlock-detection MODE --output build/murphi/NAME.c murphi/NAME.m
+   rumur --threads 4 --deadlock-detection MODE --output build/murphi/NAME.c murphi/NAME.m
    cc -std=c11 -O2 -mcx16 -o build/murphi/NAME build/murphi/NAME.c -lpthread
    timeout 300 build/murphi/NAME > build/murphi/NAME.log
 
@@ -35,10 +35,14 @@ protocol:
 
 - a phone copy: heard or not, kept or not (while H is missing only with two
   entries free), CRC passed or failed, received or missed by the primary, a new
-  frame or a retransmission;
+  frame or its one repeat, which the phone sends when the primary missed the
+  frame or when the primary's acknowledgment was lost (a primary that has the
+  frame ignores the repeat);
 - a relay copy: heard with its relay header passing or not, kept or not, CRC
   passed or failed, fit for merging (both fit, the relay header's L within the
-  phone copy's type) or not;
+  phone copy's type) or not. Its header gives the clock B of the copy that the
+  primary took and the clock P at which it took the frame before (B when it
+  has not), and it binds as the plan's Tracker rules say;
 - a merge verdict, a phone copy's deadline, a request with the primary's
   answer (available or not), an answer taken from the input buffer, delivery
   of H as data or as a lost-frame marker;
@@ -81,10 +85,11 @@ What the model leaves out:
   not kept even when an entry is free then (the entry may have been freed after
   its header). The primary's answer is written into the input buffer with the
   request.
-- The phone runs at most three frames ahead of H and retransmits only a frame
-  that the primary missed. A relay copy of a frame comes before the phone's
-  next frame but one, and relay copies and answers name frames at most one
-  number behind H (64 in the design).
+- The phone runs at most three frames ahead of H and sends each frame at most
+  twice. Copy r of frame f has clock tag 2f + r, so tags never wrap within a
+  run, and P and B are compared as plain numbers. A relay copy of a frame comes
+  before the phone's next frame but one, and relay copies and answers name
+  frames at most one number behind H (64 in the design).
 - ``CTRL.merge_en`` and ``CTRL.request_en`` as bits. Their clear settings are
   covered, because a merge may be found unfit and a request need not be sent.
 - At most one merge runs, because two entries hold one pair.
@@ -102,8 +107,10 @@ Properties:
   exactly one status row (the copy to deliver of a good row, or either copy of
   a merging row). None stays receiving between steps.
 - Data: a delivered entry is good, holds the bits of the frame the DSP expects,
-  and passed a CRC (phone, relay or merge). A good row's entry holds its frame.
-  A row found for a frame in the window belongs to that frame.
+  and passed a CRC (phone, relay or merge). A good row's entry holds its frame,
+  and so does the phone entry of a merging row, so no copy is delivered or
+  merged under another frame's number. A row found for a frame in the window
+  belongs to that frame.
 - Order: H is always the number of the frame the DSP expects next, which moves
   by one at each delivery, as data or as a lost marker, so frames reach the DSP
   in order and once. A lost marker is given only for a frame that was sent.
@@ -116,11 +123,13 @@ Properties:
   one of at most ``RETRY`` requests or moves H, so every run ends. It must end
   in the ``settled`` rule (every frame named by a relay header delivered or
   lost, every entry free). A state with no rule enabled is reported as stuck.
-- Nine ``cover`` statements must each be reached: a relay copy behind H, far
+- Eleven ``cover`` statements must each be reached: a relay copy behind H, far
   ahead of H, and of a frame already good, lost or merging; a phone copy taken
   as a retransmission; a merge that passes; an answer without a copy for a
   frame good or merging; a relay copy of a wrapped number taken; the requested
-  copy of H taking the last free entry; all entries in use.
+  copy of H taking the last free entry; all entries in use; a repeat of the
+  frame before held between P and B; a copy bound between P and B giving the
+  frame.
 
 Pipeline model
 --------------
@@ -185,20 +194,22 @@ Properties:
 Results
 -------
 
-Both committed models pass. Times are for the checker on two threads, without
-the 10 s that each build takes. ``make model`` took 3 min 4 s in all.
+Both committed models pass. Times are for the checker on four threads, without
+the 10 s that each build takes. ``make model`` took 2 min 35 s in all.
 
 ==============  ==========  ===========  ======  =======  =====================
 model           states      rules fired  time    memory   result
 ==============  ==========  ===========  ======  =======  =====================
-``sidelink``    1,735,447   13,407,954   91 s    89 MB    no error, covers hit
-``status_rmw``  6,963,856   17,855,538   77 s    367 MB   no error, cover hit
+``sidelink``    3,787,784   34,242,639   103 s   182 MB   no error, covers hit
+``status_rmw``  6,963,856   17,855,538   40 s    364 MB   no error, cover hit
 ==============  ==========  ===========  ======  =======  =====================
 
 Before the store rules of D14 the message model had 2,044,951 states and
-17,444,394 rules fired. It has fewer now, because a phone copy no longer takes
-the last entry while H is missing and no packet comes while the store is
-blocked.
+17,444,394 rules fired, and after them 1,735,447 and 13,407,954, because a phone
+copy no longer takes the last entry while H is missing and no packet comes while
+the store is blocked. The repeat of a frame that the primary already took
+(D15) more than doubled it. On two threads it took 194 s, too close to the
+300 s limit, so the script runs four.
 
 The first versions were larger. The message model with counted timers, a
 separate receive step for each copy and a free relay order passed five
@@ -310,6 +321,20 @@ gives the requested copy of H its chance before H is released. No property of
 the model tells it apart, because the release alone keeps the store property,
 so the second one-slot phase of the bench shows it.
 
+D15. Binding between P and B (design review C3). The secondary kept the phone's
+first copy of a frame at clock A, the primary took only the repeat at B, which
+the secondary missed, and the relay header named B. Copy A was never bound,
+so the frame was requested and A held its entry until its deadline. The relay
+header now carries the frame's SEQN and the clock P at which the primary took
+the frame before. Wording, now in Tracker rules: a relay copy binds the copy at
+B and every waiting copy with its SEQN whose tag lies after P and before B; the
+copy at B speaks for the frame if it passed, else the earliest bound copy that
+passed, else the copy at B, and every other bound copy is freed. To reach the
+case where the SEQN matters, the phone now also repeats a frame that the
+primary took, when the acknowledgment was lost. That repeat lies after P, and
+only its SEQN tells it from a copy of the next frame. Bench:
+``deadline_race``, its first two phases.
+
 Points left open
 ----------------
 
@@ -321,11 +346,10 @@ has them.
   copy between them was not heard, a new frame is dropped (S8). We propose that
   a phone slot ending in ``NO_SYNC`` or a failed header clears the previous-SEQN
   record. The tracker already receives ``no_sync`` and ``rx_kind``.
-- Retransmissions and clock tags. The primary names the clock of the copy it
-  received. If that was the phone's retransmission, the secondary's earlier
-  copy of the same payload, even one that passed, is never bound (S9). We
-  propose that a phone copy dropped as a retransmission adds its clock tag to
-  the held copy it repeats, as a second tag (16 bits in each descriptor).
+- Retransmissions and clock tags, when the primary has not taken the frame
+  before. The primary then sends P equal to B, and the secondary's earlier copy
+  of the same payload, even one that passed, is not bound (S9). D15 closes S9
+  whenever the primary took the frame before.
 - ``FRAME_BASE`` during traffic (not modeled). The interface says that frames
   behind a new ``FRAME_BASE`` are freed "as they are next seen". A good frame
   that is never relayed again keeps its entry for good, and rows of the old
@@ -340,8 +364,8 @@ Each counterexample the models printed is written here as a sequence of
 packets and messages for the testbench, with the outcome under the decided
 rules. All start with ``FRAME_BASE`` 0x02, ``CTRL`` at its reset value and the
 DSP ready unless said. The model numbers 2, 3, 0 are frames 0x02, 0x03, 0x04
-here, and t0, t1 and t2 are the clocks of successive phone slots. S1 to S9 come
-from the message model, S10 to S13 from the pipeline model.
+here, and t0, t1 and t2 are the clocks of successive phone slots. S1 to S9 and
+S14 come from the message model, S10 to S13 from the pipeline model.
 
 S1 (D1), a re-relayed copy of a frame that is good and not yet delivered:
 
@@ -441,9 +465,10 @@ S9 (open point), a relay copy naming the phone's retransmission:
 #. Phone slot t1: the phone sends 0x02 again with the same SEQN. The secondary
    drops it (``DUPLICATE`` t1) or does not hear it. The primary receives it.
 #. Relay copy of 0x02 naming t1, CRC fails.
-#. Expected under the present rules: ``REQUEST`` 0x02, and ``LOST`` 0x02 unless
-   a relayed copy passes, although the t0 copy passed. With the proposed second
-   tag 0x02 is good from the t0 copy.
+#. Expected with P equal to t1 (the primary has not taken 0x01): ``REQUEST``
+   0x02, and ``LOST`` 0x02 unless a relayed copy passes, although the t0 copy
+   passed. With P before t0 (D15) 0x02 is good from the t0 copy. The bench's
+   ``models`` run sends P equal to t1.
 
 S10 (the stall, design review R5), a merge verdict and an answer for one
 frame in successive cycles:
@@ -480,6 +505,21 @@ of 0x03 (good, H = 0x03) reach the arbiter together. Expected: all four are
 granted, 0x03 is delivered once and then 0x04. When an event also stalled on
 other waiting events for its frame, the three events for 0x03 waited for each
 other for good, and the model printed ``deadlock``.
+
+S14 (D15), a repeat of the frame before between P and B, with H at 0x0C:
+
+#. The primary takes 0x0C at t0, which the secondary does not hear. Its relay
+   copy names t0 and passes.
+#. Phone slot t1: the phone repeats 0x0C, because the acknowledgment was lost.
+   The secondary keeps it (passed, SEQN of 0x0C).
+#. Phone slot t2: 0x0D passes at the secondary and is kept. The primary misses
+   it.
+#. Phone slot t3: the phone repeats 0x0D, and only the primary receives it.
+#. Relay copy of 0x0D naming t3, with P = t0 and the SEQN of 0x0D, fails.
+#. Expected: 0x0D good from the t2 copy and delivered with its bytes, with no
+   ``REQUEST``. The t1 copy is not bound and is freed by its age. Without the
+   SEQN comparison the t1 copy, the earliest that passed, gives 0x0D the bytes
+   of 0x0C.
 
 Checks seen failing
 -------------------
@@ -528,6 +568,11 @@ thread, so that the trace printed is a shortest one.
    * - single clock tag (S9)
      - ``frame lost while a passed phone copy of it is held``
      - 3,822
+   * - D15 without the SEQN comparison
+     - ``invariant "good rows hold their own frame" failed`` (frame 0 taken by the primary at tag 0
+       and unheard, its repeat at tag 1 kept and passed, frame 1 taken at tag 2, and a relay copy of 1
+       with P = 0 binding the repeat)
+     - 3,296
    * - message model: no early release (packets enabled while the store is blocked)
      - ``copy arrives while H is missing and every entry is held`` (after a failed phone copy of 2
        kept, 3 unheard, and 3's relay copy kept and passed)
@@ -549,8 +594,9 @@ thread, so that the trace printed is a shortest one.
      - 203,641
 
 For D4, D8, S8 and S9 the copy also carried an assertion that names the harm,
-because the harm there is a lost frame, which the properties allow. The S8 and
-S9 rows show weaknesses that the committed rules keep. Two errors in the first
+because the harm there is a lost frame, which the properties allow. The S8 row
+shows a weakness that the committed rules keep. The S9 row was checked before
+D15, which closes S9 when the primary took the frame before. Two errors in the first
 versions of the models were our own (the pipeline model captured the output of
 the next read instead of its own, and a ghost frame number fell out of its
 range). They were fixed in the models and are not part of the protocol.

@@ -105,23 +105,32 @@ x^16+x^12+x^5+1: ``fb = c[15] ^ bit; c = (c << 1) ^ (fb ? 16'h1021 : 0)``. The
 payload passes when ``c`` is zero after the 16 CRC bits.
 
 A phone packet's payload is exactly that. A relay packet's payload is a two-byte
-payload header with LENGTH = L + 14 (``LENGTH_R``), a ten-byte relay header, and
-the phone's payload of L user bytes as the phone sent it (its payload header,
+payload header with LENGTH = L + 16 (``LENGTH_R``), a twelve-byte relay header,
+and the phone's payload of L user bytes as the phone sent it (its payload header,
 user bytes and CRC), with no CRC of its own:
 
-=====  ==========================================================
-byte   relay header
-=====  ==========================================================
-0      frame number
-1..4   phone clock CLK[27:0] of the relayed copy, bits 31:28 zero
-5..6   acknowledgment state of the primary
-7..8   L, the relayed payload's LENGTH, in bits 9:0; bits 15:10 zero
-9      CRC-8 over bytes 0 to 8: x^8+x^2+x+1, register starts at 0xFF
-=====  ==========================================================
+======  ===================================================================
+byte    relay header
+======  ===================================================================
+0       frame number F
+1..4    phone clock CLK[27:0] of the relayed copy (clock B), bits 31:28 zero
+5..6    acknowledgment state of the primary
+7..8    L, the relayed payload's LENGTH, in bits 9:0; the SEQN of F's phone
+        packets in bit 10; bits 15:11 zero
+9..10   clock tag CLK[17:2] at which the primary accepted the phone copy of
+        frame F - 1 (tag P)
+11      CRC-8 over bytes 0 to 10: x^8+x^2+x+1, register starts at 0xFF
+======  ===================================================================
 
-The clock and L are sent least significant byte first. The payload header has no
-check of its own, so the length that ends a relay copy's payload is the checked
-L of the relay header, and no payload is received past its type's maximum.
+The clock, bytes 7..8 and P are sent least significant byte first. When the
+primary has not accepted frame F - 1 (after its start, or when that frame
+never reached it), it sends P equal to B's tag. It does the same when F - 1
+was accepted more than 32,768 tags (41 s) before B, so that P and B can always
+be compared modulo 2^16.
+
+The payload header has no check of its own, so the length that ends a relay
+copy's payload is the checked L of the relay header, and no payload is
+received past its type's maximum.
 
 The relay header's HEC and whitening use the relay link's UAP and clock. The
 relayed phone payload's CRC uses the phone's UAP, as the phone sent it.
@@ -182,7 +191,7 @@ header's CRC-8 first. Where a payload ends:
 - A relay copy whose relay header passes ends after its relay header and
   2 + L + 2 bytes of phone payload, where L is taken from the relay header, not
   from ``LENGTH_R`` or the relayed payload header. A ``LENGTH_R`` that is not
-  L + 14 fails the copy, which is stored normally. An L + 14 above the relay
+  L + 16 fails the copy, which is stored normally. An L + 16 above the relay
   type's maximum fails the copy, marks it unfit for merging and is cut to that
   maximum.
 - A relay copy whose relay header fails ends right after the relay header. It
@@ -203,8 +212,8 @@ copies of a frame hold the same bits under different whitening. A phone copy
 writes soft bits up to its type's maximum and user bytes up to its LENGTH. A
 3-DH5 phone copy runs past the slot's 8,192 soft bits (a phone part of 1,024
 bytes), so only those are stored, and a phone copy whose LENGTH is above 1,020
-is marked as unfit for merging. A relay copy carries at most 1,007 user bytes,
-so its phone part always fits.
+is marked as unfit for merging. A relay copy carries at most 1,005 user bytes
+(1,021 - 16 in 3-DH5), so its phone part always fits.
 
 Entries and frame store
 -----------------------
@@ -240,38 +249,58 @@ when (F - H) mod 256 is 0 to 63, far ahead when it is 64 to 191, and behind when
 it is 192 to 255.
 
 Phone copies are not numbered when they arrive. A relay copy whose relay header
-passes names the frame and the phone clock of its copy, and binds the phone copy
-with that clock tag that is still waiting for its number, if any. Then, for
-frame F:
+passes names frame F, its clock B, F's SEQN s and the tag P of frame F - 1. It
+binds every phone copy still waiting for its number that is a copy of F:
+
+- the copy whose clock tag is B;
+- every copy whose tag lies after P and before B, compared modulo 2^16, and
+  whose packet header carried SEQN s.
+
+The phone sends F only after the primary has accepted F - 1 at P, and it sends
+the next frame only after the primary has accepted F at B. Between P and B it
+therefore sends copies of F, which carry SEQN s, and repeats of F - 1 whose
+acknowledgment it missed, which carry the other SEQN, so no copy of another
+frame is bound. A copy is held for ``DEADLINE`` ticks at most (569 ms at the
+register's largest value), far less than the 2^16 tags (82 s) over which the
+comparison is exact. With P equal to B only the copy at B is bound.
+
+Of the copies bound, one speaks for F: the copy at B if it passed, else the
+earliest one that passed, else the copy at B. Every other copy bound is freed at
+once. Then, for frame F:
 
 - F is behind H, or already good, being merged, delivered or lost: the relay
-  copy is a duplicate (``DUPLICATE``). It is dropped, and so is the phone copy
-  that it binds.
-- F is far ahead: the relay copy is dropped with the phone copy that it binds
+  copy is a duplicate (``DUPLICATE``). It is dropped, and so are the phone
+  copies that it binds.
+- F is far ahead: the relay copy is dropped with the phone copies that it binds
   and raises ``DUPLICATE``. F counts as named, and H is released at once, frame
   after frame, until H = F: a good frame is delivered, a frame being merged
   waits for its verdict, and every other one is released as lost.
-- The phone copy passed: F is good from the phone copy, and the relay entry is
-  freed.
+- The phone copy that speaks for F passed: F is good from it, and the relay
+  entry is freed.
 - Else the relay copy passed: F is good from the relay copy, and any phone copy
   is freed.
-- Else both failed, both are fit for merging, the relay copy's L is not above
+- Else both failed, the phone copy is the one at B (the relay copy carries the
+  bits received at B), both are fit for merging, the relay copy's L is not above
   the phone copy type's maximum and ``CTRL.merge_en`` is set: F is merged over
   L, for both copies. The merge writes the decided user bytes into the phone
   copy's buffer and L into its descriptor. If it passes, F is good from the
   phone entry with length L. If it fails, both entries are freed and F is
   missing.
-- Else F is missing, and both entries are freed.
+- Else F is missing, and the relay entry and the phone copy are freed.
 
 A relay copy that found no free entry (``STORE_FULL``) still applies these rules,
-as a copy that failed and cannot be merged: it binds its phone copy, which makes
-F good if that copy passed, and it names F.
+as a copy that failed and cannot be merged: it binds its phone copies, which make
+F good if one of them passed, and it names F.
+
+The tracker checks the eight entries against B, P and s one a cycle after the
+relay copy's verdict, so the verdict enters the status table about ten cycles
+after the packet ends.
 
 A phone copy with the same SEQN as the previous phone copy whose header passed,
 when that one passed, is a retransmission: it is checked, not kept, and raises
-``DUPLICATE``. SEQN never numbers a copy, because after a fade one bit cannot
-tell frame n from frame n + 2. A phone copy that no relay header names within
-``DEADLINE`` ticks is freed.
+``DUPLICATE``. SEQN alone never numbers a copy, because after a fade one bit
+cannot tell frame n from frame n + 2. A phone copy that no relay header names
+within ``DEADLINE`` ticks is freed.
 
 Delivery. H starts at ``FRAME_BASE``. When H is good, its header word and user
 bytes go to the DSP, and the entry is freed. Delivery of H, as data or as a
@@ -301,7 +330,7 @@ holds the release back until its verdict, because that copy may be H's own, and
 so does a merge, whose verdict frees at least the relay entry. A frame being
 merged is not missing, so the release never cuts a merge short. The marker waits
 for the DSP port as any delivery does. A relay copy of H that comes after the
-release is behind H, and is dropped as a duplicate with the phone copy that it
+release is behind H, and is dropped as a duplicate with the phone copies that it
 binds.
 
 An ``ANSWER`` with available 0 marks F lost when F is ahead of H and neither good
@@ -310,22 +339,6 @@ while no entry is in use (``STATUS[7:0]`` zero); a write sets H and clears the
 status table. After a core reset the tracker clears the 64 rows of the status
 table, one a cycle, before it takes the first event, because the SRAM keeps its
 contents through a reset. ``lc_msg_in_ready`` stays low meanwhile.
-
-Open point, a repeated phone copy. A phone copy is bound only through the clock
-that a relay header names. When the secondary keeps the phone's first copy of a
-frame (clock A) and the primary accepts only the repeat (clock B), which the
-secondary missed, the header names B and the copy at A is never bound. The frame
-is requested and delivered from a relayed copy, and nothing is delivered under a
-wrong number, but a copy that passed is wasted and holds its entry for
-``DEADLINE`` ticks. The rule that would close this needs a new relay header and
-``ANSWER`` format. Both would carry the frame's SEQN, the phone clock at which
-the primary accepted the frame before it and the clock at which it accepted the
-frame itself. A held phone copy with that SEQN whose clock lies after the first
-and not after the second is then a copy of the frame and is bound to it. The
-relay header format is kept in this revision: built with a 12-byte relay header
-and a binding scan over the eight entries, the rule passed the bench and the
-message model, but the layout left 1,395 routing violations at the mouths of
-the upper slot pin channels (run 08).
 
 Status table. The 64x64 SRAM holds, for frame numbers F mod 64: the frame number,
 state (empty, merging, good, lost, delivered), the entry that holds it, and the
@@ -554,14 +567,14 @@ slot strobe, kind and clock to ``u_sync``      30
 UAPs and control bits to the receive path      18
 entry offer and claim                          5
 frame-store writes from ``u_packet``           45
-packet verdict record                          78
+packet verdict record                          95
 receive status and kind                        4
 merge command, writes and verdict (combiner)   104
-total                                          358
+total                                          375
 =============================================  =======
 
 The corridor's horizontal tracks are on Metal3 and Metal5 at a 0.42 um pitch,
-238 a layer over 100 um, of which Metal5 loses part to straps. About 360 of some
+238 a layer over 100 um, of which Metal5 loses part to straps. About 375 of some
 430 free tracks are needed, so the corridor is kept free of other long wires and
 its congestion is read at the first global route.
 

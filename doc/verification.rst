@@ -112,7 +112,7 @@ with one thread a run and four runs at a time, and cycles are those of
 ==================  ========================================================  ================  =========  =====
 run                 what it checks                                            covers            cycles     time
 ==================  ========================================================  ================  =========  =====
-``regs``            reset value of every register; read-write fields, their   register map,        26,514  0.1 s
+``regs``            reset value of every register; read-write fields, their   register map,        26,514  0.2 s
                     widths and patterns; read-only, write-one-to-clear and    filter, search
                     unmapped addresses ignore writes and read zero; a burst
                     of samples in every ``rf_clk`` cycle overflows the FIFO
@@ -127,18 +127,18 @@ run                 what it checks                                            co
                     fourth channel, two channels, one channel); a strobe
                     during a computation restarts it; addresses and map are
                     sampled with the strobe; ``HOP_LAST``
-``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,        562,536  3.3 s
+``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,        567,718  3.5 s
                     unsupported type; empty payload; a late relay copy as     tracker rules,
                     ``DUPLICATE``; a strobe during reception                  C2
                     (``SLOT_MISSED``) and during a search; a merge under
                     uneven sample spacing; DSP ready raised only in the
                     cycle after valid, then every other cycle
-``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map        174,303  1.3 s
+``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map        176,516  1.1 s
                     limit, attempts 1 to 5, then an ``ANSWER`` without a
                     copy gives ``LOST``); ``CTRL.request_en`` off (no
                     request, the deadline gives ``LOST``); ``CTRL.rx_en``
                     off (strobes give channels only)
-``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4      246,009  1.7 s
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4      250,376  1.6 s
                     frame (three of its words taken), with frame 3 held
                     behind the missing frame 2; a register write in the
                     first cycle after the synchronized reset, a message
@@ -147,14 +147,14 @@ run                 what it checks                                            co
                     word and reuse the numbers delivered or held before it
                     (3 relayed again, then 2, each delivered once and in
                     order); ``SAMPLE_GAPS`` stays zero
-``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1              172,984  1.0 s
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1              174,873  1.2 s
                     fails, the relay copy serves); radio reset before a
                     packet whose first sample comes at the first ``rf_clk``
                     edge that the capture takes again; a third in an idle
                     gap; a pulse in test mode that no clock edge sees;
                     exactly one sample gap counted for each radio reset, and
                     the gap interrupt
-``lost_frame``      frame 1 missing on both links while frames 2 to 11        R2, S5, C6          911,147  4.8 s
+``lost_frame``      frame 1 missing on both links while frames 2 to 11        R2, S5, C6          928,494  5.6 s
                     arrive and the DSP stalls: three requests, then the
                     deadline releases frame 1 before the store fills, so
                     its marker waits at the stalled port and H is no longer
@@ -174,7 +174,7 @@ run                 what it checks                                            co
                     fill seven entries, the phone copy that finds one free
                     entry gets ``STORE_FULL``, and the requested relay copy
                     of 21 takes it, so 21 to 28 are delivered
-``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5, tracker     460,016  3.4 s
+``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5, tracker     465,327  2.9 s
                     the phone copy failed: ``HEADER_FAIL``, no merge, the     rules
                     frame requested once a later frame is named, then
                     delivered from a relayed copy; the same over a good
@@ -187,7 +187,7 @@ run                 what it checks                                            co
                     merge, since L is above the phone copy type's maximum,
                     the frame requested and delivered from a good relay
                     copy
-``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      441,461  2.3 s
+``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      447,126  2.7 s
                     verdicts of their own frames; answers around a relay
                     verdict and a delivery of their frame; a failed merge
                     whose request is answered twice back to back; a relay
@@ -195,7 +195,7 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,     853,706  4.8 s
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,     865,640  5.3 s
                     copy again for a frame good and not delivered (S1); an    S8, S9, C3
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
@@ -209,16 +209,22 @@ run                 what it checks                                            co
                     unnumbered while 0x09 and 0x0A are requested, answered
                     and relayed, then bound and delivered as 0x0B when a
                     failed relay copy names its clock (C3)
-``deadline_race``   a phone copy of 0x0B that passed while the primary took   tracker             539,662  2.9 s
-                    the repeat that the secondary missed: never bound, 0x0B   deadline, C3
-                    requested and delivered from the relayed copy, and the
-                    copy's entry freed only by its age (``STATUS``); then
-                    eight phone copies stored while the deadline sweep
-                    takes their entries' ages, each into an entry whose
-                    stamp is older than ``DEADLINE``: each stays held for
-                    ``DEADLINE`` ticks, two at a time (the ``STATUS``
-                    count of entries in use after each copy)
-``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,037,106  6.1 s
+``deadline_race``   phone copy A of 0x0B passed while the primary took the    tracker             681,979  4.3 s
+                    repeat that the secondary missed: the relay header names  deadline, C3
+                    the repeat's clock, the SEQN of 0x0B and the clock at
+                    which the primary took 0x0A, so A is bound and gives
+                    0x0B with no request, although the relay copy fails;
+                    then, between the clocks that 0x0D's relay header gives,
+                    a repeat of 0x0C and two copies of 0x0D, one failed and
+                    one passed: both copies of 0x0D are bound, the passed
+                    one gives 0x0D and the failed one is freed, and the
+                    repeat stays held (``STATUS``) until a lower
+                    ``DEADLINE`` frees it; then eight phone copies stored
+                    while the deadline sweep takes their entries' ages, each
+                    into an entry whose stamp is older than ``DEADLINE``:
+                    each stays held for ``DEADLINE`` ticks, two at a time
+                    (the ``STATUS`` count of entries in use after each copy)
+``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,040,159  6.5 s
                     whose 2-DH5 phone copy reads LENGTH 167 and whose 3-DH5   workload
                     relay copy fails elsewhere, and frame 0xFF of 60
                     bytes, whose 2-DH3 phone copy reads 572 (above the
@@ -232,23 +238,19 @@ run                 what it checks                                            co
                     Prints ``FIGURE merge_cycles``
 ==================  ========================================================  ================  =========  =====
 
-The twelve runs take 5.4 million cycles. Before ``relay_header`` gained its
-2-DH1 copy of a 60-byte payload, they took 30.3 s together in the sign-off
-bench check with four runs at a time, on this machine with other work running
-beside them (30.3 s and 29.9 s in two checks in a row). The time of
-``relay_header`` comes from a later check with three runs at a time on a busier
-machine, where the other runs took about a quarter longer than listed and the
-twelve 38.5 s. Almost all of it is packets on air. A relay copy takes at least about 1,300 samples (19,000 cycles)
-for its access code, header and EDR sync sequence, and about 1,600 samples
-(24,000 cycles) with a short payload. A phone copy is received up to its type's
-maximum, about 3,000 samples (45,000 cycles) for a one-slot type and 23,000 for
-2-DH5. The 94 relay copies take 2.5 million cycles and the 43 one-slot phone
-copies 1.8 million. The three long phone copies (2-DH5 and 2-DH3 in
-``workload``, DH3 in ``frames``) take 0.7 million, and idle gaps, settle times,
-searches that run out and register accesses the remaining 0.35 million. The
-679-byte merge of ``workload`` alone takes 0.58 million cycles for its 2-DH5
-phone copy and 3-DH5 relay copy, and ``lost_frame`` fills the store of eight
-entries three times.
+The twelve runs take 5.6 million cycles. With the twelve-byte relay header they
+took 34.7 s together in the sign-off bench check with three runs at a time on
+this machine with other work running beside them. Almost all of it is packets on
+air. A relay copy takes at least about 1,300 samples (19,000 cycles) for its
+access code, header and EDR sync sequence, and about 1,600 samples (24,000
+cycles) with a short payload. A phone copy is received up to its type's maximum,
+about 3,000 samples (45,000 cycles) for a one-slot type and 23,000 for 2-DH5.
+The 94 relay copies take 2.5 million cycles and the 43 one-slot phone copies 1.8
+million. The three long phone copies (2-DH5 and 2-DH3 in ``workload``, DH3 in
+``frames``) take 0.7 million, and idle gaps, settle times, searches that run out
+and register accesses the remaining 0.35 million. The 679-byte merge of
+``workload`` alone takes 0.58 million cycles for its 2-DH5 phone copy and 3-DH5
+relay copy, and ``lost_frame`` fills the store of eight entries three times.
 
 To keep the bench well within its 40 s, a run takes a phone copy only where its
 case needs one (a copy that fails, is held, merged, cut or dropped as a
@@ -357,6 +359,13 @@ follows:
 - The SEQN record and the clock tags follow the present rules (S8, S9): a
   phone slot with nothing heard leaves the previous SEQN in place, and a copy
   dropped as a retransmission lends its tag to nothing.
+- A held phone copy's age is compared with ``DEADLINE`` as it stands, so a
+  lower value written while copies are held frees the older ones at once, as
+  tracker settings act from the next cycle.
+- Relay copies carry P equal to B's tag, as from a primary that has not
+  accepted the frame before, except in ``deadline_race``. The other runs
+  therefore bind phone copies by clock tag alone, and their expected results
+  did not change with the twelve-byte relay header.
 - A missing H that is released because every entry holds a copy is marked lost
   in the model at once, while the block offers the marker when the DSP port is
   free, as at a deadline. The runs reach that point with the DSP port idle.
@@ -408,10 +417,11 @@ at 1 (15)                                   last access: a write stores the same
 cycle (93)                                  header word has gone out, and the packet unit and
                                             the combiner both write zeros past the length, so
                                             the mask never changes a word.
-``u_tracker.u_table.phone_seed`` taken      The seed then comes from the search one cycle
-outside the packet step (98)                earlier. Held phone copies neither arrive, leave
-                                            nor expire while a relay verdict is in the status
-                                            pipeline, so that search finds the same entry.
+``u_tracker.u_table.phone_seed`` taken      The seed then comes from the entry that the
+outside the packet step (98)                binding scan chose, in an earlier cycle. That
+                                            choice holds from the end of the scan to the next
+                                            relay verdict, and a held copy's seed never
+                                            changes.
 ``u_tracker.u_entries.entry_max_length``     The entry then holds the type maximum of whichever
 update condition inverted (96)              packet came last, which matters only when a relay
                                             header's L is above the phone copy type's maximum.
@@ -437,6 +447,11 @@ Not covered
   whose reception runs past the slot's 8,192 soft bits.
 - A relay copy whose L does not fit its own type while a merge is wanted, and
   a relay copy failed by its ``LENGTH_R`` alone and then merged.
+- The binding between P and B beyond the cases of ``deadline_race``: two
+  copies in the span that passed (the earliest gives the frame), a failed copy
+  at B beside a passed one in the span, a relay copy with ``STORE_FULL`` that
+  binds in the span, and P and B on either side of the wrap of the 16-bit
+  tags.
 - A store held behind a missing H while the DSP port is still busy with a
   frame, where the release waits for the port, and a store held by phone copies
   still waiting for their numbers.

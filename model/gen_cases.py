@@ -143,6 +143,8 @@ class Run:
         if entry is None:
             return
         _, access, _, bits = entry
+        if entry[0] == "DEADLINE":
+            self.tracker.advance(self.time)
         if entry[0] == "FRAME_BASE":
             self.tracker.advance(self.time)
             if self.tracker.entries_in_use():
@@ -294,7 +296,7 @@ class Run:
             return
         first = 75 if packet.edr else 59
         if copy.header_result == 4:
-            symbols = -(-80 // packet.bits_per_symbol)
+            symbols = -(-96 // packet.bits_per_symbol)
             t.header_fail(self.sample_time(start, zero + (first + symbols) * 8), kind, 2)
             return
         end = self.sample_time(start, self.reception_samples(copy, lead) + rf_gap)
@@ -314,7 +316,7 @@ class Run:
                 merged = m.check_merge(copy.merge_with, copy, len(user))
             fit = len(user) + m.RELAY_OVERHEAD <= m.maximum_length(packet.ptype, packet.edr)
             t.relay_verdict(end, index, crc_ok, copy.frame, (copy.phone_clk >> 2) & 0xFFFF, len(user), copy.ack,
-                            user, merged=merged, fit=fit)
+                            user, merged=merged, fit=fit, seqn=copy.seqn, previous=copy.previous)
 
     def steady(self, kind, clk, length=1100):
         """A slot whose samples filter to one exact value: with an all-zero sync word at distance 0, the
@@ -569,8 +571,12 @@ class Frames:
         raise ValueError("no weak 8DPSK error placement found")
 
     def relay(self, number, phone_copy, errors=(), ptype=m.TYPE_3DH1, ack=None, header_error=False, clk=None,
-              advance=4, user=None, phone_clk=None, length_r_error=None):
+              advance=4, user=None, phone_clk=None, length_r_error=None, seqn=None, previous=None):
+        """`previous` is the clock tag of the frame before at the primary, None for none known; `seqn` is the
+        frame's SEQN, by default that of `phone_copy`."""
         run = self.run
+        if seqn is None:
+            seqn = phone_copy.packet.seqn if phone_copy is not None else 0
         if clk is None:
             clk = run.relay_clk
             run.relay_clk += advance
@@ -588,7 +594,7 @@ class Frames:
             try:
                 copy = m.build_relay(RELAY, clk, PHONE, number & 0xFF, phone_clk, ack, user, ptype=ptype,
                                      errors=moved, modulator=run.modulator, header_error=header_error,
-                                     length_r_error=length_r_error)
+                                     length_r_error=length_r_error, seqn=seqn, previous=previous)
             except AssertionError:
                 if attempt == 7 or not errors:
                     raise
@@ -605,12 +611,18 @@ class Frames:
         copy.frame = number & 0xFF
         copy.phone_clk = phone_clk
         copy.ack = ack
+        copy.seqn = seqn
+        copy.previous = previous
         copy.merge_with = phone_copy if (phone_copy is not None and not phone_copy.crc_ok
                                          and not copy.crc_ok and phone_copy.header_result == 0) else None
         return copy
 
     def send(self, copy, **options):
         self.run.receive(copy, copy.clk, copy.kind, **options)
+
+
+def clock_tag(clk):
+    return (clk >> 2) & 0xFFFF
 
 
 def weak(positions):
@@ -1036,7 +1048,7 @@ def run_relay_header():
     run.wait_requests(2)
     fr.send(fr.relay(2, p))
 
-    # A relay copy of frame 2 again, with 70 bytes in 3-DH1, so that L + 14 is above the type's maximum:
+    # A relay copy of frame 2 again, with 70 bytes in 3-DH1, so that L + 16 is above the type's maximum:
     # the copy fails (PKT_FAIL), its reception ends at that maximum, and it is a duplicate
     fr.send(fr.relay(2, None, user=fr.user(70), phone_clk=p.clk))
 
@@ -1273,23 +1285,39 @@ def run_deadline_race():
     # each must be held for DEADLINE ticks, not freed on its entry's old stamp.
     run = Run("deadline_race", 31, 200_000)
     fr = Frames(run)
-    run.configure(interval=30, deadline=64, frame_base=0x0B)
+    run.configure(interval=50, deadline=200, frame_base=0x0B)
     run.dsp(DSP_READY)
 
     # The secondary keeps the phone's first copy of 0x0B (clock A). The primary takes only the repeat at the
-    # next clock, which the secondary misses, and names that clock. Copy A is never bound: 0x0B is requested
-    # and delivered from the relay copy, and copy A holds its entry until its age runs out.
-    user = fr.user(4)
-    fr.send(fr.phone(user))
+    # next clock, which the secondary misses. The relay header names that clock, the SEQN of 0x0B and the clock
+    # at which the primary took 0x0A, so copy A is bound and gives 0x0B, with no request, although the relay
+    # copy fails.
+    first = fr.phone(fr.user(4))
+    fr.send(first)
     repeat = run.phone_clk
     run.phone_clk += 4
-    fr.send(fr.relay(0x0B, None, user=user, errors=weak([40]), phone_clk=repeat))
-    run.wait_requests(1)
-    fr.send(fr.relay(0x0B, None, user=user, phone_clk=repeat))
+    fr.send(fr.relay(0x0B, first, errors=weak([40]), phone_clk=repeat, previous=clock_tag(first.clk - 4)))
     run.wait_code(m.EV_DELIVERED, 1)
     run.read("STATUS", mask=0xFF)
 
-    run.settle(run.tracker.next_timer() - run.time + 2 * m.TICK_CYCLES)
+    # The primary takes 0x0C unheard here and the phone repeats it. Between the clocks that 0x0D's relay header
+    # gives, that repeat (SEQN of 0x0C) is held beside two copies of 0x0D, a failed one and one that passed.
+    # Both of those are bound: the one that passed gives 0x0D and the failed one is freed. The repeat stays
+    # held until the shorter deadline below frees it by its age.
+    user12 = fr.user(5)
+    taken12 = run.phone_clk
+    run.phone_clk += 4
+    seqn12 = 1 - first.packet.seqn
+    fr.send(fr.relay(0x0C, None, user=user12, phone_clk=taken12, seqn=seqn12, previous=clock_tag(repeat)))
+    fr.send(fr.phone(user12, seqn=seqn12))
+    user13 = fr.user(3)
+    fr.send(fr.phone(user13, errors=weak([30]), seqn=first.packet.seqn))
+    copy13 = fr.phone(user13, seqn=first.packet.seqn)
+    fr.send(copy13)
+    taken13 = run.phone_clk
+    run.phone_clk += 4
+    fr.send(fr.relay(0x0D, copy13, errors=weak([40]), phone_clk=taken13, previous=clock_tag(taken12)))
+    run.wait_code(m.EV_DELIVERED, 3)
     run.read("STATUS", mask=0xFF)
 
     # A phone copy takes about 44 ticks to its type's maximum, so with a deadline of 60 two are held at a

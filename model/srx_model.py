@@ -37,7 +37,8 @@ BR_TYPES = {TYPE_DH3: 1, TYPE_DH5: 1}
 # Largest LENGTH of each type, in user bytes
 EDR_MAXIMUM = {TYPE_2DH1: 54, TYPE_2DH3: 367, TYPE_2DH5: 679, TYPE_3DH1: 83, TYPE_3DH3: 552, TYPE_3DH5: 1021}
 BR_MAXIMUM = {TYPE_DH3: 183, TYPE_DH5: 339}
-RELAY_OVERHEAD = 14        # relay header, and the phone payload header and CRC, in the relay payload
+RELAY_OVERHEAD = 16        # relay header, and the phone payload header and CRC, in the relay payload
+RELAY_START = 112          # first bit of the phone payload in a relay payload
 
 
 def maximum_length(ptype, edr):
@@ -151,15 +152,23 @@ def phone_payload_bits(user, uap, llid=2, flow=1):
     return body + crc16_bits(body, uap)
 
 
-def relay_header_bits(frame, phone_clk, ack, length):
-    body = int_bits(frame, 8) + int_bits(phone_clk & 0x0FFFFFFF, 32) + int_bits(ack, 16) + int_bits(length, 16)
+def relay_header_bits(frame, phone_clk, ack, length, seqn=0, previous=None):
+    """`previous` is the clock tag at which the primary took the frame before; None sends the copy's own tag,
+    which names no earlier copy."""
+    if previous is None:
+        previous = (phone_clk >> 2) & 0xFFFF
+    body = (int_bits(frame, 8) + int_bits(phone_clk & 0x0FFFFFFF, 32) + int_bits(ack, 16)
+            + int_bits(length | (seqn << 10), 16) + int_bits(previous, 16))
     return body + crc8_bits(body)
 
 
-def relay_payload_bits(frame, phone_clk, ack, phone_bits, header_override=None):
+def relay_payload_bits(frame, phone_clk, ack, phone_bits, header_override=None, seqn=0, previous=None):
     """Relay payload header, relay header with CRC-8, then the phone payload as sent."""
     length = len(phone_bits) // 8 - 4
-    header = relay_header_bits(frame, phone_clk, ack, length) if header_override is None else header_override
+    if header_override is None:
+        header = relay_header_bits(frame, phone_clk, ack, length, seqn, previous)
+    else:
+        header = header_override
     return payload_header_bits(length + RELAY_OVERHEAD) + header + phone_bits
 
 
@@ -574,13 +583,13 @@ def receive(samples, sync_word, uap, clk, edr_enabled, search_start=0, threshold
     length = bits_int(hard(16)[3:13])
     result.over = length > maximum
     if relay:
-        relay_bits = hard(96)
-        result.relay_header_ok = crc8_register(relay_bits[16:96]) == 0
+        relay_bits = hard(RELAY_START)
+        result.relay_header_ok = crc8_register(relay_bits[16:RELAY_START]) == 0
         if result.relay_header_ok:
             length = bits_int(relay_bits[72:82])
             result.over = length + RELAY_OVERHEAD > maximum
             length = min(length, maximum - RELAY_OVERHEAD)
-            total = 8 * (12 + length + 4)
+            total = RELAY_START + 8 * (length + 4)
         else:
             # Read on as LENGTH_R says, so that the bits can still be held to what was sent
             total = 8 * (2 + length)
@@ -596,7 +605,7 @@ def receive(samples, sync_word, uap, clk, edr_enabled, search_start=0, threshold
     result.bits = [(1 if s > 0 else 0) ^ w for s, w in zip(soft, whitening)]
     result.dewhitened = [(-s if w else s) for s, w in zip(soft, whitening)]
     if relay:
-        phone = result.bits[96:checked]
+        phone = result.bits[RELAY_START:checked]
         length_r = bits_int(result.bits[3:13])
         result.crc_ok = (crc16_register(phone, phone_uap) == 0 and not result.over
                          and length_r == length + RELAY_OVERHEAD)
@@ -762,18 +771,21 @@ def build_phone(link, clk, user, ptype=TYPE_2DH1, edr=True, seqn=0, errors=(), h
 
 
 def build_relay(link, clk, phone_link, frame, phone_clk, ack, user, ptype=TYPE_2DH1, errors=(), modulator=None,
-                header_error=False, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True, length_r_error=None):
-    """Relay copy. `errors` lists (phone payload bit, strong); the phone payload starts at relay payload bit 96.
-    `length_r_error` is a bit of LENGTH_R (1 to 512) read wrong."""
+                header_error=False, lead=LEAD_SAMPLES, tail=TAIL_SAMPLES, check=True, length_r_error=None,
+                seqn=0, previous=None):
+    """Relay copy. `errors` lists (phone payload bit, strong); the phone payload starts at relay payload bit 112.
+    `length_r_error` is a bit of LENGTH_R (1 to 512) read wrong. `seqn` and `previous` go into the relay
+    header (SEQN of the frame, clock tag of the frame before at the primary)."""
     _payload_errors_only(errors, len(user))
     phone_bits = phone_payload_bits(user, phone_link.uap)
     override = None
     if header_error:
-        override = relay_header_bits(frame, phone_clk, ack, len(user))
+        override = relay_header_bits(frame, phone_clk, ack, len(user), seqn, previous)
         override[3] ^= 1
-    bits = relay_payload_bits(frame, phone_clk, ack, phone_bits, header_override=override)
+    bits = relay_payload_bits(frame, phone_clk, ack, phone_bits, header_override=override, seqn=seqn,
+                              previous=previous)
     packet = Packet(link.sync_word, link.uap, clk, ptype, bits, edr=True)
-    shifted = [(96 + position, strong) for position, strong in errors]
+    shifted = [(RELAY_START + position, strong) for position, strong in errors]
     if length_r_error is not None:
         shifted.append((3 + length_r_error.bit_length() - 1, False))
     symbol_errors, positions = _errors(packet, shifted)
@@ -789,7 +801,7 @@ def build_relay(link, clk, phone_link, frame, phone_clk, ack, user, ptype=TYPE_2
     if check:
         full = check_reception(samples, link, clk, True, expect, set(positions), bits, relay=True,
                                phone_uap=phone_link.uap, lead=lead)
-        soft = {offset: values[96:] for offset, values in full.items()}
+        soft = {offset: values[RELAY_START:] for offset, values in full.items()}
     result = 4 if header_error else 0
     return Copy(1, samples, packet, expect == "ok", result, soft, user)
 
@@ -869,7 +881,7 @@ EVENT_MASK = {EV_PHONE_OK: 0xFFFF, EV_PHONE_FAIL: 0xFFFF, EV_RELAY_OK: 0x00FF, E
               EV_DUPLICATE: 0x00FF, EV_NO_SYNC: 0x0001}
 
 WORD_CYCLES = 2            # DSP words, at the bench's ready pattern
-MERGE_ISSUE_CYCLES = 12    # relay verdict to the first slot read
+MERGE_ISSUE_CYCLES = 21    # relay verdict to the first slot read
 MARGIN_CYCLES = 3 * TICK_CYCLES
 
 
@@ -880,10 +892,11 @@ class Entry:
         self.named = False
         self.crc_ok = False
         self.tag = None
+        self.seqn = None
         self.length = None
         self.maximum = None
         self.fit = True
-        self.expires = None
+        self.stored = None
 
 
 class FrameState:
@@ -979,10 +992,11 @@ class Tracker:
         entry.done = True
         entry.crc_ok = crc_ok
         entry.tag = tag
+        entry.seqn = seqn
         entry.length = length
         entry.maximum = maximum
         entry.fit = fit
-        entry.expires = time + self.settings("DEADLINE") * TICK_CYCLES
+        entry.stored = time
         self.event(time, EV_PHONE_OK if crc_ok else EV_PHONE_FAIL, tag)
         self.release_blocked(time)
 
@@ -995,7 +1009,38 @@ class Tracker:
         self.advance(time)
         self.event(time, EV_NO_SYNC, kind)
 
-    def relay_verdict(self, time, index, crc_ok, number, tag, length, ack, user, merged=None, fit=True):
+    def bind(self, tag, seqn, previous):
+        """Phone copies waiting for their number that a relay header binds: the copy at its clock tag, and
+        copies with its SEQN whose tags lie after `previous` and before it. Returns the copy that speaks for
+        the frame (the one at the tag if it passed, else the earliest in the window that passed, else the
+        one at the tag) and frees every other one."""
+        span = (tag - previous) & 0xFFFF
+        at = None
+        earliest = None
+        bound = []
+        for k, entry in enumerate(self.entries):
+            if entry is None or entry.kind != 0 or not entry.done or entry.named:
+                continue
+            offset = (entry.tag - previous) & 0xFFFF
+            if entry.tag == tag:
+                bound.append(k)
+                if at is None:
+                    at = k
+            elif 0 < offset < span and entry.seqn == seqn:
+                bound.append(k)
+                if entry.crc_ok and (earliest is None or offset < earliest[0]):
+                    earliest = (offset, k)
+        if (at is not None and self.entries[at].crc_ok) or earliest is None:
+            chosen = at
+        else:
+            chosen = earliest[1]
+        for k in bound:
+            if k != chosen:
+                self.entries[k] = None
+        return chosen
+
+    def relay_verdict(self, time, index, crc_ok, number, tag, length, ack, user, merged=None, fit=True, seqn=0,
+                      previous=None):
         """`merged` is the merge verdict of the receive-chain model, used when both copies fail. A relay copy
         is unfit for merging when its L does not fit its own type."""
         self.advance(time)
@@ -1003,10 +1048,7 @@ class Tracker:
         self.relay_ack = ack
         self.inputs.append((time, number))
         state = self.frame(number)
-        phone_index = None
-        for k, entry in enumerate(self.entries):
-            if entry is not None and entry.kind == 0 and entry.done and not entry.named and entry.tag == tag:
-                phone_index = k
+        phone_index = self.bind(tag, seqn, tag if previous is None else previous)
         offset = self.ahead(number)
         duplicate = offset >= 192 or state.state in ("good", "delivered", "lost", "merging")
         far = 64 <= offset < 192
@@ -1214,6 +1256,10 @@ class Tracker:
     def deadline(self):
         return self.missing_since + self.settings("DEADLINE") * TICK_CYCLES
 
+    def expiry(self, entry):
+        """A held phone copy's age is compared with DEADLINE as it stands, so a write takes effect at once."""
+        return entry.stored + self.settings("DEADLINE") * TICK_CYCLES
+
     def deliverable(self):
         if not self.dsp_ready or (self.stall_after is not None and self.stall_after <= 0):
             return False
@@ -1229,7 +1275,7 @@ class Tracker:
                 times.append(self.next_request)
         for entry in self.entries:
             if entry is not None and entry.kind == 0 and entry.done and not entry.named:
-                times.append(entry.expires)
+                times.append(self.expiry(entry))
         if self.deliverable():
             times.append(max(self.busy_until, self.now))
         return min(times) if times else None
@@ -1266,7 +1312,8 @@ class Tracker:
                 self.request(when)
                 return
         for index, entry in enumerate(self.entries):
-            if entry is not None and entry.kind == 0 and entry.done and not entry.named and entry.expires == when:
+            if (entry is not None and entry.kind == 0 and entry.done and not entry.named
+                    and self.expiry(entry) == when):
                 self.entries[index] = None
                 return
         self.deliver(when)

@@ -21,7 +21,7 @@ for model in sidelink:stuck status_rmw:stuttering; do
   deadlock="${model##*:}"
   log="$out/$name.log"
 
-  rumur --threads 2 --deadlock-detection "$deadlock" --output "$out/$name.c" "$here/$name.m" &&
+  rumur --threads 4 --deadlock-detection "$deadlock" --output "$out/$name.c" "$here/$name.m" &&
     cc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
   if [ $? -ne 0 ]; then
     echo "$name: FAILED to build"

@@ -35,6 +35,7 @@ type
   entry_r : record
     state : estate_t;
     tag   : tag_t;        -- phone copy
+    seqn  : seqn_t;       -- phone copy
     pass  : boolean;      -- phone copy
     frame : frame_t;      -- ghost: frame whose bits it holds
     sound : boolean;      -- ghost: the bits passed a CRC
@@ -78,7 +79,8 @@ var
   phone_again : boolean;
   primary     : array [frame_t] of record
                   has  : boolean;
-                  tag  : tag_t;
+                  tag  : tag_t;      -- clock B of the copy it took
+                  prev : tag_t;      -- clock P of the frame before, B if unknown
                   left : relays_t;
                   sent : relays_t;
                 end;
@@ -216,8 +218,8 @@ end;
 
 -- RELAY VERDICT
 
-procedure relay_verdict(f: frame_t; t: tag_t; kept: boolean; pass: boolean; fit: boolean);
-var n: number_t; phone: slot_t; relay: slot_t;
+procedure relay_verdict(f: frame_t; t: tag_t; p: tag_t; kept: boolean; pass: boolean; fit: boolean);
+var n: number_t; phone: slot_t; relay: slot_t; at: slot_t; early: slot_t;
 begin
   n := number(f);
   relay := ENTRIES;
@@ -226,11 +228,42 @@ begin
     entries[relay].state := E_RECEIVING;
   end;
 
-  -- Only a phone copy still waiting for its number is bound.
-  phone := ENTRIES;
+  -- Only phone copies still waiting for their number are bound: the copy at
+  -- B, and copies with the frame's SEQN after P and before B. The copy at B
+  -- speaks for the frame if it passed, else the earliest bound one that
+  -- passed, else the copy at B. Every other bound copy is freed.
+  at := ENTRIES;
+  early := ENTRIES;
   for e: entry_t do
-    if entries[e].state = E_HELD & entries[e].tag = t then
-      phone := e;
+    if entries[e].state = E_HELD then
+      if entries[e].tag = t then
+        at := e;
+      elsif p < entries[e].tag & entries[e].tag < t then
+        cover "repeat of the frame before held between P and B" entries[e].seqn != f % 2;
+        if entries[e].seqn = f % 2 & entries[e].pass then
+          if early = ENTRIES then
+            early := e;
+          elsif entries[e].tag < entries[early].tag then
+            early := e;
+          end;
+        end;
+      end;
+    end;
+  end;
+  phone := at;
+  if early < ENTRIES then
+    if at = ENTRIES then
+      phone := early;
+    elsif !entries[at].pass then
+      phone := early;
+    end;
+  end;
+  cover "copy bound between P and B gives the frame" phone = early & early < ENTRIES;
+  for e: entry_t do
+    if e != phone & entries[e].state = E_HELD &
+       (entries[e].tag = t |
+        (p < entries[e].tag & entries[e].tag < t & entries[e].seqn = f % 2)) then
+      release(e);
     end;
   end;
 
@@ -329,11 +362,13 @@ end;
 -- A copy is taken in one step at its verdict. It may have found no free entry
 -- at its header although one is free at its verdict, so it can be not kept.
 -- While H is missing the last free entry is kept for a relay copy. The phone
--- sends a frame again only when the primary missed it.
+-- may send a frame once more, when the primary missed it or when the
+-- primary's acknowledgment was lost, and a primary that has the frame
+-- ignores the repeat.
 ruleset again: boolean; heard: boolean; kept: boolean; relayed: boolean; pass: boolean do
 rule "phone copy"
   !quiet & !store_blocked() &
-  (again -> (phone_again & phone_next > 0 & !primary[phone_next - 1].has)) &
+  (again -> (phone_again & phone_next > 0)) &
   (!again -> (phone_next < FRAMES & phone_next < dsp_next + LEAD)) &
   (!heard -> (!pass & !kept)) &
   (kept -> (free_entries() >= 2 | (free_entries() = 1 & !missing())))
@@ -355,6 +390,12 @@ begin
   if relayed & !primary[f].has then
     primary[f].has := true;
     primary[f].tag := t;
+    primary[f].prev := t;
+    if f > 0 then
+      if primary[f - 1].has then
+        primary[f].prev := primary[f - 1].tag;
+      end;
+    end;
     primary[f].left := 1;
   end;
 
@@ -365,6 +406,7 @@ begin
       e := lowest_free();
       entries[e].state := E_HELD;
       entries[e].tag := t;
+      entries[e].seqn := f % 2;
       entries[e].pass := pass;
       entries[e].frame := f;
       entries[e].sound := pass;
@@ -394,7 +436,7 @@ begin
   cover "requested copy of H takes the last entry" kept & f = dsp_next & missing() & free_entries() = 1;
   primary[f].left := primary[f].left - 1;
   primary[f].sent := primary[f].sent + 1;
-  relay_verdict(f, primary[f].tag, kept, pass, fit);
+  relay_verdict(f, primary[f].tag, primary[f].prev, kept, pass, fit);
   settle();
 end;
 end;
@@ -593,6 +635,13 @@ invariant "good rows hold their own frame"
       (entries[rows[r].entry].state = E_GOOD &
        entries[rows[r].entry].frame = rows[r].frame &
        entries[rows[r].entry].sound)
+  end;
+
+invariant "merging rows hold their own frame's phone copy"
+  forall r: row_t do
+    rows[r].state = F_MERGING ->
+      (entries[rows[r].entry].state = E_MERGING &
+       entries[rows[r].entry].frame = rows[r].frame)
   end;
 
 invariant "rows in the window are their frames"

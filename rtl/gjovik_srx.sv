@@ -278,6 +278,8 @@ module gjovik_srx #(
   logic [15:0] pv_tag;
   logic        pv_seqn;
   logic [7:0]  pv_frame;
+  logic        pv_frame_seqn;
+  logic [15:0] pv_previous_tag;
   logic [15:0] pv_ack;
   logic [9:0]  pv_length;
   logic [9:0]  pv_max_length;
@@ -318,6 +320,8 @@ module gjovik_srx #(
     .pv_tag         (pv_tag),
     .pv_seqn        (pv_seqn),
     .pv_frame       (pv_frame),
+    .pv_frame_seqn  (pv_frame_seqn),
+    .pv_previous_tag (pv_previous_tag),
     .pv_ack         (pv_ack),
     .pv_length      (pv_length),
     .pv_max_length  (pv_max_length),
@@ -427,6 +431,8 @@ module gjovik_srx #(
     .pv_tag           (pv_tag),
     .pv_seqn          (pv_seqn),
     .pv_frame         (pv_frame),
+    .pv_frame_seqn    (pv_frame_seqn),
+    .pv_previous_tag  (pv_previous_tag),
     .pv_ack           (pv_ack),
     .pv_length        (pv_length),
     .pv_max_length    (pv_max_length),

@@ -33,6 +33,8 @@ module srx_packet (
   output logic [15:0] pv_tag,
   output logic        pv_seqn,
   output logic [7:0]  pv_frame,
+  output logic        pv_frame_seqn,
+  output logic [15:0] pv_previous_tag,
   output logic [15:0] pv_ack,
   output logic [9:0]  pv_length,
   output logic [9:0]  pv_max_length,
@@ -90,12 +92,14 @@ module srx_packet (
   logic [9:0]  length;           // phone LENGTH, or L of the relay header
   logic [9:0]  maximum;          // largest LENGTH of the type
   logic [9:0]  relay_length;     // LENGTH_R
-  logic [10:0] relay_sum;        // L + 14
+  logic [10:0] relay_sum;        // L + 16
   logic        over;             // length above what the type carries
   logic        length_mismatch;
   logic [6:0]  seed;
   logic [7:0]  frame_number;
   logic [15:0] tag;
+  logic        frame_seqn;       // SEQN of the relayed frame's phone packets
+  logic [15:0] previous_tag;     // clock tag of the frame before it at the primary
   logic [15:0] ack;
   logic [63:0] slot_word;
   logic [3:0]  slot_lane;
@@ -195,21 +199,26 @@ module srx_packet (
   // FIELD POSITIONS
   // Positions count down from the field length. LENGTH is payload header bits 3 to 12, and the relay
   // header holds the frame number in bits 0 to 7, CLK[17:2] in bits 10 to 25, the acknowledgment in
-  // bits 40 to 55 and L in bits 56 to 65.
+  // bits 40 to 55, L in bits 56 to 65, the frame's SEQN in bit 66 and the previous frame's tag in bits
+  // 72 to 87.
   logic length_window;
   logic number_window;
   logic tag_window;
   logic ack_window;
   logic relay_l_window;
+  logic seqn_position;
+  logic previous_window;
 
   assign length_window  = (bit_count[4:0] >= 5'd4) && (bit_count[4:0] <= 5'd13);
-  assign number_window  = (bit_count[6:0] >= 7'd73);
-  assign tag_window     = (bit_count[6:0] >= 7'd55) && (bit_count[6:0] <= 7'd70);
-  assign ack_window     = (bit_count[6:0] >= 7'd25) && (bit_count[6:0] <= 7'd40);
-  assign relay_l_window = (bit_count[6:0] >= 7'd15) && (bit_count[6:0] <= 7'd24);
+  assign number_window  = (bit_count[6:0] >= 7'd89);
+  assign tag_window     = (bit_count[6:0] >= 7'd71) && (bit_count[6:0] <= 7'd86);
+  assign ack_window     = (bit_count[6:0] >= 7'd41) && (bit_count[6:0] <= 7'd56);
+  assign relay_l_window = (bit_count[6:0] >= 7'd31) && (bit_count[6:0] <= 7'd40);
+  assign seqn_position  = (bit_count[6:0] == 7'd30);
+  assign previous_window = (bit_count[6:0] >= 7'd9) && (bit_count[6:0] <= 7'd24);
 
   // LENGTH CHECKS
-  // Each field is complete a few bits before its end: L + 14 is formed at relay header position 12 and
+  // Each field is complete a few bits before its end: L + 16 is formed at relay header position 12 and
   // compared at position 2, and the phone LENGTH is limited at payload header position 2.
   logic relay_sum_step;
   logic relay_check_step;
@@ -399,7 +408,7 @@ module srx_packet (
       case (field)
         RELAY_LENGTH: begin
           field     <= RELAY_HEADER;
-          bit_count <= 13'd80;
+          bit_count <= 13'd96;
         end
         RELAY_HEADER: begin
           field     <= PHONE_LENGTH;
@@ -479,7 +488,7 @@ module srx_packet (
       end
 
       if (relay_sum_step) begin
-        relay_sum <= {1'b0, length} + 11'd14;
+        relay_sum <= {1'b0, length} + 11'd16;
       end
 
       if (relay_check_step) begin
@@ -487,7 +496,7 @@ module srx_packet (
 
         if (relay_sum > {1'b0, maximum}) begin
           over   <= 1'b1;
-          length <= maximum - 10'd14;
+          length <= maximum - 10'd16;
         end
       end
 
@@ -503,6 +512,8 @@ module srx_packet (
     if (!rst_n) begin
       frame_number <= '0;
       tag          <= '0;
+      frame_seqn   <= 1'b0;
+      previous_tag <= '0;
       ack          <= '0;
     end else if (start) begin
       tag <= rx_slot_clk[17:2];
@@ -517,6 +528,14 @@ module srx_packet (
 
       if (ack_window) begin
         ack <= {data_bit, ack[15:1]};
+      end
+
+      if (seqn_position) begin
+        frame_seqn <= data_bit;
+      end
+
+      if (previous_window) begin
+        previous_tag <= {data_bit, previous_tag[15:1]};
       end
     end
   end
@@ -633,6 +652,8 @@ module srx_packet (
   assign pv_tag        = tag;
   assign pv_seqn       = header_bits[6];
   assign pv_frame      = frame_number;
+  assign pv_frame_seqn = frame_seqn;
+  assign pv_previous_tag = previous_tag;
   assign pv_ack        = ack;
   assign pv_length     = length;
   assign pv_max_length = maximum;

@@ -28,6 +28,8 @@ module srx_tracker (
   input  logic [15:0] pv_tag,
   input  logic        pv_seqn,
   input  logic [7:0]  pv_frame,
+  input  logic        pv_frame_seqn,
+  input  logic [15:0] pv_previous_tag,
   input  logic [15:0] pv_ack,
   input  logic [9:0]  pv_length,
   input  logic [9:0]  pv_max_length,
@@ -167,10 +169,13 @@ module srx_tracker (
   logic             set_b_valid;
   logic [2:0]       set_b_entry;
   logic [2:0]       set_b_state;
+  logic             unbind_valid;
+  logic [7:0]       unbind_mask;
   logic [2:0]       stream_entry;
   logic             stream_data;
   logic [7:0][2:0]  entry_state;
   logic [7:0][15:0] entry_tag;
+  logic [7:0]       entry_seqn;
   logic [7:0]       entry_pass;
   logic [7:0]       entry_fit;
   logic [7:0][9:0]  entry_length;
@@ -217,6 +222,8 @@ module srx_tracker (
     .set_b_valid       (set_b_valid),
     .set_b_entry       (set_b_entry),
     .set_b_state       (set_b_state),
+    .unbind_valid      (unbind_valid),
+    .unbind_mask       (unbind_mask),
     .release_valid     (dsp_done & stream_data),
     .release_entry     (stream_entry),
     .merge_issue       (merge_issue),
@@ -224,6 +231,7 @@ module srx_tracker (
     .merge_length      (merge_length),
     .entry_state       (entry_state),
     .entry_tag         (entry_tag),
+    .entry_seqn        (entry_seqn),
     .entry_pass        (entry_pass),
     .entry_fit         (entry_fit),
     .entry_length      (entry_length),
@@ -335,6 +343,8 @@ module srx_tracker (
     .relay_load         (relay_load),
     .relay_frame        (pv_frame),
     .relay_tag          (pv_tag),
+    .relay_seqn         (pv_frame_seqn),
+    .relay_previous     (pv_previous_tag),
     .relay_kept         (relay_kept),
     .relay_entry        (relay_entry),
     .relay_pass         (pv_result == 3'd0),
@@ -344,6 +354,7 @@ module srx_tracker (
     .answer_take        (answer_take),
     .entry_state        (entry_state),
     .entry_tag          (entry_tag),
+    .entry_seqn         (entry_seqn),
     .entry_pass         (entry_pass),
     .entry_fit          (entry_fit),
     .entry_length       (entry_length),
@@ -355,6 +366,8 @@ module srx_tracker (
     .set_b_valid        (set_b_valid),
     .set_b_entry        (set_b_entry),
     .set_b_state        (set_b_state),
+    .unbind_valid       (unbind_valid),
+    .unbind_mask        (unbind_mask),
     .deadline_hold      (deadline_hold),
     .merge_free         (merge_free),
     .merge_issue        (merge_issue),

@@ -39,6 +39,8 @@ module srx_trk_entries (
   input  logic            set_b_valid,
   input  logic [2:0]      set_b_entry,
   input  logic [2:0]      set_b_state,
+  input  logic            unbind_valid,
+  input  logic [7:0]      unbind_mask,
   input  logic            release_valid,
   input  logic [2:0]      release_entry,
   input  logic            merge_issue,
@@ -47,6 +49,7 @@ module srx_trk_entries (
 
   output logic [7:0][2:0]  entry_state,
   output logic [7:0][15:0] entry_tag,
+  output logic [7:0]       entry_seqn,
   output logic [7:0]       entry_pass,
   output logic [7:0]       entry_fit,
   output logic [7:0][9:0]  entry_length,
@@ -184,6 +187,8 @@ module srx_trk_entries (
           entry_state[e] <= set_a_state;
         end else if (set_b_valid & (set_b_entry == 3'(e))) begin
           entry_state[e] <= set_b_state;
+        end else if (unbind_valid & unbind_mask[e]) begin
+          entry_state[e] <= E_FREE;
         end else if (release_valid & (release_entry == 3'(e))) begin
           entry_state[e] <= E_FREE;
         end else if (expire & (age_entry == 3'(e))) begin
@@ -198,6 +203,7 @@ module srx_trk_entries (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_tag <= '0;
+      entry_seqn <= '0;
       entry_pass <= '0;
       entry_fit <= '0;
       entry_length <= '0;
@@ -208,6 +214,7 @@ module srx_trk_entries (
       for (int e = 0; e < 8; e++) begin
         if (pv_valid & claimed & header_ok & pv_kept & (pv_entry == 3'(e))) begin
           entry_tag[e] <= pv_tag;
+          entry_seqn[e] <= pv_seqn;
           entry_pass[e] <= copy_pass;
           entry_fit[e] <= pv_merge_fit;
           entry_length[e] <= pv_length;

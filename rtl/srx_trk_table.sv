@@ -16,6 +16,8 @@ module srx_trk_table (
   input  logic             relay_load,
   input  logic [7:0]       relay_frame,
   input  logic [15:0]      relay_tag,
+  input  logic             relay_seqn,
+  input  logic [15:0]      relay_previous,
   input  logic             relay_kept,
   input  logic [2:0]       relay_entry,
   input  logic             relay_pass,
@@ -27,6 +29,7 @@ module srx_trk_table (
 
   input  logic [7:0][2:0]  entry_state,
   input  logic [7:0][15:0] entry_tag,
+  input  logic [7:0]       entry_seqn,
   input  logic [7:0]       entry_pass,
   input  logic [7:0]       entry_fit,
   input  logic [7:0][9:0]  entry_length,
@@ -38,6 +41,8 @@ module srx_trk_table (
   output logic             set_b_valid,
   output logic [2:0]       set_b_entry,
   output logic [2:0]       set_b_state,
+  output logic             unbind_valid,
+  output logic [7:0]       unbind_mask,
   output logic             deadline_hold,
 
   input  logic             merge_free,
@@ -161,6 +166,9 @@ module srx_trk_table (
   logic       packet_pending;
   logic [7:0] packet_pending_frame;
   logic [15:0] packet_pending_tag;
+  logic       packet_pending_seqn;
+  logic [15:0] packet_pending_previous;
+  logic [15:0] packet_pending_span;
   logic       packet_pending_kept;
   logic [2:0] packet_pending_entry;
   logic       packet_pending_pass;
@@ -186,6 +194,9 @@ module srx_trk_table (
       packet_pending <= 1'b0;
       packet_pending_frame <= '0;
       packet_pending_tag <= '0;
+      packet_pending_seqn <= 1'b0;
+      packet_pending_previous <= '0;
+      packet_pending_span <= '0;
       packet_pending_kept <= 1'b0;
       packet_pending_entry <= '0;
       packet_pending_pass <= 1'b0;
@@ -193,11 +204,101 @@ module srx_trk_table (
       packet_pending <= 1'b1;
       packet_pending_frame <= relay_frame;
       packet_pending_tag <= relay_tag;
+      packet_pending_seqn <= relay_seqn;
+      packet_pending_previous <= relay_previous;
+      packet_pending_span <= relay_tag - relay_previous;
       packet_pending_kept <= relay_kept;
       packet_pending_entry <= relay_entry;
       packet_pending_pass <= relay_pass;
     end else if (grant[1]) begin
       packet_pending <= 1'b0;
+    end
+  end
+
+  // BINDING SCAN
+  // Before its verdict is granted, the relay copy checks the eight entries,
+  // one a cycle, for the phone copies that it binds: the copy at its clock B,
+  // and copies with its frame's SEQN whose tags lie after P and before B. The
+  // earliest of those that passed is kept as well.
+  logic        scan_active;
+  logic [2:0]  scan_index;
+  logic        look_valid;
+  logic [2:0]  look_entry;
+  logic        look_held;
+  logic        look_equal;
+  logic        look_seqn;
+  logic        look_pass;
+  logic [15:0] look_offset;      // tag - P
+  logic        look_window;
+  logic        look_bind;
+  logic        look_earlier;
+  logic        scan_done;
+  logic [7:0]  bound_mask;
+  logic        at_found;         // copy at B
+  logic [2:0]  at_entry;
+  logic        early_found;      // earliest passed copy inside the window
+  logic [2:0]  early_entry;
+  logic [15:0] early_offset;
+
+  assign look_window = (look_offset != 16'd0) & (look_offset < packet_pending_span);
+  assign look_bind = look_held & (look_equal | (look_window & look_seqn));
+  assign look_earlier = ~early_found | (look_offset < early_offset);
+  assign scan_done = ~scan_active & ~look_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_index <= '0;
+      look_valid <= 1'b0;
+      look_entry <= '0;
+      look_held <= 1'b0;
+      look_equal <= 1'b0;
+      look_seqn <= 1'b0;
+      look_pass <= 1'b0;
+      look_offset <= '0;
+    end else begin
+      if (relay_load) begin
+        scan_active <= 1'b1;
+        scan_index <= 3'd0;
+      end else if (scan_active) begin
+        scan_active <= scan_index != 3'd7;
+        scan_index <= scan_index + 3'd1;
+      end
+      look_valid <= scan_active & ~relay_load;
+      look_entry <= scan_index;
+      look_held <= entry_state[scan_index] == E_HELD;
+      look_equal <= entry_tag[scan_index] == packet_pending_tag;
+      look_seqn <= entry_seqn[scan_index] == packet_pending_seqn;
+      look_pass <= entry_pass[scan_index];
+      look_offset <= entry_tag[scan_index] - packet_pending_previous;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_mask <= '0;
+      at_found <= 1'b0;
+      at_entry <= '0;
+      early_found <= 1'b0;
+      early_entry <= '0;
+      early_offset <= '0;
+    end else if (relay_load) begin
+      bound_mask <= '0;
+      at_found <= 1'b0;
+      early_found <= 1'b0;
+    end else if (look_valid) begin
+      if (look_bind) begin
+        bound_mask[look_entry] <= 1'b1;
+      end
+      if (look_held & look_equal & ~at_found) begin
+        at_found <= 1'b1;
+        at_entry <= look_entry;
+      end
+      if (look_held & ~look_equal & look_window & look_seqn & look_pass & look_earlier) begin
+        early_found <= 1'b1;
+        early_entry <= look_entry;
+        early_offset <= look_offset;
+      end
     end
   end
 
@@ -237,7 +338,7 @@ module srx_trk_table (
 
   assign grant_block = stage_valid[3] | clear_wait | clear_run;
   assign eligible[0] = source_valid[0] & ~row_busy[0];
-  assign eligible[1] = source_valid[1] & ~row_busy[1] & merge_free & ~packet_in_flight;
+  assign eligible[1] = source_valid[1] & ~row_busy[1] & merge_free & ~packet_in_flight & scan_done;
   assign eligible[2] = source_valid[2] & ~row_busy[2];
   assign eligible[3] = source_valid[3] & ~row_busy[3];
 
@@ -298,19 +399,16 @@ module srx_trk_table (
   end
 
   // PACKET VERDICT IN FLIGHT
-  logic [15:0] packet_tag;
   logic        packet_kept;
   logic [2:0]  packet_entry;
   logic        packet_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      packet_tag <= '0;
       packet_kept <= 1'b0;
       packet_entry <= '0;
       packet_pass <= 1'b0;
     end else if (grant[1]) begin
-      packet_tag <= packet_pending_tag;
       packet_kept <= packet_pending_kept;
       packet_entry <= packet_pending_entry;
       packet_pass <= packet_pending_pass;
@@ -318,8 +416,8 @@ module srx_trk_table (
   end
 
   // BINDING, CYCLE 2
-  // The relay header names the phone copy by its clock tag. Only a phone copy
-  // still waiting for its number is bound.
+  // Of the copies bound, the one at B is taken if it passed, else the earliest
+  // that passed, else the one at B for a merge. Every other one is freed.
   logic       phone_found;
   logic [2:0] phone_entry;
   logic       phone_pass;
@@ -329,20 +427,13 @@ module srx_trk_table (
   logic       phone_fit;
   logic       relay_fit;
   logic [9:0] relay_length;
+  logic [7:0] other_mask;
   logic       merge_fit;
-  logic       search_found;
-  logic [2:0] search_entry;
+  logic       chosen_found;
+  logic [2:0] chosen_entry;
 
-  always_comb begin
-    search_found = 1'b0;
-    search_entry = 3'd0;
-    for (int e = 7; e >= 0; e--) begin
-      if ((entry_state[e] == E_HELD) & (entry_tag[e] == packet_tag)) begin
-        search_found = 1'b1;
-        search_entry = 3'(e);
-      end
-    end
-  end
+  assign chosen_found = at_found | early_found;
+  assign chosen_entry = ((at_found & entry_pass[at_entry]) | ~early_found) ? at_entry : early_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,16 +446,18 @@ module srx_trk_table (
       phone_fit <= 1'b0;
       relay_fit <= 1'b0;
       relay_length <= '0;
+      other_mask <= '0;
     end else if (stage_valid[2] & (stage_source[2] == S_PACKET)) begin
-      phone_found <= search_found;
-      phone_entry <= search_entry;
-      phone_pass <= entry_pass[search_entry];
-      phone_max_length <= entry_max_length[search_entry];
-      phone_seed <= entry_seed[search_entry];
+      phone_found <= chosen_found;
+      phone_entry <= chosen_entry;
+      phone_pass <= chosen_found & entry_pass[chosen_entry];
+      phone_max_length <= entry_max_length[chosen_entry];
+      phone_seed <= entry_seed[chosen_entry];
       relay_seed <= entry_seed[packet_entry];
-      phone_fit <= entry_fit[search_entry];
+      phone_fit <= entry_fit[chosen_entry];
       relay_fit <= entry_fit[packet_entry];
       relay_length <= entry_length[packet_entry];
+      other_mask <= bound_mask & ~(chosen_found ? 8'd1 << chosen_entry : 8'd0);
     end
   end
 
@@ -458,6 +551,8 @@ module srx_trk_table (
     set_b_valid = 1'b0;
     set_b_entry = phone_entry;
     set_b_state = E_FREE;
+    unbind_valid = 1'b0;
+    unbind_mask = other_mask;
     merge_issue = 1'b0;
     dsp_start = 1'b0;
     advance = 1'b0;
@@ -486,6 +581,7 @@ module srx_trk_table (
 
         S_PACKET: begin
           relay_raise = 1'b1;
+          unbind_valid = 1'b1;
           if (far) begin
             if (distance > skip) begin
               skip_next = distance;
