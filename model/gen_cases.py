@@ -151,6 +151,7 @@ class Run:
                 # Taken only with no entry in use, and otherwise ignored
                 return
             self.tracker.head = value & 0xFF
+            self.tracker.head_named = False
             self.tracker.frames = {}
             self.tracker.seen_after = None
         if access == "RW":
@@ -998,6 +999,7 @@ def run_lost_frame():
     run.write("REQ_INTERVAL", 4000)
     store_blocked_by_head(run, fr, 12, recover=False)
     store_blocked_by_head(run, fr, 21, recover=True, request=requests + 2)
+    store_held_by_passed_copy(run, fr, 29, request=requests + 3)
     run.finish()
     return run
 
@@ -1021,6 +1023,45 @@ def store_blocked_by_head(run, fr, missing, recover, request=None):
         fr.send(lost_copy)
         return
     fr.send(relay_only(missing + 8))
+
+
+def store_held_by_passed_copy(run, fr, missing, request):
+    """Frame `missing` passes at the phone and its relay copy is not heard, so it waits for its number while
+    relay copies of the next seven frames fill the store. It may be H's own copy, so H is not released at
+    once: the requested relay copy finds no entry, binds it, and H is delivered from it."""
+    def relay_only(number):
+        copy = fr.relay(number, None, user=fr.user(1), phone_clk=run.phone_clk)
+        run.phone_clk += 4
+        return copy
+
+    held = fr.phone(fr.user(3))
+    fr.send(held)
+    for number in range(missing + 1, missing + 8):
+        fr.send(relay_only(number))
+    run.read("STATUS", mask=0xFF)
+    run.wait_requests(request)
+    fr.send(fr.relay(missing, held))
+
+
+def run_store_newest():
+    # Not among the bench's runs: its expected results assume that a phone copy may take the last free entry
+    # while H is missing, which the tracker does not do. Frame 0 is lost on both links, relay copies of 1 to 7
+    # take seven entries, and the phone copy of 8 passes. Kept, it would give frame 8 when its relay copy
+    # fails; the tracker keeps that entry for a relay copy and raises STORE_FULL.
+    run = Run("store_newest", 23, 200_000)
+    fr = Frames(run)
+    run.tracker.reserve_last = False
+    run.configure(interval=4000, deadline=2592)
+    run.dsp(DSP_READY)
+    for number in range(1, 8):
+        fr.send(fr.relay(number, None, user=fr.user(1), phone_clk=run.phone_clk))
+        run.phone_clk += 4
+    p = fr.phone(fr.user(4))
+    fr.send(p)
+    fr.send(fr.relay(8, p, errors=weak([30])))
+    run.wait_code(m.EV_DELIVERED, 8)
+    run.finish()
+    return run
 
 
 def run_relay_header():

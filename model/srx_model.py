@@ -916,6 +916,9 @@ class Tracker:
 
     def __init__(self, settings):
         self.settings = settings
+        # False lets a phone copy take the last free entry while H is missing, for a case that shows what the
+        # reservation costs
+        self.reserve_last = True
         self.events = []           # (time, class, code, info, extra, figure)
         self.dsp = []              # (time, first, last, data)
         self.requests = []         # (time, message)
@@ -934,6 +937,7 @@ class Tracker:
         self.next_request = None
         self.pending_merge = None
         self.release_to = None
+        self.head_named = False
         self.deadline_passed = False
         self.dsp_ready = True
         self.stall_after = None
@@ -968,7 +972,7 @@ class Tracker:
     def claim(self, time, kind):
         self.advance(time)
         free = [index for index, entry in enumerate(self.entries) if entry is None]
-        if kind == 0 and len(free) == 1 and self.head_missing():
+        if kind == 0 and len(free) == 1 and self.head_missing() and self.reserve_last:
             # The last free entry is kept for a relay copy while H is missing
             return None
         if free:
@@ -1048,6 +1052,8 @@ class Tracker:
         self.relay_ack = ack
         self.inputs.append((time, number))
         state = self.frame(number)
+        if (number & 0xFF) == self.head:
+            self.head_named = True
         phone_index = self.bind(tag, seqn, tag if previous is None else previous)
         offset = self.ahead(number)
         duplicate = offset >= 192 or state.state in ("good", "delivered", "lost", "merging")
@@ -1208,8 +1214,13 @@ class Tracker:
 
     def release_blocked(self, time):
         """Every entry held and none receiving or merging: only delivery can free one, so a missing head is
-        released at once as lost."""
+        released at once as lost. A phone copy that passed and waits for its number may be the head's own, so
+        it holds the release back until a relay header has named the head."""
         held = all(entry is not None and entry.done for entry in self.entries)
+        waiting = any(entry.kind == 0 and entry.done and not entry.named and entry.crc_ok
+                      for entry in self.entries if entry is not None)
+        if waiting and not self.head_named:
+            return
         if held and self.pending_merge is None and self.head_missing():
             self.frame(self.head).state = "lost"
             self.cancel_timers(time)
@@ -1347,6 +1358,7 @@ class Tracker:
             self.entries[state.entry] = None
         state.state = "delivered"
         self.head = (self.head + 1) & 0xFF
+        self.head_named = False
         self.frames.pop((self.head + 192) & 0xFF, None)
         self.update(time)
 

@@ -186,6 +186,7 @@ module srx_tracker (
   logic [9:0]       merge_length;
   logic             head_missing;
   logic             store_exhausted;
+  logic             passed_waiting;
 
   srx_trk_entries u_entries (
     .clk               (clk),
@@ -238,7 +239,8 @@ module srx_tracker (
     .entry_max_length  (entry_max_length),
     .entry_seed        (entry_seed),
     .entries_used      (entries_used),
-    .store_exhausted   (store_exhausted)
+    .store_exhausted   (store_exhausted),
+    .passed_waiting    (passed_waiting)
   );
 
   // SIDE LINK
@@ -386,6 +388,7 @@ module srx_tracker (
     .miss_active        (miss_active),
     .deadline_expired   (deadline_expired),
     .store_exhausted    (store_exhausted),
+    .passed_waiting     (passed_waiting),
     .head               (head),
     .head_known         (head_known),
     .head_state         (head_state),

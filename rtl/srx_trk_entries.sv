@@ -56,7 +56,8 @@ module srx_trk_entries (
   output logic [7:0][9:0]  entry_max_length,
   output logic [7:0][6:0]  entry_seed,
   output logic [3:0]       entries_used,
-  output logic             store_exhausted
+  output logic             store_exhausted,
+  output logic             passed_waiting
 );
 
   localparam logic [2:0] E_FREE      = 3'd0;
@@ -233,6 +234,7 @@ module srx_trk_entries (
   logic [2:0] lowest_free;
   logic [3:0] used_count;
   logic       all_held;
+  logic       any_passed;
   logic       keep_last;
 
   always_comb begin
@@ -240,6 +242,7 @@ module srx_trk_entries (
     lowest_free = 3'd0;
     used_count = 4'd0;
     all_held = 1'b1;
+    any_passed = 1'b0;
     for (int e = 7; e >= 0; e--) begin
       if (entry_state[e] == E_FREE) begin
         any_free = 1'b1;
@@ -249,6 +252,9 @@ module srx_trk_entries (
       end
       if ((entry_state[e] != E_HELD) & (entry_state[e] != E_GOOD)) begin
         all_held = 1'b0;
+      end
+      if ((entry_state[e] == E_HELD) & entry_pass[e]) begin
+        any_passed = 1'b1;
       end
     end
   end
@@ -263,11 +269,13 @@ module srx_trk_entries (
       ent_free_idx <= '0;
       entries_used <= '0;
       store_exhausted <= 1'b0;
+      passed_waiting <= 1'b0;
     end else begin
       ent_free_valid <= any_free & ~ent_claim & ~keep_last;
       ent_free_idx <= lowest_free;
       entries_used <= used_count;
       store_exhausted <= all_held;
+      passed_waiting <= any_passed;
     end
   end
 

@@ -64,6 +64,7 @@ module srx_trk_table (
   input  logic             miss_active,
   input  logic             deadline_expired,
   input  logic             store_exhausted,
+  input  logic             passed_waiting,
   output logic [7:0]       head,
   output logic             head_known,
   output logic [2:0]       head_state,
@@ -509,6 +510,7 @@ module srx_trk_table (
   logic       deliver_data;
   logic       deliver_lost;
   logic       release_due;
+  logic       head_named;       // a relay header named H since H was reached
 
   logic [7:0] new_number;
   logic [2:0] new_state;
@@ -534,8 +536,10 @@ module srx_trk_table (
   assign duplicate = ~ahead | (state3 != R_EMPTY);
 
   // A missing H goes as a lost marker at its deadline, or at once when every
-  // entry is held, because only delivery can then free one.
-  assign release_due = deadline_expired | store_exhausted;
+  // entry is held, because only delivery can then free one. A held phone copy
+  // that passed may be H's own, so it holds that release back until a relay
+  // header has named H; the requested copy binds it even with no free entry.
+  assign release_due = deadline_expired | (store_exhausted & (~passed_waiting | head_named));
   assign deliver_data = (state3 == R_GOOD) & dsp_idle;
   assign deliver_lost = dsp_idle & ((state3 == R_LOST) |
                         ((state3 == R_EMPTY) & ((skip != 8'd0) | (miss_active & release_due))));
@@ -687,6 +691,16 @@ module srx_trk_table (
   logic head_row_written;
 
   assign head_row_written = stage_valid[3] & (frame3[5:0] == head[5:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_named <= 1'b0;
+    end else if (clear_start | advance) begin
+      head_named <= 1'b0;
+    end else if (stage_valid[3] & (source3 == S_PACKET) & (frame3 == head)) begin
+      head_named <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
