@@ -172,5 +172,14 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        phone copy that finds only that one gets ``STORE_FULL``. When H is
        missing and every entry holds a copy (none free, receiving or being
        merged), H is released at once as a lost-frame marker. ``DEADLINE`` is
-       unchanged.
-     - bench run ``lost_frame`` (one-slot phases); message model
+       unchanged. Residue, after the freeze: (a) that release counted phone
+       copies waiting for their number as held, so it dropped H while H's own
+       good phone copy waited for the requested relay copy. A waiting copy
+       that passed now holds the release back until a relay header has named
+       H. (b) Open: the kept entry refuses the newest phone copy, which is lost
+       with its frame's failed relay copy. Lending it would take the entry
+       from the requested copy of H.
+     - bench run ``lost_frame`` (one-slot phases; the third is (a), which
+       failed on the earlier RTL with a lost-frame marker for frame 29);
+       message model; (b) is the listed miss ``store_newest``
+       (Verification, Listed misses)

@@ -210,8 +210,9 @@ header itself for a lost frame or an empty payload.
 A missing frame (Gjovik-SRX plan, Tracker rules) goes as a lost-frame marker
 when ``DEADLINE`` ticks have passed, when an ``ANSWER`` says the primary holds no
 copy, or at once when all eight entries hold copies and none of them is still
-receiving or being merged. A frame being merged is never released before its
-verdict.
+receiving or being merged. A held phone copy that passed delays that release
+until a relay header has named the missing frame. A frame being merged is
+never released before its verdict.
 
 =======  ==================================================
 bits     header word

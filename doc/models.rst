@@ -116,20 +116,24 @@ Properties:
   in order and once. A lost marker is given only for a frame that was sent.
 - Unexpected messages: a relay copy or an answer for a frame in a state that
   the rules do not handle stops the check with an error.
-- Store: no copy arrives while H is missing and every entry holds a copy (an
-  assertion in the copy rules), so the requested copy of H and later frames
-  are never turned away by a store that only the release of H can empty.
+- Store: no copy arrives while the store is blocked (an assertion in the copy
+  rules), so the requested copy of H and later frames are never turned away by
+  a store that only the release of H can empty. The store is blocked when H is
+  missing, every entry holds a copy, and either no waiting phone copy passed or
+  a relay header has named H since H was reached. The release at once never
+  comes while a phone copy of H that passed waits and no relay header has
+  named H (an invariant).
 - Progress: after ``quiet`` every rule frees an entry, takes an answer, sends
   one of at most ``RETRY`` requests or moves H, so every run ends. It must end
   in the ``settled`` rule (every frame named by a relay header delivered or
   lost, every entry free). A state with no rule enabled is reported as stuck.
-- Eleven ``cover`` statements must each be reached: a relay copy behind H, far
+- Twelve ``cover`` statements must each be reached: a relay copy behind H, far
   ahead of H, and of a frame already good, lost or merging; a phone copy taken
   as a retransmission; a merge that passes; an answer without a copy for a
   frame good or merging; a relay copy of a wrapped number taken; the requested
-  copy of H taking the last free entry; all entries in use; a repeat of the
-  frame before held between P and B; a copy bound between P and B giving the
-  frame.
+  copy of H taking the last free entry; the requested copy of H binding its
+  passed phone copy in a full store; all entries in use; a repeat of the frame
+  before held between P and B; a copy bound between P and B giving the frame.
 
 Pipeline model
 --------------
@@ -194,22 +198,26 @@ Properties:
 Results
 -------
 
-Both committed models pass. Times are for the checker on four threads, without
-the 10 s that each build takes. ``make model`` took 2 min 35 s in all.
+Both committed models pass. Times are for the checker on three threads (the
+script's steps run with ``--threads 3``), without the 10 s that each build
+takes, and the two together took 4 min 8 s. Memory was measured in the earlier
+four-thread run, before the store rule of D14's residue, and not again.
 
 ==============  ==========  ===========  ======  =======  =====================
 model           states      rules fired  time    memory   result
 ==============  ==========  ===========  ======  =======  =====================
-``sidelink``    3,787,784   34,242,639   103 s   182 MB   no error, covers hit
-``status_rmw``  6,963,856   17,855,538   40 s    364 MB   no error, cover hit
+``sidelink``    5,108,287   49,021,400   196 s   n/a      no error, covers hit
+``status_rmw``  6,963,856   17,855,538   39 s    364 MB   no error, cover hit
 ==============  ==========  ===========  ======  =======  =====================
 
 Before the store rules of D14 the message model had 2,044,951 states and
 17,444,394 rules fired, and after them 1,735,447 and 13,407,954, because a phone
 copy no longer takes the last entry while H is missing and no packet comes while
 the store is blocked. The repeat of a frame that the primary already took
-(D15) more than doubled it. On two threads it took 194 s, too close to the
-300 s limit, so the script runs four.
+(D15) more than doubled it, to 3,787,784 states (103 s on four threads). On
+two threads that took 194 s, too close to the 300 s limit, so the script runs
+four. The wait for a passed copy of H (D14's residue) lets packets arrive in a
+full store and brought the count to 5,108,287.
 
 The first versions were larger. The message model with counted timers, a
 separate receive step for each copy and a free relay order passed five
@@ -315,11 +323,21 @@ deadline ends only after up to 18 frames. Wording, now in Tracker rules: "While
 H is missing, the last free entry is kept for a relay copy", and "When H is
 missing and every entry holds a copy, H is released at once as a lost-frame
 marker." Every entry holds a copy when none is free, receiving or being merged.
-A phone copy waiting for its number counts as held, and the release does not
-wait for it. Bench: ``lost_frame``, the two one-slot phases. The reservation
-gives the requested copy of H its chance before H is released. No property of
-the model tells it apart, because the release alone keeps the store property,
-so the second one-slot phase of the bench shows it.
+A phone copy waiting for its number counts as held. Bench: ``lost_frame``, the
+first two one-slot phases. The reservation gives the requested copy of H its
+chance before H is released. No property of the model tells it apart, because
+the release alone keeps the store property, so the second one-slot phase of
+the bench shows it.
+
+D14 first let the release go while a waiting phone copy that passed might be
+H's own, whose requested relay copy would have bound it (design review C6,
+residue (a)). Wording, now in Tracker rules: such a copy holds the release back
+until a relay header has named H since H was reached. The requested copy binds
+it with or without a free entry, and if H is still missing after that header,
+the release goes ahead. The model tracks that naming in one flag, cleared when
+H moves. Bench: ``lost_frame``, third one-slot phase. The reservation's own
+cost, a passed phone copy of a later frame turned away while only the kept
+entry is free (residue (b)), is kept, and the bench lists it as a miss.
 
 D15. Binding between P and B (design review C3). The secondary kept the phone's
 first copy of a frame at clock A, the primary took only the repeat at B, which
@@ -574,9 +592,14 @@ thread, so that the trace printed is a shortest one.
        with P = 0 binding the repeat)
      - 3,296
    * - message model: no early release (packets enabled while the store is blocked)
-     - ``copy arrives while H is missing and every entry is held`` (after a failed phone copy of 2
+     - ``copy arrives while H is missing and the store is blocked`` (after a failed phone copy of 2
        kept, 3 unheard, and 3's relay copy kept and passed)
-     - 2,934
+     - 3,735
+   * - message model: release at once with a passed copy waiting and H not named (D14's residue
+       undone)
+     - ``invariant "store blocked while a passed copy of H waits unnamed" failed`` (after a passed
+       phone copy of 2 kept that the primary missed, 3 unheard, and 3's relay copy kept and passed)
+     - 719
    * - pipeline model: no stall
      - ``write differs from the events applied one at a time``
      - 121,393

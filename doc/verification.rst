@@ -127,18 +127,18 @@ run                 what it checks                                            co
                     fourth channel, two channels, one channel); a strobe
                     during a computation restarts it; addresses and map are
                     sampled with the strobe; ``HOP_LAST``
-``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,        567,718  3.5 s
+``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,        567,718  3.7 s
                     unsupported type; empty payload; a late relay copy as     tracker rules,
                     ``DUPLICATE``; a strobe during reception                  C2
                     (``SLOT_MISSED``) and during a search; a merge under
                     uneven sample spacing; DSP ready raised only in the
                     cycle after valid, then every other cycle
-``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map        176,516  1.1 s
+``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map        176,516  1.2 s
                     limit, attempts 1 to 5, then an ``ANSWER`` without a
                     copy gives ``LOST``); ``CTRL.request_en`` off (no
                     request, the deadline gives ``LOST``); ``CTRL.rx_en``
                     off (strobes give channels only)
-``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4      250,376  1.6 s
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4      250,376  1.5 s
                     frame (three of its words taken), with frame 3 held
                     behind the missing frame 2; a register write in the
                     first cycle after the synchronized reset, a message
@@ -147,14 +147,14 @@ run                 what it checks                                            co
                     word and reuse the numbers delivered or held before it
                     (3 relayed again, then 2, each delivered once and in
                     order); ``SAMPLE_GAPS`` stays zero
-``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1              174,873  1.2 s
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1              174,873  1.0 s
                     fails, the relay copy serves); radio reset before a
                     packet whose first sample comes at the first ``rf_clk``
                     edge that the capture takes again; a third in an idle
                     gap; a pulse in test mode that no clock edge sees;
                     exactly one sample gap counted for each radio reset, and
                     the gap interrupt
-``lost_frame``      frame 1 missing on both links while frames 2 to 11        R2, S5, C6          928,494  5.6 s
+``lost_frame``      frame 1 missing on both links while frames 2 to 11        R2, S5, C6        1,164,731  7.4 s
                     arrive and the DSP stalls: three requests, then the
                     deadline releases frame 1 before the store fills, so
                     its marker waits at the stalled port and H is no longer
@@ -173,7 +173,12 @@ run                 what it checks                                            co
                     and 13 to 20 delivered; frame 21 missing while 22 to 28
                     fill seven entries, the phone copy that finds one free
                     entry gets ``STORE_FULL``, and the requested relay copy
-                    of 21 takes it, so 21 to 28 are delivered
+                    of 21 takes it, so 21 to 28 are delivered; frame 29
+                    passes at the phone and its relay copy is not heard,
+                    relay copies of 30 to 36 fill the store around the
+                    waiting copy (``STATUS``), H is not released at once,
+                    and the requested relay copy of 29 finds no entry and
+                    binds it, so 29 is delivered from its phone copy (C6)
 ``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5, tracker     465,327  2.9 s
                     the phone copy failed: ``HEADER_FAIL``, no merge, the     rules
                     frame requested once a later frame is named, then
@@ -187,7 +192,7 @@ run                 what it checks                                            co
                     merge, since L is above the phone copy type's maximum,
                     the frame requested and delivered from a good relay
                     copy
-``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      447,126  2.7 s
+``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      447,126  2.9 s
                     verdicts of their own frames; answers around a relay
                     verdict and a delivery of their frame; a failed merge
                     whose request is answered twice back to back; a relay
@@ -195,7 +200,7 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,     865,640  5.3 s
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,     865,640  5.6 s
                     copy again for a frame good and not delivered (S1); an    S8, S9, C3
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
@@ -209,7 +214,7 @@ run                 what it checks                                            co
                     unnumbered while 0x09 and 0x0A are requested, answered
                     and relayed, then bound and delivered as 0x0B when a
                     failed relay copy names its clock (C3)
-``deadline_race``   phone copy A of 0x0B passed while the primary took the    tracker             681,979  4.3 s
+``deadline_race``   phone copy A of 0x0B passed while the primary took the    tracker             681,979  4.4 s
                     repeat that the secondary missed: the relay header names  deadline, C3
                     the repeat's clock, the SEQN of 0x0B and the clock at
                     which the primary took 0x0A, so A is bound and gives
@@ -224,7 +229,7 @@ run                 what it checks                                            co
                     into an entry whose stamp is older than ``DEADLINE``:
                     each stays held for ``DEADLINE`` ticks, two at a time
                     (the ``STATUS`` count of entries in use after each copy)
-``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,040,159  6.5 s
+``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,040,159  6.1 s
                     whose 2-DH5 phone copy reads LENGTH 167 and whose 3-DH5   workload
                     relay copy fails elsewhere, and frame 0xFF of 60
                     bytes, whose 2-DH3 phone copy reads 572 (above the
@@ -238,19 +243,20 @@ run                 what it checks                                            co
                     Prints ``FIGURE merge_cycles``
 ==================  ========================================================  ================  =========  =====
 
-The twelve runs take 5.6 million cycles. With the twelve-byte relay header they
-took 34.7 s together in the sign-off bench check with three runs at a time on
-this machine with other work running beside them. Almost all of it is packets on
-air. A relay copy takes at least about 1,300 samples (19,000 cycles) for its
-access code, header and EDR sync sequence, and about 1,600 samples (24,000
-cycles) with a short payload. A phone copy is received up to its type's maximum,
-about 3,000 samples (45,000 cycles) for a one-slot type and 23,000 for 2-DH5.
-The 94 relay copies take 2.5 million cycles and the 43 one-slot phone copies 1.8
-million. The three long phone copies (2-DH5 and 2-DH3 in ``workload``, DH3 in
-``frames``) take 0.7 million, and idle gaps, settle times, searches that run out
-and register accesses the remaining 0.35 million. The 679-byte merge of
-``workload`` alone takes 0.58 million cycles for its 2-DH5 phone copy and 3-DH5
-relay copy, and ``lost_frame`` fills the store of eight entries three times.
+The twelve runs take 5.9 million cycles. They took 36.9 s together in the
+sign-off bench check with three runs at a time (``--only lock,design,bench``
+on commit 8e26416), on this machine with other work running beside them,
+against 34.7 s before ``lost_frame`` gained its third one-slot phase. Almost all of it is packets on air. A relay copy takes at least about
+1,300 samples (19,000 cycles) for its access code, header and EDR sync
+sequence, and about 1,600 samples (24,000 cycles) with a short payload. A phone
+copy is received up to its type's maximum, about 3,000 samples (45,000 cycles)
+for a one-slot type and 23,000 for 2-DH5. The 103 relay copies take about 2.7
+million cycles and the 47 one-slot phone copies about 2.0 million. The three
+long phone copies (2-DH5 and 2-DH3 in ``workload``, DH3 in ``frames``) take 0.7
+million, and idle gaps, settle times, searches that run out and register
+accesses the rest. The 679-byte merge of ``workload`` alone takes 0.58 million
+cycles for its 2-DH5 phone copy and 3-DH5 relay copy, and ``lost_frame`` fills
+the store of eight entries four times.
 
 To keep the bench well within its 40 s, a run takes a phone copy only where its
 case needs one (a copy that fails, is held, merged, cut or dropped as a
@@ -341,7 +347,8 @@ H is not released during its merge (D3); a relay copy without a free entry still
 binds and names (D4); a relay copy of a frame far ahead releases every frame
 before it (D8); H is missing once a relay header has named it or a later frame
 (D9); while H is missing a phone copy does not take the last free entry, and H
-is released once every entry holds a copy (D14). We also read the interface as
+is released once every entry holds a copy, after a relay header has named H
+when a waiting phone copy passed (D14). We also read the interface as
 follows:
 
 - The packet events come once for each packet: a copy with no free entry
@@ -438,6 +445,37 @@ lane check (100)                            frame-buffer flush ended first. That
                                             ``LENGTH`` was read wrong.
 ==========================================  ===================================================
 
+Listed misses
+-------------
+
+A case that fails on the design and whose fix does not fit stays in
+tests/cases with its failure written here. It is not among the bench's twelve
+runs, which the sign-off bench check caps at twelve and which must all pass for
+the mutation check, so it is run by hand with the bench's own binary and
+``+test=NAME +period_ns=8.474``.
+
+``store_newest`` (design review C6, residue (b)). Frame 0 is lost on both
+links, relay copies of 1 to 7 take seven entries, and the phone copy of 8
+passes while one entry is free. Its expected results come from the reference
+model with the reservation of the last entry turned off, so the copy is kept,
+the failed relay copy of 8 binds it with no free entry, 8 is good from it, and
+the full store releases 0 at once. The design keeps that entry for a relay
+copy, and the run stops at the phone copy's event:
+
+.. code-block:: text
+
+   BENCH FAIL at 1792968.1 ns, cycle 211584 (store_newest): status event code 9 detail 0000,
+   expected code 1 detail 8253 (mask ffff) on packet events
+
+Under the present rule the failed relay copy of 8 takes the kept entry, so 8
+is missing although a copy of it passed, and comes only from a relayed copy
+after a request. The fix was not taken: lending the entry to the phone copy
+takes it from the requested relay copy of H. With the entry lent, the
+reference model gives frame 21 of ``lost_frame`` (second one-slot phase) as a
+lost-frame marker where the design delivers it. Giving the entry back to a relay copy would need
+the relay copy's claim moved from its packet header to its relay header, a
+change of the packet unit at the slot-block junction.
+
 Not covered
 -----------
 
@@ -453,8 +491,10 @@ Not covered
   binds in the span, and P and B on either side of the wrap of the 16-bit
   tags.
 - A store held behind a missing H while the DSP port is still busy with a
-  frame, where the release waits for the port, and a store held by phone copies
-  still waiting for their numbers.
+  frame, where the release waits for the port. A store held by phone copies
+  still waiting for their numbers is covered only with H's own copy among them
+  (``lost_frame``), not with a passed copy of another frame, where the release
+  comes after the requested relay copy of H, nor with failed copies alone.
 - Scan shift, which the project's scan simulation covers, and test mode beyond
   the radio reset pulse in ``reset_rf``.
 - A status table holding random rows at power-up, which the bench cannot set

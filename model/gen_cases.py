@@ -1004,40 +1004,37 @@ def run_lost_frame():
     return run
 
 
+def relay_only(run, fr, number):
+    """A one-byte relay copy naming a clock tag of its own, whose phone copy is not sent."""
+    copy = fr.relay(number, None, user=fr.user(1), phone_clk=run.phone_clk)
+    run.phone_clk += 4
+    return copy
+
+
 def store_blocked_by_head(run, fr, missing, recover, request=None):
     """Frame `missing` lost on both links while one-slot frames fill the store. Either the relay copy of the
     eighth frame takes the last entry and the full store releases H as lost at once, or the phone copy that
     would take it is checked, not kept, and the requested relay copy of H takes it."""
-    def relay_only(number):
-        copy = fr.relay(number, None, user=fr.user(1), phone_clk=run.phone_clk)
-        run.phone_clk += 4
-        return copy
-
     run.phone_clk += 4
-    lost_copy = relay_only(missing)
+    lost_copy = relay_only(run, fr, missing)
     for number in range(missing + 1, missing + 8):
-        fr.send(relay_only(number))
+        fr.send(relay_only(run, fr, number))
     if recover:
         fr.send(fr.phone(fr.user(1), ptype=m.TYPE_2DH1))
         run.wait_requests(request)
         fr.send(lost_copy)
         return
-    fr.send(relay_only(missing + 8))
+    fr.send(relay_only(run, fr, missing + 8))
 
 
 def store_held_by_passed_copy(run, fr, missing, request):
     """Frame `missing` passes at the phone and its relay copy is not heard, so it waits for its number while
     relay copies of the next seven frames fill the store. It may be H's own copy, so H is not released at
     once: the requested relay copy finds no entry, binds it, and H is delivered from it."""
-    def relay_only(number):
-        copy = fr.relay(number, None, user=fr.user(1), phone_clk=run.phone_clk)
-        run.phone_clk += 4
-        return copy
-
     held = fr.phone(fr.user(3))
     fr.send(held)
     for number in range(missing + 1, missing + 8):
-        fr.send(relay_only(number))
+        fr.send(relay_only(run, fr, number))
     run.read("STATUS", mask=0xFF)
     run.wait_requests(request)
     fr.send(fr.relay(missing, held))
@@ -1054,8 +1051,7 @@ def run_store_newest():
     run.configure(interval=4000, deadline=2592)
     run.dsp(DSP_READY)
     for number in range(1, 8):
-        fr.send(fr.relay(number, None, user=fr.user(1), phone_clk=run.phone_clk))
-        run.phone_clk += 4
+        fr.send(relay_only(run, fr, number))
     p = fr.phone(fr.user(4))
     fr.send(p)
     fr.send(fr.relay(8, p, errors=weak([30])))

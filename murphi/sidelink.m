@@ -61,6 +61,7 @@ var
   rows        : array [row_t] of row_r;
   head        : number_t;  -- delivery point H
   reach       : reach_t;   -- frames from H to the latest one named, H included
+  named       : boolean;   -- a relay header has named H since H was reached
   skip        : skip_t;    -- frames to release at once, after a frame far ahead
   miss        : record
                   active   : boolean;
@@ -147,11 +148,19 @@ begin
   return forall e: entry_t do entries[e].state = E_HELD | entries[e].state = E_GOOD end;
 end;
 
+-- A phone copy that passed and waits for its number.
+function passed_waiting(): boolean;
+begin
+  return exists e: entry_t do entries[e].state = E_HELD & entries[e].pass end;
+end;
+
 -- Only delivery can then free an entry, so H is released at once, before
--- the next packet.
+-- the next packet. A copy that passed may be H's own, and the requested
+-- relay copy of H binds it without an entry, so it holds the release back
+-- until a relay header has named H.
 function store_blocked(): boolean;
 begin
-  return missing() & all_held();
+  return missing() & all_held() & (!passed_waiting() | named);
 end;
 
 procedure release(e: slot_t);
@@ -193,6 +202,7 @@ end;
 procedure advance();
 begin
   head := (head + 1) % NUMBERS;
+  named := false;
   dsp_next := dsp_next + 1;
   if reach > 0 then
     reach := reach - 1;
@@ -222,6 +232,9 @@ procedure relay_verdict(f: frame_t; t: tag_t; p: tag_t; kept: boolean; pass: boo
 var n: number_t; phone: slot_t; relay: slot_t; at: slot_t; early: slot_t;
 begin
   n := number(f);
+  if n = head then
+    named := true;
+  end;
   relay := ENTRIES;
   if kept then
     relay := lowest_free();
@@ -337,6 +350,7 @@ begin
     write_row(number(r - ROWS), F_DELIVERED, r - ROWS);
   end;
   head := BASE;
+  named := false;
   reach := 0;
   skip := 0;
   undefine miss;
@@ -375,7 +389,7 @@ rule "phone copy"
 ==>
 var f: frame_t; t: tag_t; e: slot_t;
 begin
-  assert !(heard & missing() & all_held()) "copy arrives while H is missing and every entry is held";
+  assert !(heard & store_blocked()) "copy arrives while H is missing and the store is blocked";
   if again then
     f := phone_next - 1;
     t := 2 * f + 1;
@@ -432,8 +446,11 @@ rule "relay copy"
   (kept -> lowest_free() < ENTRIES) & (pass -> !fit)
 ==>
 begin
-  assert !(missing() & all_held()) "copy arrives while H is missing and every entry is held";
+  assert !store_blocked() "copy arrives while H is missing and the store is blocked";
   cover "requested copy of H takes the last entry" kept & f = dsp_next & missing() & free_entries() = 1;
+  cover "requested copy of H binds its passed phone copy in a full store"
+    !kept & f = dsp_next & missing() & all_held() &
+    exists e: entry_t do entries[e].state = E_HELD & entries[e].pass & entries[e].frame = f end;
   primary[f].left := primary[f].left - 1;
   primary[f].sent := primary[f].sent + 1;
   relay_verdict(f, primary[f].tag, primary[f].prev, kept, pass, fit);
@@ -652,3 +669,12 @@ invariant "rows in the window are their frames"
 
 cover "store full"
   forall e: entry_t do entries[e].state != E_FREE end;
+
+-- The release at once never drops a copy of H that passed before a relay
+-- header naming H has had the chance to bind it.
+invariant "store blocked while a passed copy of H waits unnamed"
+  store_blocked() ->
+    (named |
+     !exists e: entry_t do
+        entries[e].state = E_HELD & entries[e].pass & entries[e].frame = dsp_next
+      end);
