@@ -328,13 +328,13 @@ copy waiting for its number counts as held, because only a relay header or its
 own age frees it. If one of those copies passed, it may be H's own, and the
 release waits until a relay header has named H since H was reached. The
 requested copy of H binds such a copy even with no free entry, which makes H
-good. If H is still missing after that header, no waiting copy was H's, and H
-is released at once. The deadline still ends the wait if no copy of H comes.
-An entry still receiving holds the release back until its verdict, because that
-copy may be H's own, and so does a merge, whose verdict frees at least the
-relay entry. A frame being merged is not missing, so the release never cuts a
-merge short. The marker waits for the DSP port as any delivery does. A relay
-copy of H that comes after the release is behind H, and is dropped as a
+good. If H is still missing after that header, no copy it could bind was H's,
+and H is released at once. The deadline still ends the wait if no copy of H
+comes. An entry still receiving holds the release back until its verdict,
+because that copy may be H's own, and so does a merge, whose verdict frees at
+least the relay entry. A frame being merged is not missing, so the release never
+cuts a merge short. The marker waits for the DSP port as any delivery does. A
+relay copy of H that comes after the release is behind H, and is dropped as a
 duplicate with the phone copies that it binds.
 
 The reservation has a cost. A phone copy of a later frame that passes while

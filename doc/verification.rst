@@ -400,9 +400,22 @@ the ports. The seventh (96) needed a case that the bench lacked, and
 ``relay_header`` has it now: on commit 7611a38 the check caught 27 of 30
 mutants and 17 of 20 in control logic, and only the other six survived.
 
+With the twelve-byte relay header and the store rule of C6's residue (commit
+634a582, sign-off check ``--only lock,design,bench,coverage,mutants``) the
+check caught 26 of 30 mutants and 17 of 20 in control logic. The same six
+survived, and one more (12) came with the relay header's new field positions,
+whose text the draw reads. No input at the ports shows it either. In the same
+run coverage reached 99.37% of lines (1,894 of 1,906) and 98.67% of branches
+(816 of 827).
+
 ==========================================  ===================================================
 mutant                                      why it survived
 ==========================================  ===================================================
+``u_packet.relay_l_window`` upper bound     L is shifted into a ten-bit register, so the four
+44, not 40 (12)                             acknowledgment bits shifted in first are shifted
+                                            out again before the window ends. Nothing reads the
+                                            register inside the relay header, so L is the same
+                                            wherever it is used.
 ``u_slots.bank_men``: the hit OR stuck      A bank that is neither written nor read repeats its
 at 1 (15)                                   last access: a write stores the same word at the
                                             same address again, and a read fetches the word
