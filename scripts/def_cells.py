@@ -87,3 +87,30 @@ def cell_kind(name, master, classes):
     if kind == "CORE SPACER":
         return "fill"
     return "cell"
+
+
+def read_placements(path):
+    """Placed components as (name, master, x, y, orientation), in microns."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"def: {error}")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not (units and section):
+        raise InputError(f"def: {path} lacks UNITS or COMPONENTS")
+    scale = float(units.group(1))
+    placements = []
+    for entry in section.group(2).split(";"):
+        entry = entry.strip()
+        if not entry:
+            continue
+        found = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                         entry, re.S)
+        if not found:
+            raise InputError(f"def: unplaced or unreadable component '{entry[:80]}'")
+        name, master, x, y, orientation = found.groups()
+        placements.append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale, orientation))
+    if len(placements) != int(section.group(1)):
+        raise InputError(f"def: COMPONENTS counts {section.group(1)}, {len(placements)} read")
+    return placements
