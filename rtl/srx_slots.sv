@@ -190,16 +190,41 @@ module srx_slots (
     end
   end
 
+  // The banks of the lower pin channels are selected apart, beside the lower
+  // junction of the combiner channel, so that one word a port climbs past the
+  // upper banks instead of four. The kept wires hold that split through
+  // synthesis.
+  (* keep *) logic [63:0] lower_a;
+  (* keep *) logic [63:0] lower_b;
+  logic [63:0] upper_a;
+  logic [63:0] upper_b;
+
+  always_comb begin
+    lower_a = '0;
+    lower_b = '0;
+    upper_a = '0;
+    upper_b = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (b % 4 < 2) begin
+        lower_a = lower_a | (bank_capture[b] & {64{port_a_slot[2] == 3'(b)}});
+        lower_b = lower_b | (bank_capture[b] & {64{port_b_slot[2] == 3'(b)}});
+      end else begin
+        upper_a = upper_a | (bank_capture[b] & {64{port_a_slot[2] == 3'(b)}});
+        upper_b = upper_b | (bank_capture[b] & {64{port_b_slot[2] == 3'(b)}});
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ra_data <= '0;
       rb_data <= '0;
     end else begin
       if (port_a_valid[2]) begin
-        ra_data <= bank_capture[port_a_slot[2]];
+        ra_data <= lower_a | upper_a;
       end
       if (port_b_valid[2]) begin
-        rb_data <= bank_capture[port_b_slot[2]];
+        rb_data <= lower_b | upper_b;
       end
     end
   end
