@@ -119,17 +119,27 @@ lassign [macro_box [lindex $frames 1]] - frame_channel_top - -
 set frame_right [lindex [macro_box [lindex $frames end]] 2]
 set receive_west [expr {$step - $receive_west_reach}]
 
-# The slot data meet at the upper junction of the combiner channel, so the
-# combiner and the read ports fill the channel from there up and reach into
-# the corridor. The channel between the junctions is left to the wires that
-# pass it.
+# The read ports select among the eight banks between the junctions. The
+# lower banks' capture buses turn up into the lower half of that channel,
+# where their selection sits, and the upper banks' turn down into the upper
+# half, beside the read port registers; only the lower selection's two words
+# pass between the halves. The combiner fills the channel above the upper
+# junction and reaches into the corridor.
+lassign [macro_box [lindex $slot_banks 1]] - lower_junction_top - -
 lassign [macro_box [lindex $slot_banks 2]] - - - upper_junction_bottom
+set select_middle [expr {($lower_junction_top + $upper_junction_bottom) / 2}]
+set lower_select_boxes [list [list $column_gap_left [expr {$lower_junction_top + $channel_edge}] $column_gap_right \
+  [expr {$select_middle - $fence_gap / 2}] y]]
+set select_boxes [list [list $column_gap_left [expr {$select_middle + $fence_gap / 2}] $column_gap_right \
+  [expr {$upper_junction_bottom - $channel_edge}] y]]
 set combiner_boxes [list \
   [list $column_gap_left $upper_junction_bottom $column_gap_right $slot_top y] \
   [list [expr {$column_gap_left - $combiner_corridor_reach}] [expr {$slot_top + $macro_halo}] \
     [expr {$column_gap_right + $combiner_corridor_reach}] [expr {$corridor_top - $fence_gap}] x]]
 
 set fence_boxes [list \
+  slot_lower_select $lower_select_boxes \
+  slot_select $select_boxes \
   combiner $combiner_boxes \
   packet [list [list [expr {$slot_right + $fence_gap}] [expr {$ledge - $packet_depth}] \
     [expr {$slot_right + $packet_width}] $ledge x]] \
@@ -150,6 +160,13 @@ foreach {lower upper} $slot_banks {
 }
 
 make_fences $fence_boxes [label_instances [free_port_insts $free_ports]]
+
+# PORT BAND
+# Global placement leaves a band along the west pins to the port buffers that
+# come after it. Without it they are legalized hundreds of microns away, some
+# in the upper slot pin channel, whose wires then climb past the bank at the
+# core's west edge.
+block_placement $core_left [expr {$slot_top + $macro_halo}] [expr {$core_left + $port_band}] $core_top 1
 
 # POWER GRID
 source flow/gjovik_srx/pdn.tcl

@@ -20,6 +20,101 @@ global_connect
 # ports included, so they come after the stitch.
 with_test_nets {buffer_ports -inputs -outputs}
 
+# PIN CHANNEL FAN-OUT
+# The design repair clusters loads by distance, so its trees join cells of two
+# pin channels that a macro column lies between, whose top carries no
+# vertical track. Before it runs, every net that reaches the cells of a pin
+# channel and other places gets a buffer for its loads in each such channel,
+# and the channels of one row are fed through a buffer at the junction
+# between them. The reset, scan enable and write data trees then run along
+# the channels, and the repair sees only their parts.
+set block [ord::get_db_block]
+set channel_boxes {}
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else { continue } }]
+foreach lower $macros {
+  lassign [macro_box $lower] lower_x0 - lower_x1 lower_y1
+  foreach upper $macros {
+    lassign [macro_box $upper] upper_x0 upper_y0 upper_x1 -
+    set gap [expr {$upper_y0 - $lower_y1}]
+    if {abs($upper_x0 - $lower_x0) < 1.0 && abs($upper_x1 - $lower_x1) < 1.0 && abs($gap - $pin_channel) < 1.0} {
+      lappend channel_boxes [list $lower_x0 $lower_y1 $lower_x1 $upper_y0]
+    }
+  }
+}
+
+proc channel_of {inst boxes} {
+  lassign [$inst getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set index 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+proc mean_location {iterms} {
+  set points [lmap iterm $iterms { [$iterm getInst] getLocation }]
+  set count [llength $points]
+  list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]]
+}
+
+proc fan_out_buffer {iterms location} {
+  set inst [insert_buffer -buffer_cell $::channel_buffer_cell -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
+    -location $location -buffer_name channel_fanout -net_name channel_fanout]
+  [[ord::get_db_block] findInst [get_full_name $inst]] findITerm A
+}
+
+set channel_rows {}
+set index 0
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  dict lappend channel_rows [expr {round(($y0 + $y1) / 2)}] $index
+  incr index
+}
+
+set channel_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend groups [channel_of [$iterm getInst] $channel_boxes] $iterm
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  dict for {y channels} $channel_rows {
+    set inputs {}
+    foreach channel $channels {
+      if {[dict exists $groups $channel]} {
+        set iterms [dict get $groups $channel]
+        lappend inputs [fan_out_buffer $iterms [mean_location $iterms]]
+        incr channel_buffers
+      }
+    }
+    if {[llength $inputs] > 1} {
+      set centers [lmap channel $channels {
+        lassign [lindex $channel_boxes $channel] x0 y0 x1 y1
+        expr {($x0 + $x1) / 2}
+      }]
+      set junction [list [expr {[tcl::mathop::+ {*}$centers] / [llength $centers]}] $y]
+      fan_out_buffer $inputs $junction
+      incr channel_buffers
+    }
+  }
+}
+puts "place: $channel_buffers pin channel and junction fan-out buffers"
+
 # REPAIR AND LEGALIZATION
 # One pass of the design repair leaves weak gates on the long register-bus
 # and frame-store nets (slews up to 2 ns), so a second pass follows, and the

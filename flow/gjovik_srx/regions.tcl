@@ -11,6 +11,22 @@ proc group_of_name {name} {
   return ""
 }
 
+# A gate that drives a kept net of the RTL takes that net's group.
+proc group_of_output {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set name [string map {\\ {}} [$net getName]]
+      foreach {pattern group} $::region_net_rules {
+        if {[regexp -- $pattern $name]} {
+          return $group
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # Nets that reach a port on one of the free interfaces.
 proc free_port_insts {patterns} {
   set found {}
@@ -50,6 +66,9 @@ proc label_instances {free_insts} {
       continue
     }
     set group [group_of_name $name]
+    if {$group eq ""} {
+      set group [group_of_output $inst]
+    }
     if {$group ne ""} {
       dict set labels $name $group
       continue

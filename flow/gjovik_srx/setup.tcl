@@ -47,7 +47,7 @@ set core_polygon [outline_polygon $core_outline(die_width) $core_outline(die_hei
 
 # MACROS
 set pin_channel 80.0                  ;# between facing pin edges
-set combiner_channel 120.0            ;# between the slot columns
+set combiner_channel 160.0            ;# between the slot columns
 set back_to_back 10.0                 ;# between edges without pins
 set macro_halo 5.0                    ;# rows cut around each macro
 set notch_keepout 100.0               ;# macros from the notch's inner edges
@@ -74,13 +74,18 @@ set region_rules {
   {^u_slots\.(bank_\w+\[[23]\]|g_bank\[[23]\]\.|u_bank[23]\.)} slot_channel1
   {^u_slots\.(bank_\w+\[[45]\]|g_bank\[[45]\]\.|u_bank[45]\.)} slot_channel2
   {^u_slots\.(bank_\w+\[[67]\]|g_bank\[[67]\]\.|u_bank[67]\.)} slot_channel3
+  {^u_slots\.(port_|ra_data|rb_data)} slot_select
   {^u_(slots|combiner)\.} combiner
   {^u_(rx_cdc|filter|sync|demod)\.} receive
   {^u_packet\.} packet
   {^u_(tracker|regs|hop)\.} control
   {^(u_clk_rst\.|scan_out_gate)} free
 }
+set region_net_rules {
+  {^u_slots\.lower_[ab]\[} slot_lower_select
+}
 set free_ports {dsp_*}                ;# port registers placed by the pins, outside any fence
+set port_band 15.0                    ;# free of logic in global placement, along the west pins
 
 # PINS
 set horizontal_pin_layer Metal3
@@ -108,13 +113,23 @@ set sram_strap_pitch 20.0
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set place_density 0.60
+set channel_buffer_cell sg13g2_buf_4
 
 # CLOCK TREE AND REPAIR
 set timing_corners {slow fast}
 set clock_cluster_size 8              ;# the kit's fanout limit
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.25
-set clock_useful_skew 0.0             ;# a balanced tree: port registers and SRAMs stay with the rest
+set clock_useful_skew 0.0             ;# a balanced tree for the registers
+set sram_clock_trunk_cell sg13g2_buf_16
+set sram_clock_leaf_cell sg13g2_buf_8
+set sram_clock_root_x 20.0            ;# the root buffer beside the clock pin
+set sram_clock_max_wire 500.0         ;# between repeaters of the SRAM branch
+set sram_pin_pair_reach 100.0         ;# clock pins across one pin channel share a leaf
+set sram_clock_groups {
+  slots   {u_slots.*}   x
+  tracker {u_tracker.*} y
+}
 set setup_margin 0.0
 set hold_margin 0.1                   ;# hold into the SRAMs
 
@@ -146,4 +161,4 @@ set scan_cells {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_output_gate sg13g2_and2_1
-set scan_region_order {control slot_channel1 combiner slot_channel0 slot_channel2 slot_channel3 packet receive free}
+set scan_region_order {control slot_channel1 slot_select slot_lower_select combiner slot_channel0 slot_channel2 slot_channel3 packet receive free}
