@@ -12,6 +12,10 @@ def kind_of(name, master):
         return "clock"
     if name.startswith("hold") or master.startswith("sg13g2_dlygate"):
         return "hold"
+    if name.startswith("load_slew"):
+        return "slew"
+    if name.startswith("channel_fanout"):
+        return "fanout"
     if master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_"):
         return "buffer"
     return "logic"
@@ -53,9 +57,10 @@ def main():
         print(f"FAIL {error}")
         sys.exit(1)
 
-    print(f"{'pin channel':58} {'x0':>7} {'y0':>7} {'cells':>6} {'hold':>5} {'buffer':>6} {'clock':>5} {'logic':>5} {'fill %':>6}")
+    print(f"{'pin channel':58} {'x0':>7} {'y0':>7} {'cells':>6} {'hold':>5} {'slew':>5} {'fanout':>6} {'buffer':>6} "
+          f"{'clock':>5} {'logic':>5} {'fill %':>6}")
     for label, x0, y0, x1, y1 in channels:
-        counts = {"hold": 0, "buffer": 0, "clock": 0, "logic": 0}
+        counts = {"hold": 0, "slew": 0, "fanout": 0, "buffer": 0, "clock": 0, "logic": 0}
         area = 0.0
         for name, master, x, y, cell_area in cells:
             if x0 <= x <= x1 and y0 <= y <= y1:
@@ -63,8 +68,8 @@ def main():
                 area += cell_area
         total = sum(counts.values())
         share = 100.0 * area / ((x1 - x0) * (y1 - y0))
-        print(f"{label:58} {x0:7.1f} {y0:7.1f} {total:6d} {counts['hold']:5d} {counts['buffer']:6d} "
-              f"{counts['clock']:5d} {counts['logic']:5d} {share:6.1f}")
+        print(f"{label:58} {x0:7.1f} {y0:7.1f} {total:6d} {counts['hold']:5d} {counts['slew']:5d} {counts['fanout']:6d} "
+              f"{counts['buffer']:6d} {counts['clock']:5d} {counts['logic']:5d} {share:6.1f}")
 
 
 if __name__ == "__main__":
