@@ -161,12 +161,13 @@ foreach {lower upper} $slot_banks {
 
 make_fences $fence_boxes [label_instances [free_port_insts $free_ports]]
 
-# PORT BAND
-# Global placement leaves a band along the west pins to the port buffers that
-# come after it. Without it they are legalized hundreds of microns away, some
-# in the upper slot pin channel, whose wires then climb past the bank at the
-# core's west edge.
+# PORT BANDS
+# Global placement leaves a band along the west pins and the DSP pins to the
+# port buffers that come after it. Without them the buffers are legalized
+# hundreds of microns away, in the slot pin channels, whose wires then cross
+# the banks' edges.
 block_placement $core_left [expr {$slot_top + $macro_halo}] [expr {$core_left + $port_band}] $core_top 1
+block_placement $column_gap_left $core_bottom $column_gap_right [expr {$core_bottom + $port_band}] 1
 
 # POWER GRID
 source flow/gjovik_srx/pdn.tcl
