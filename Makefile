@@ -22,7 +22,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 -include Makefile.flow
 -include Makefile.scan
 
-.PHONY: all ci cases model function signoff early reset-xsim reset-xsim-bad clean
+.PHONY: all ci cases model function signoff eco-signoff-bad early reset-xsim reset-xsim-bad clean
 
 all: ci
 
@@ -55,9 +55,15 @@ model:
 function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(JOBS)
 
-# WHOLE SIGN-OFF OF THE LAYOUT, THEN THE PROJECT'S OWN CHECKS
+# WHOLE SIGN-OFF OF BOTH REVISIONS, THEN THE PROJECT'S OWN CHECKS
 signoff: layout
-	bash scripts/signoff_steps.sh $(SIGNOFF_CFG) $(BUILD)/signoff/full $(JOBS)
+	bash scripts/signoff_steps.sh $(BUILD)/signoff $(JOBS)
+
+# ECO CONFIGURATION ON BAD INPUTS
+# The ECO revision's limits and constraints on the base layout, and its
+# constraints with the base revision's hold uncertainty.
+eco-signoff-bad:
+	$(PYTHON) tests/cases/eco_signoff_bad/run_cases.py --out $(BUILD)/signoff/eco_bad --flow $(FLOW) --jobs $(JOBS)
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/$(TOP).def --out $(BUILD)/signoff/early -j $(JOBS)

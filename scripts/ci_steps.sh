@@ -29,6 +29,7 @@ step equiv make equiv
 step early make early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+step eco-compare-bad make check-eco-bad
 step reset-xsim make reset-xsim
 step reset-xsim-bad make reset-xsim-bad
 

@@ -1,39 +1,75 @@
 #!/usr/bin/env bash
-# Runs the sign-off command on the layout, then the project's own checks, and
-# prints each verdict.
+# Runs the sign-off command on the base and ECO revisions, then the project's
+# own checks on both layouts, and prints each verdict.
 set -u
 
-config="$1"
-out="$2"
-jobs="$3"
+out="$1"
+jobs="$2"
 passed=0
 failed=0
+verdicts=()
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    verdicts+=("passed  $1 $3")
+    echo "=== $1: passed"
+  else
+    failed=$((failed + 1))
+    verdicts+=("FAILED  $1 $3")
+    echo "=== $1: FAILED"
+  fi
+}
 
 step() {
   local name="$1"
   shift
   echo "=== ${name}: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: passed"
-  else
-    failed=$((failed + 1))
-    echo "=== ${name}: FAILED"
-  fi
+  "$@"
+  record "${name}" $? ""
 }
 
-# The command's own verdict line is its last line; OPEN and PARTIAL exit 0.
-step signoff signoff run "${config}" --out "${out}" -j "${jobs}"
-# The ECO revision's configuration adds the comparison with the routed
-# database from before the ECO stage.
-step eco-frozen signoff run signoff/gjovik_srx_eco.toml --only frozen --out "${out}-eco" -j "${jobs}"
+# Only SIGNOFF PASS counts: OPEN and PARTIAL also exit 0.
+signoff_step() {
+  local name="$1"
+  local config="$2"
+  local folder="$3"
+  echo "=== ${name}: signoff run ${config}"
+  mkdir -p "$(dirname "${folder}")"
+  signoff run "${config}" --out "${folder}" -j "${jobs}" 2>&1 | tee "${folder}.log"
+  local verdict
+  verdict=$(tail -n 1 "${folder}.log")
+  [ "${verdict}" = "SIGNOFF PASS" ]
+  record "${name}" $? "(${verdict})"
+}
+
+# BASE REVISION
+signoff_step signoff-base signoff/gjovik_srx.toml "${out}/base"
 step layout-checks make check-layout
 step layout-checks-bad make check-layout-bad
 step scan-shift make scan-sim
 step scan-shift-bad make scan-sim-bad
+step resets make check-resets
+step resets-bad make check-resets-bad
 step reset-xsim make reset-xsim
 step reset-xsim-bad make reset-xsim-bad
 step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
 
+# ECO REVISION
+# The ECO revision shares the RTL, synthesized netlist, floorplan and scan
+# chains of the base, so the checks of those above serve both.
+step eco-build make eco
+step eco-equivalence make equiv-eco
+signoff_step signoff-eco signoff/gjovik_srx_eco.toml "${out}/eco"
+step eco-signoff-bad make eco-signoff-bad
+step eco-compare make check-eco
+step eco-compare-bad make check-eco-bad
+step eco-layout-checks make check-layout-eco
+step eco-scan-shift make scan-sim-eco
+
+echo
+echo "=== VERDICTS"
+printf '%s\n' "${verdicts[@]}"
 echo "${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]
