@@ -12,11 +12,11 @@ verdicts=()
 record() {
   if [ "$2" -eq 0 ]; then
     passed=$((passed + 1))
-    verdicts+=("passed  $1 $3")
+    verdicts+=("passed  $1${3:+ $3}")
     echo "=== $1: passed"
   else
     failed=$((failed + 1))
-    verdicts+=("FAILED  $1 $3")
+    verdicts+=("FAILED  $1${3:+ $3}")
     echo "=== $1: FAILED"
   fi
 }
