@@ -48,12 +48,16 @@ on that layout, the flow's own reports and the project's checks.
 
 Run 09's whole sign-off ended **SIGNOFF PASS** (29 checks passed; frozen,
 rebuilt, levels, faults and record had nothing to judge), and
-`signoff/pending` is empty. Its figures are in runs/signoff.csv. The ECO
-revision's configuration (`signoff/gjovik_srx_eco.toml`) passed its comparison
-with the routed database from before the ECO stage. The project's own checks
-passed on the same layout, each also seen to fail on its bad inputs, and
-`.ci/run` from a clean clone of commit 078ff25 with an empty HOME ended
-`10 passed, 0 failed` in about 13 minutes of steps.
+`signoff/pending` is empty. Its figures are in runs/signoff.csv. The
+project's own checks passed on the same layout, each also seen to fail on its
+bad inputs, and `.ci/run` from a clean clone of commit 078ff25 with an empty
+HOME ended `10 passed, 0 failed` in about 13 minutes of steps.
+
+The ECO revision (60 ps hold uncertainty, 0.8 ns transition limit) has its own
+configuration, `signoff/gjovik_srx_eco.toml`, which has not yet been run on an
+ECO layout. `make eco-signoff-bad` runs it on the base layout (built from a34cc45),
+where electrical fails (worst slew 1.128 ns against 0.8 ns), and with the hold
+uncertainty left at 40 ps, where sdc fails.
 
 After run 09, commit 7611a38 added a bench case (a relay copy whose length is
 above the phone copy type's maximum) that catches one more mutant; bench,
@@ -100,13 +104,14 @@ coverage, mutants), the radio-reset reach check on the synthesized netlist,
 the flow through placement with its checks, the equivalence proof of the
 placed netlist against the RTL, the early sign-off run on the placed design,
 the floorplan check and the four-state reset simulation, each check with its
-bad inputs. `.ci/run` installs what it needs and calls it.
+bad inputs, and the ECO comparison's bad inputs. `.ci/run` installs what it
+needs and calls it.
 
 Other targets: `make layout` (synthesis to GDS, the ECO stage, the hand-off
-views and a picture), `make signoff` (the whole sign-off, the ECO revision's
-comparison and the project's own checks on the layout), `make model`
-(protocol models, outside CI), `make cases` (test inputs from the reference
-model).
+views and a picture), `make signoff` (both revisions rebuilt, the whole
+sign-off of each with its own configuration, and the project's own checks on
+both layouts), `make model` (protocol models, outside CI), `make cases` (test
+inputs from the reference model).
 
 ## Tools
 
