@@ -57,9 +57,8 @@ The ECO revision (60 ps hold uncertainty, 0.8 ns transition limit) has its own
 configuration, `signoff/gjovik_srx_eco.toml`, which has not yet been run on an
 ECO layout. `make eco-signoff-bad` runs it on the base layout built from
 a34cc45, where electrical fails (worst slew 1.128 ns against 0.8 ns), and with
-the hold uncertainty left at 40 ps, where sdc fails. That run used stand-in
-ECO constraints (the base ones with 60 ps and 0.8 ns added), since the ECO
-revision's own were not yet in the repository.
+the hold uncertainty left at 40 ps, where sdc fails. It was run with the ECO
+constraints of commit bad11e0.
 
 After run 09, commit 7611a38 added a bench case (a relay copy whose length is
 above the phone copy type's maximum) that catches one more mutant; bench,
