@@ -71,6 +71,7 @@ def main():
                 failed += 1
                 continue
             command += ["-D", f"sdc_dir={out / 'sdc'}"]
+        (folder / "report.json").unlink(missing_ok=True)
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         lines = (result.stdout + result.stderr).strip().splitlines()
         verdict = lines[-1] if lines else "no output"
@@ -79,7 +80,7 @@ def main():
         except (OSError, ValueError, KeyError) as error:
             status = f"unread ({error})"
         if should_pass:
-            good = status == "pass"
+            good = status == "pass" and result.returncode == 0
         else:
             good = status == "fail" and result.returncode == 1 and verdict.startswith("SIGNOFF FAIL")
         seconds = time.monotonic() - started
