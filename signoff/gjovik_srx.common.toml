@@ -39,11 +39,6 @@ what = "unread_input"
 names = ["lc_msg_in_data[9]", "lc_msg_in_data[10]", "lc_msg_in_data[11]", "lc_msg_in_data[12]", "lc_msg_in_data[13]", "lc_msg_in_data[14]", "lc_msg_in_data[15]", "lc_msg_in_data[16]", "lc_msg_in_data[17]", "lc_msg_in_data[18]", "lc_msg_in_data[19]", "lc_msg_in_data[20]", "lc_msg_in_data[21]", "lc_msg_in_data[22]", "lc_msg_in_data[23]", "lc_msg_in_data[24]", "lc_msg_in_data[25]", "lc_msg_in_data[26]", "lc_msg_in_data[27]", "lc_slot_clk[0]"]
 reason = "reserved bits of the side-link ANSWER message, and CLK[0], which neither the hop kernel nor the whitening seed uses"
 
-# RETIMED REGISTERS
-[[retimed]]
-registers = ["u_slots.*"]
-reason = "the register-by-register comparison reports the slot store's bank enables and capture registers as different, while the equivalence proof of the placed netlist against the RTL (make equiv) and equiv (synthesis against the final netlist) both pass"
-
 # SCAN
 
 [[inserted]]
