@@ -121,21 +121,20 @@ set receive_west [expr {$step - $receive_west_reach}]
 
 # The read ports select among the eight banks between the junctions. The
 # lower banks' capture buses turn up into the lower half of that channel,
-# where their selection sits, and the upper banks' turn down into the upper
-# half, beside the read port registers; only the lower selection's two words
-# pass between the halves. The combiner fills the channel above the upper
-# junction and reaches into the corridor.
+# where their selection sits; the upper banks' turn down into the upper half,
+# which reaches up to the top of the upper junction and holds the read port
+# registers. Only the lower selection's two words pass between the halves.
+# The combiner fills the channel above the upper junction and stays out of
+# the corridor, which keeps its tracks for the wires that cross it.
 lassign [macro_box [lindex $slot_banks 1]] - lower_junction_top - -
 lassign [macro_box [lindex $slot_banks 2]] - - - upper_junction_bottom
+lassign [macro_box [lindex $slot_banks 3]] - upper_junction_top - -
 set select_middle [expr {($lower_junction_top + $upper_junction_bottom) / 2}]
 set lower_select_boxes [list [list $column_gap_left [expr {$lower_junction_top + $channel_edge}] $column_gap_right \
   [expr {$select_middle - $fence_gap / 2}] y]]
 set select_boxes [list [list $column_gap_left [expr {$select_middle + $fence_gap / 2}] $column_gap_right \
-  [expr {$upper_junction_bottom - $channel_edge}] y]]
-set combiner_boxes [list \
-  [list $column_gap_left $upper_junction_bottom $column_gap_right $slot_top y] \
-  [list [expr {$column_gap_left - $combiner_corridor_reach}] [expr {$slot_top + $macro_halo}] \
-    [expr {$column_gap_right + $combiner_corridor_reach}] [expr {$corridor_top - $fence_gap}] x]]
+  $upper_junction_top y]]
+set combiner_boxes [list [list $column_gap_left [expr {$upper_junction_top + $fence_gap}] $column_gap_right $slot_top y]]
 
 set fence_boxes [list \
   slot_lower_select $lower_select_boxes \

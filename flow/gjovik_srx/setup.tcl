@@ -57,7 +57,6 @@ set frame_pair_gap 40.0
 
 # PLACEMENT REGIONS
 set channel_edge 15.0                 ;# free rows along each pin edge, for hold and repair buffers
-set combiner_corridor_reach 100.0     ;# into the corridor on each side of the channel
 set packet_width 240.0                ;# east of the slot block, up to the corridor
 set packet_depth 700.0
 set receive_depth 600.0               ;# below the notch's south edge
@@ -113,6 +112,7 @@ set sram_strap_pitch 20.0
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set place_density 0.60
+set max_wire_length 800.0             ;# the flow's slew on longer nets reads low against sign-off's
 set channel_buffer_cell sg13g2_buf_4
 
 # CLOCK TREE AND REPAIR

@@ -35,7 +35,7 @@ proc with_test_nets {script} {
 }
 
 proc repair_design_with_test_nets {} {
-  with_test_nets repair_design
+  with_test_nets {repair_design -max_wire_length $::max_wire_length}
 }
 
 # The same case analysis leaves the paths from the scan inputs into the first
