@@ -20,12 +20,14 @@ report_stage groute
 report_wire_length -summary -global_route
 
 # REPAIR ON GLOBAL ROUTES
+# The flow's slew leaves out the wire's own slowing of the edge, which
+# sign-off counts, so nets longer than max_wire_length get repeaters here.
 global_route -start_incremental
-repair_design_with_test_nets
+repair_design_with_test_nets $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 with_scan_inputs {repair_timing -hold -hold_margin $hold_margin}
 # Buffers that the timing repair strings in can leave slow edges behind them.
-repair_design_with_test_nets
+repair_design_with_test_nets $max_wire_length
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

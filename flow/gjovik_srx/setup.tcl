@@ -112,7 +112,6 @@ set sram_strap_pitch 20.0
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set place_density 0.60
-set max_wire_length 800.0             ;# the flow's slew on longer nets reads low against sign-off's
 set channel_buffer_cell sg13g2_buf_4
 
 # CLOCK TREE AND REPAIR
@@ -134,6 +133,7 @@ set setup_margin 0.0
 set hold_margin 0.1                   ;# hold into the SRAMs
 
 # ROUTING
+set max_wire_length 800.0             ;# repeaters from global route on
 # The global router counts every track. With the usual cuts of 0.15 to 0.65
 # the junctions of the combiner channel overflow, and only there.
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}

@@ -34,8 +34,8 @@ proc with_test_nets {script} {
   set_case_analysis 0 $test_ports
 }
 
-proc repair_design_with_test_nets {} {
-  with_test_nets {repair_design -max_wire_length $::max_wire_length}
+proc repair_design_with_test_nets {{max_wire_length 0}} {
+  with_test_nets [list repair_design -max_wire_length $max_wire_length]
 }
 
 # The same case analysis leaves the paths from the scan inputs into the first
