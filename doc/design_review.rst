@@ -4,7 +4,8 @@ Design review
 Findings R1 to R9 come from a review of the plan against the requirements
 before design work. Findings C1 to C6 come from a second reading of the plan,
 after the design was built; each was run as a directed test on the design as it
-stood, and the design was changed only where the test failed. Each finding was
+stood, and the design was changed only where the test failed. Findings L1 and
+L2 come from the layout and sign-off runs after the freeze. Each finding was
 worked through a concrete case. The last column names the bench run or flow run
 that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
 
@@ -132,7 +133,8 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        that passed gives the frame. A repeat of frame 10 in that span carries
        the other SEQN and stays unbound. Its layout did not route at this
        floorplan (run 08), so it was left out of run 09. It is back in the
-       RTL, and its layout waits for the rework of the slot-block junction.
+       RTL and was laid out in run 12, after the rework of the slot-block
+       junction (L1).
      - bench runs ``models`` (a) and ``deadline_race`` (b: copy A gives frame
        0x0B with no request, and a repeat of 0x0C between P and B is not
        bound to 0x0D). With binding by B alone ``deadline_race`` fails on an
@@ -183,3 +185,36 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        failed on the earlier RTL with a lost-frame marker for frame 29);
        message model; (b) is the listed miss ``store_newest``
        (Verification, Listed misses)
+   * - L1
+     - The slot-block junction. With the SEQN binding, run 08's global route
+       ended 602 tracks over at the upper junction of the combiner channel,
+       and detailed routing left 1,395 violations at the mouths of the upper
+       pin channels; the upper-left channel held 1,968 cells, 394 of them hold
+       buffers and 189 slew buffers. Router settings and cell-free mouths
+       made it worse.
+     - serious
+     - The SRAM clock pins get a branch of their own that leads the registers
+       by about a nanosecond, so SRAM inputs need no delay cells; the read
+       selection is split on kept wires and placed beside each junction; nets
+       that reach a pin channel get a buffer in each channel and at each
+       junction before the design repair; port buffers get bands of their own
+       beside the west and DSP pins; the combiner channel is 160 um wide and
+       the combiner stays in it (Plan, Slot block junction).
+     - run 12: global route 0 tracks over, detailed routing clean, with the
+       SEQN binding; pin channel and hold-buffer counts before and after in
+       its record
+   * - L2
+     - The sign-off configuration listed the slot store's registers as retimed
+       (``u_slots.*``), with a reason that stated only the symptom. Synthesis
+       never moved them: each keeps its name. The rtl check's own model of the
+       RTL names element i of a one-bit unpacked array that is assigned under an
+       asynchronous reset in a generate loop as element 7-i (``bank_men[0]``
+       is set by bank 7's hit), so it compares each bank's enable, capture
+       and macro-enable logic with another bank's.
+     - minor
+     - The retimed entry is gone. The rtl check's items ``registers`` and
+       ``macros`` stand in the pending list with a reason that starts with
+       'tool:', and ``make equiv`` (the equivalence checker's proof of the
+       placed netlist against the RTL) stands in for them.
+     - ``make equiv`` in CI; the rtl check of run 12's sign-off, which fails
+       on those items alone

@@ -455,14 +455,44 @@ A core cycle is 8.474 ns, less 0.25 ns of setup uncertainty and a 5% derate on
 every cell and net. Two paths bind:
 
 - SRAM read. The 512-word macros' clock-to-output is 6.4 to 6.7 ns at the slow
-  corner, so after 5% derate and the uncertainty about 1.2 ns remain for the
-  wire and setup of the capture register. Every read data bus is therefore
-  registered within about 100 um of its ``A_DOUT`` pins, in the macro's own pin
-  channel, and the 8:1 selection of slot data is made in the next cycle.
+  corner. Their clock pins are reached at least a nanosecond before the
+  registers (SRAM clock, below), so with the 5% derate and the uncertainty about
+  2 ns remain for the wire and setup of the capture register. Every read data
+  bus is still registered in the macro's own pin channel, and the selection
+  among the slot banks is made in the next cycle.
 - SRAM inputs. Address and data hold times are 0.85 ns and 1.05 ns at the slow
-  corner. Every macro input is launched from a register in the same pin channel,
-  and the SRAM clock pins are balanced with those registers. The remaining hold
-  need is met by delay cells (see the hold-buffer estimate below).
+  corner. Every macro input is launched from a register in the same pin
+  channel, and the SRAM clock pins are reached ahead of those registers by more
+  than the hold time less the register's clock-to-output, so these pins need no
+  delay cells.
+
+SRAM clock
+~~~~~~~~~~
+
+The hold need at an SRAM input is its hold time, plus the 40 ps hold
+uncertainty and the flow's 0.1 ns hold margin, less the launching register's
+clock-to-output (0.36 ns for ``sg13g2_sdfrbpq_1`` at the slow corner). The 5%
+early and late derates take about 0.2 ns more off a clock path of 2 ns. The SRAM
+clock pins must therefore lead the registers by
+
+    1.05 + 0.04 + 0.10 - 0.36 + 0.2 = 1.03 ns (data), 0.83 ns (address).
+
+The write side pays the lead. From its register to the SRAM pin a path has a
+clock-to-output, a wire of less than 100 um and a setup time of at most 0.97 ns
+(``A_MEN``), about 1.5 ns of the 8.2 ns period, so a lead of up to 6 ns would
+still meet setup. The read side gains the lead. At the fast corner the lead
+shrinks with the cell delays, and so do the hold times (at most 0.48 ns for
+data and 0.64 ns for address, at the slowest input edge of the tables).
+
+The clock tree balances the registers alone. The SRAM clock pins are taken off
+the clock net before it is built and get a branch of their own from the clock
+port: a root buffer beside the pin, runs with a repeater every 500 um (east
+along the corridor and down the combiner channel for the slot block, north along
+the west band for the frame store and status table), a junction buffer between
+two pin channels at one height, and a leaf buffer for the two clock pins that
+face each other across a channel. The branch's leaves are placed where the
+plan puts them, not by the tree builder, so the lead does not depend on the
+tree's depth.
 
 Port budgets count from the mean clock arrival at the port registers: 3.8 ns on
 the link-controller port, 4.2 ns on the DSP port and 4.7 ns on the register
@@ -530,7 +560,12 @@ south band, east (below notch)   ``u_rx_cdc``, ``u_filter``, ``u_sync``,
 north-west                       frame store and status table, pins facing the
                                  tracker's rows; ``u_tracker``, ``u_regs``,
                                  ``u_hop`` near the west-edge pins
-corridor above the slot block    the one way between south-east and north-west
+corridor above the slot block    the one way between south-east and north-west,
+                                 kept free of logic
+combiner channel                 lower read selection above the lower junction,
+                                 upper read selection and read port registers
+                                 up to the top of the upper junction, combiner
+                                 above it
 west edge                        link-controller, register, clock, reset and test pins
 south edge                       DSP pins below the slot block's central channel
 notch inner edges                radio pins
@@ -539,14 +574,18 @@ notch inner edges                radio pins
 The slot block is two columns of four 512x64 banks. Each column holds two facing
 pairs: the lower bank is mirrored (MX) and the upper one is not (R0), so their pin
 edges face an 80 um pin channel. The pairs of a column sit back to back, where no
-pins are, 10 um apart. The columns are 120 um apart, and the combiner sits in that
-vertical channel, where all four pin channels meet.
+pins are, 10 um apart. The columns are 160 um apart, and the combiner channel
+between them is where all four pin channels meet: at a lower and an upper
+junction.
 
-- Width: 2 x 784.48 + 120 = 1,689 um, against 1,729 um west of the notch.
+- Width: 2 x 784.48 + 160 = 1,729 um, the whole width west of the notch. The
+  channel was 120 um wide until run 10; every signal that leaves a pin channel
+  turns in it, and its vertical tracks were the floorplan's bottleneck (Slot
+  block junction, below).
 - Height: 2 x (2 x 191.34 + 80) + 10 = 935 um, against 1,064 um below the notch.
-- The block's north-east corner is then 40 um west of the notch's west edge line
-  and 129 um below its south edge, 135 um from the notch's inner corner. This is
-  the tightest place of the floorplan and keeps the 100 um keep-out.
+- The block's north-east corner is then 1.8 um west of the notch's west edge
+  line and 126 um below its south edge, 126 um from the notch's inner corner,
+  which keeps the 100 um keep-out.
 - The corridor between the slot block and the north-west macros is about 100 um
   tall.
 
@@ -586,6 +625,51 @@ The corridor's horizontal tracks are on Metal3 and Metal5 at a 0.42 um pitch,
 238 a layer over 100 um, of which Metal5 loses part to straps. About 375 of some
 430 free tracks are needed, so the corridor is kept free of other long wires and
 its congestion is read at the first global route.
+
+Slot block junction
+~~~~~~~~~~~~~~~~~~~
+
+Every signal of a slot bank leaves its pin channel through the combiner
+channel, and there the first layouts ran out of vertical tracks. Run 08's
+global route ended 602 tracks over at the upper junction, and its upper-left
+pin channel held 1,968 cells, 394 of them hold buffers and 189 slew buffers.
+The congestion maps and paths of runs 10 to 12 (their records in runs/)
+gave four causes, each taken out at its source:
+
+- Hold into the SRAMs. With the SRAM clock pins balanced with the registers,
+  each of the 850 SRAM inputs needed up to 1 ns of delay cells, placed in the
+  pin channels. The SRAM clock branch (SRAM clock, above) leads the registers
+  instead, and the pin channels keep almost no hold buffer.
+- The read selection. All 512 capture bits climbed to one selection above the
+  upper junction. The lower banks are now selected beside the lower junction on
+  kept wires of the RTL, so 128 bits cross the middle of the channel, and the
+  upper selection with the read port registers sits just below and in the
+  upper junction.
+- Trees across a bank. The design repair clusters loads by distance, so its
+  reset, scan-enable and write-data trees joined cells of a lower and an upper
+  pin channel across a bank, whose top has no vertical track, and rooted whole
+  trees in a channel. Before the repair, each net that reaches cells of a pin
+  channel and other places gets a buffer for each such channel and one at the
+  junction between the two channels of a row.
+- Port buffers. Added after global placement, they were legalized hundreds of
+  microns from their pins, into the slot pin channels. Soft blockages keep a
+  15 um band along the west pins and above the DSP pins for them.
+
+The channel is also 160 um wide instead of 120 um, as wide as the core west of
+the notch allows, and the combiner stays in it, above the upper junction, and
+out of the corridor.
+
+Area use
+~~~~~~~~
+
+The south-east corner below the receive path and the rows east of the frame
+store stay nearly empty. Nothing that could move there needs to: the receive
+path sits at the notch's inner corner beside the radio pins and talks only to
+``u_packet``, the control logic sits beside the frame store and the west pins,
+and the combiner in its channel. Logic moved into either area would add wires
+to the corridor, which is the floorplan's one way between south-east and
+north-west, and lengthen the paths it carries. The corridor itself now holds no
+logic; its cells are port and repair buffers.
 
 Power grid
 ~~~~~~~~~~
