@@ -2,7 +2,7 @@ source flow/gjovik_srx/setup.tcl
 
 # DESIGN
 read_libraries $timing_corners
-read_db $flow_dir/eco/gjovik_srx.odb
+read_db $flow_dir/postroute/gjovik_srx.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -132,9 +132,9 @@ set antenna_rounds 2
 set route_time_limit 3600
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO
-set eco_slew_margin 30                ;# percent below the 1.2 ns limit
-set eco_cap_margin 10
+# POST-ROUTE REPAIR
+set postroute_slew_margin 30          ;# percent below the 1.2 ns limit
+set postroute_cap_margin 10
 
 # SCAN
 set scan_chain_count 8

@@ -1,0 +1,52 @@
+# ROUTED DATABASE EDITS
+# Pins, places and cells of every signal net, to find the nets that an edit
+# touches.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend items "port [$bterm getName]"
+    }
+    dict set signatures [$net getName] [lsort $items]
+  }
+  return $signatures
+}
+
+# Wires of the nets whose pins changed or moved since the signatures were
+# taken are removed, so that the router draws them again. Returns the count.
+proc clear_changed_wires {before} {
+  set cleared 0
+  dict for {name signature} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+      continue
+    }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr cleared
+  }
+  return $cleared
+}
+
+proc slew_violations {path} {
+  with_test_nets {write_report $path report_check_types -max_slew -max_capacitance -violators}
+  set handle [open $path]
+  set count [regexp -all -line {\(VIOLATED\)} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc read_extracted {rules path} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $path
+  read_spef $path
+}

@@ -50,7 +50,7 @@ Run 09's whole sign-off ended **SIGNOFF PASS** (29 checks passed; frozen,
 rebuilt, levels, faults and record had nothing to judge), and
 `signoff/pending` is empty. Its figures are in runs/signoff.csv. The ECO
 revision's configuration (`signoff/gjovik_srx_eco.toml`) passed its comparison
-with the routed database from before the ECO stage. The project's own checks
+with the routed database from before the post-route repair stage. The project's own checks
 passed on the same layout, each also seen to fail on its bad inputs, and
 `.ci/run` from a clean clone of commit 078ff25 with an empty HOME ended
 `10 passed, 0 failed` in about 13 minutes of steps.
@@ -102,8 +102,8 @@ placed netlist against the RTL, the early sign-off run on the placed design,
 the floorplan check and the four-state reset simulation, each check with its
 bad inputs. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make layout` (synthesis to GDS, the ECO stage, the hand-off
-views and a picture), `make signoff` (the whole sign-off, the ECO revision's
+Other targets: `make layout` (synthesis to GDS, the post-route repair, the
+hand-off views and a picture), `make signoff` (the whole sign-off, the ECO revision's
 comparison and the project's own checks on the layout), `make model`
 (protocol models, outside CI), `make cases` (test inputs from the reference
 model).
