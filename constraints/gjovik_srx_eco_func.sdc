@@ -1,0 +1,2 @@
+source constraints/gjovik_srx_func.sdc
+source constraints/gjovik_srx_eco_stepping.sdc

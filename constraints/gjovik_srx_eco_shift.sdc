@@ -1,0 +1,2 @@
+source constraints/gjovik_srx_shift.sdc
+source constraints/gjovik_srx_eco_stepping.sdc
