@@ -12,3 +12,10 @@ proc repair_on_extracted_wires {setup_margin hold_margin rules route_time_limit}
 proc report_routed_wiring {path} {
   write_report $path check_wiring
 }
+
+# HOLD REPAIR THAT ADDS ONLY WHAT IS MISSING
+# Only ends below the margin get delay, and no cell is moved for it, so that
+# an ECO changes as few cells as it can.
+proc repair_missed_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+}
