@@ -15,6 +15,8 @@ set macro_lefs [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lef
 set macro_libs [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
 set corner_libs [dict create \
   slow [concat [list $cell_lib] $macro_libs] \
+  typ [concat [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
+    [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]] \
   fast [concat [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
     [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]]
 

@@ -5,15 +5,26 @@ source flow/gjovik_srx/setup.tcl
 # libraries loaded, so that no view takes another corner's delays.
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set view_dir $flow_dir/views
+set layout_dir $::env(LAYOUT_DIR)
+set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 read_libraries [list $corner]
-read_db $flow_dir/final/gjovik_srx.odb
+read_db $layout_dir/gjovik_srx.odb
 set ::clock_tree_built 1
-read_sdc constraints/gjovik_srx_$mode.sdc
+
+# The constraints drive every input from a cell of the slow library, which
+# a timing model would count into each input arc and the written constraints
+# would name at every corner. Their set_driving_cell lines are skipped here,
+# so that the chip's own drivers apply.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/final/gjovik_srx.spef
+read_spef $layout_dir/gjovik_srx.spef
 
 # TIMING VIEW
 if {$mode eq "func"} {
