@@ -21,6 +21,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
   $(foreach m,512x64 512x32 64x64,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v)
 -include Makefile.flow
 -include Makefile.scan
+-include Makefile.eco
 
 .PHONY: all ci cases model function signoff early reset-xsim reset-xsim-bad clean
 
@@ -63,4 +64,4 @@ early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/$(TOP).def --out $(BUILD)/signoff/early -j $(JOBS)
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/sim $(BUILD)/murphi $(BUILD)/scan
+	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff $(BUILD)/sim $(BUILD)/murphi $(BUILD)/scan
