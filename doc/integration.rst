@@ -5,11 +5,35 @@ These notes are for the chip team that places Gjovik-SRX. The ports and their
 behaviour are in doc/interface.rst, the floorplan, clocks and budgets in
 doc/plan.rst.
 
+Revisions
+---------
+
+Two revisions of the block are delivered. They have the same RTL, ports, pins,
+outline, clock tree, macros and power grid.
+
+=============  ===========================  ======================================
+item           base revision                ECO revision (production stepping)
+=============  ===========================  ======================================
+built by       ``make layout``              ``make eco``, a script on the base
+                                            revision's routed database
+hold           40 ps uncertainty            60 ps uncertainty
+transition     1.2 ns on core nets          0.8 ns on core nets
+constraints    ``gjovik_srx_func.sdc``,     ``gjovik_srx_eco_func.sdc``,
+               ``gjovik_srx_shift.sdc``     ``gjovik_srx_eco_shift.sdc``
+cells          as routed                    buffers added and cells resized for
+                                            slew, load and hold, at most 5% of the
+                                            standard cells changed
+views          ``build/flow/views``         ``build/eco/views``
+=============  ===========================  ======================================
+
+The ECO revision's own netlist is proven equal to the RTL by ``make
+equiv-eco``, as the base's placed netlist is by ``make equiv``. The plan's
+section "ECO revision" gives its limits and margins.
+
 Views
 -----
 
-``make layout`` builds the layout from the RTL and writes the hand-off views
-into ``build/flow/views``:
+Both view folders hold the same files, each of its own revision:
 
 ==========================  ===================================================
 file                        content
@@ -18,6 +42,7 @@ file                        content
 ``gjovik_srx.lef``          abstract: outline, pins, obstructions on the
                             layers in use
 ``gjovik_srx_slow.lib``     timing model at 1.08 V, 125 C
+``gjovik_srx_typ.lib``      timing model at 1.20 V, 25 C
 ``gjovik_srx_fast.lib``     timing model at 1.32 V, -40 C
 ``gjovik_srx.v``            netlist of the final layout, with scan
 ``gjovik_srx.spef``         extracted parasitics of the final layout
@@ -25,11 +50,20 @@ file                        content
 ``gjovik_srx_shift.sdc``    scan shift constraints
 ==========================  ===================================================
 
-Each timing model is written in a session with only its own corner loaded.
-The models leave out path exceptions with ``-through`` or ``-to`` (the
-crossings' ``set_max_delay`` and ``set_false_path -hold``), so they are
-tighter than the block on those paths, and their input arcs count the
-``sg13g2_buf_2`` drive that the constraints assume at every input.
+Each timing model is written in a session with only its own corner loaded,
+in the functional mode. The models leave out path exceptions with
+``-through`` or ``-to`` (the crossings' ``set_max_delay`` and
+``set_false_path -hold``), so they are tighter than the block on those paths.
+
+The models and the two constraint files are written without the input drive
+of the block's constraints (``sg13g2_buf_2`` of the slow library), so their
+input arcs start at the pin and the chip's own drivers apply at every
+corner.
+
+There is one parasitics file for all corners. The flow's extraction rules
+(the platform's ``IHP_rcx_patterns.rules``) hold a single RC model, so the
+file carries nominal resistance and capacitance, and the three timing models
+were all written with it. Corner RC values would need another extraction.
 
 Outline and supplies
 --------------------

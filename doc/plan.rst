@@ -596,3 +596,55 @@ About 850 macro input pins need hold delay after the tree (address and data hold
 of 0.85 and 1.05 ns at the slow corner). At one or two delay cells a pin of about
 15 um2, this is 13,000 to 26,000 um2, against the limit of 10% of the
 standard-cell area (about 62,000 um2 at the planned size).
+
+ECO revision
+------------
+
+The production stepping raises the hold uncertainty from 40 to 60 ps and
+lowers the core-net transition limit from 1.2 to 0.8 ns, in both modes. The
+change is electrical: RTL, bench and test inputs are those of the base
+revision, so no patch is kept in ``eco/``. Its constraints,
+``gjovik_srx_eco_func.sdc`` and ``gjovik_srx_eco_shift.sdc``, read the base
+mode's file and then ``gjovik_srx_eco_stepping.sdc`` with the two new values.
+
+The revision is a script (``flow/gjovik_srx/eco.tcl``, ``make eco``) on the
+base revision's routed database, and it must stay equivalent to the base RTL
+(``make equiv-eco``). The clock tree, macros, pins and power grid are kept:
+
+- every clock net and every cell with a pin on one (clock buffers, inverters,
+  gates, registers and SRAMs) is set dont_touch;
+- the base's hold delay cells are set dont_touch too, because the slew repair
+  would otherwise swap them for buffers and undo their delay;
+- cells that a round leaves unchanged are locked while the new and resized
+  cells are legalized, so no other cell moves.
+
+Each round repairs slew, load and hold on the extracted wires, legalizes,
+routes the changed nets and extracts again. A further round follows while a
+pin is over 0.8 ns, a load over its limit or hold negative, up to three.
+
+Change count
+~~~~~~~~~~~~
+
+Every standard cell of the base routed database but fill, tap and decap cells
+is recorded by name, with its master, place and orientation. After the ECO a
+cell counts once, as added (a new name), removed (a name gone), resized (another
+master) or moved (same master, another place or orientation). Their sum may
+be at most 5% of the recorded cells, rounded down. The script checks it after
+each round's legalization and again after fill, and stops with an error
+above it.
+
+Margins
+~~~~~~~
+
+================  ===============  ==================================================
+repair            aim              reason
+================  ===============  ==================================================
+slew              0.56 ns (30%     sign-off extracts the wires on its own and has
+                  below 0.8 ns)    read up to 30% more slew than the flow on long nets
+load              10% below the    as in the base flow
+                  cells' limits
+hold              +0.05 ns         sign-off read hold within 10 ps of the flow in
+                                   run 09 (+0.092 ns against the flow's 0.1 ns), and
+                                   only ends below the aim are repaired
+setup             none of its own  the base keeps over 0.6 ns at the slow corner
+================  ===============  ==================================================
