@@ -648,3 +648,29 @@ hold              +0.05 ns         sign-off read hold within 10 ps of the flow i
                                    only ends below the aim are repaired
 setup             none of its own  the base keeps over 0.6 ns at the slow corner
 ================  ===============  ==================================================
+
+Trial on the base layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` on a copy of the base layout built from commit a34cc45 took three
+rounds and 22 minutes at four threads, views included
+(``build/eco/summary.txt``):
+
+==============================  ==========  ==========
+figure                          base        ECO
+==============================  ==========  ==========
+setup WNS, func, slow / fast    0.634 ns    0.624 ns
+                                2.506 ns    2.503 ns
+setup WNS, shift, slow / fast   6.744 ns    6.744 ns
+                                7.785 ns    7.785 ns
+setup TNS, every mode, corner   0           0
+hold WNS, func, fast            0.082 ns    0.073 ns
+hold WNS, shift, fast           0.082 ns    0.074 ns
+worst slew                      0.929 ns    0.728 ns
+pins over 0.8 ns / 1.2 ns       65 / 0      0 / 0
+==============================  ==========  ==========
+
+Of 42,764 recorded cells (limit 2,138), 759 changed (1.8%): 357 added, 399
+resized, 3 moved, none removed. Detailed routing, the antenna check and the
+wiring check ended clean, and ``make equiv-eco`` proved the netlist equal to
+the RTL. The ECO layout has not been run through sign-off.
