@@ -15,6 +15,8 @@ set macro_lefs [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lef
 set macro_libs [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
 set corner_libs [dict create \
   slow [concat [list $cell_lib] $macro_libs] \
+  typ [concat [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
+    [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]] \
   fast [concat [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
     [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]]
 
@@ -147,9 +149,9 @@ set antenna_rounds 2
 set route_time_limit 3600
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO
-set eco_slew_margin 30                ;# percent below the 1.2 ns limit
-set eco_cap_margin 10
+# POST-ROUTE REPAIR
+set postroute_slew_margin 30          ;# percent below the 1.2 ns limit
+set postroute_cap_margin 10
 
 # SCAN
 set scan_chain_count 8

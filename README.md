@@ -108,7 +108,7 @@ the floorplan check and the four-state reset simulation, each check with its
 bad inputs, and the ECO comparison's bad inputs. `.ci/run` installs what it
 needs and calls it.
 
-Other targets: `make layout` (synthesis to GDS, the ECO stage, the hand-off
+Other targets: `make layout` (synthesis to GDS, the post-route repair, the hand-off
 views and a picture), `make signoff` (both revisions rebuilt, the whole
 sign-off of each with its own configuration, and the project's own checks on
 both layouts), `make model` (protocol models, outside CI), `make cases` (test
