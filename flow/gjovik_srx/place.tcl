@@ -126,6 +126,35 @@ estimate_parasitics -placement
 repair_design_with_test_nets
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# PORT BUFFERS BESIDE THEIR PINS
+# The repair leaves some port buffers hundreds of microns from their pins,
+# one in the upper slot pin channel 300 um away, and sign-off then reads
+# 1.22 ns of slew on the wire that the port drives. Each one farther than
+# port_buffer_reach from its pin is put beside the pin, inside the core, where
+# the port bands keep rows free, and legalized there.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] inst_x inst_y
+    if {([string match input* [$inst getName]] || [string match output* [$inst getName]])
+        && abs($inst_x - $x) + abs($inst_y - $y) > [ord::microns_to_dbu $port_buffer_reach]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "place: $moved port buffers put beside their pins"
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -86,6 +86,7 @@ set region_net_rules {
   {^u_slots\.lower_[ab]\[} slot_lower_select
 }
 set free_ports {dsp_*}                ;# port registers placed by the pins, outside any fence
+set port_buffer_reach 60.0            ;# farthest a port buffer may sit from its pin
 set port_band 15.0                    ;# free of logic in global placement, along the west and DSP pins
 
 # PINS
