@@ -58,7 +58,7 @@ function:
 
 # WHOLE SIGN-OFF OF BOTH REVISIONS, THEN THE PROJECT'S OWN CHECKS
 signoff: layout
-	bash scripts/signoff_steps.sh $(BUILD)/signoff $(JOBS)
+	bash scripts/signoff_steps.sh $(BUILD)/signoff $(JOBS) "$(SIGNOFF_FLAGS)"
 
 # ECO CONFIGURATION ON BAD INPUTS
 # The ECO revision's limits and constraints on the base layout, and its

@@ -5,6 +5,7 @@ set -u
 
 out="$1"
 jobs="$2"
+flags="${3:-}"
 passed=0
 failed=0
 verdicts=()
@@ -29,22 +30,35 @@ step() {
   record "${name}" $? ""
 }
 
-# Only SIGNOFF PASS counts: OPEN and PARTIAL also exit 0.
-signoff_step() {
-  local name="$1"
-  local config="$2"
-  local folder="$3"
-  echo "=== ${name}: signoff run ${config}"
+# A whole sign-off run takes over an hour, most of it in DRC, so each runs in
+# the background while the other steps go on; its verdict is taken when it
+# ends. Only SIGNOFF PASS counts: OPEN and PARTIAL also exit 0.
+start_signoff() {
+  local config="$1"
+  local folder="$2"
+  echo "=== signoff run ${config} ${flags} (in the background, log ${folder}.log)"
   mkdir -p "$(dirname "${folder}")"
-  signoff run "${config}" --out "${folder}" -j "${jobs}" 2>&1 | tee "${folder}.log"
+  # shellcheck disable=SC2086
+  signoff run "${config}" --out "${folder}" -j "${jobs}" ${flags} > "${folder}.log" 2>&1 &
+}
+
+finish_signoff() {
+  local name="$1"
+  local pid="$2"
+  local folder="$3"
+  wait "${pid}"
+  grep -E "^(PASS|FAIL|N/A) |^SIGNOFF" "${folder}.log"
   local verdict
   verdict=$(tail -n 1 "${folder}.log")
-  [ "${verdict}" = "SIGNOFF PASS" ]
-  record "${name}" $? "(${verdict})"
+  case "${verdict}" in
+    "SIGNOFF PASS"*) record "${name}" 0 "(${verdict})" ;;
+    *) record "${name}" 1 "(${verdict})" ;;
+  esac
 }
 
 # BASE REVISION
-signoff_step signoff-base signoff/gjovik_srx.toml "${out}/base"
+start_signoff signoff/gjovik_srx.toml "${out}/base"
+base_pid=$!
 step layout-checks make check-layout
 step layout-checks-bad make check-layout-bad
 step scan-shift make scan-sim
@@ -61,12 +75,16 @@ step floorplan-bad make check-floorplan-bad
 # chains of the base, so the checks of those above serve both.
 step eco-build make eco
 step eco-equivalence make equiv-eco
-signoff_step signoff-eco signoff/gjovik_srx_eco.toml "${out}/eco"
+start_signoff signoff/gjovik_srx_eco.toml "${out}/eco"
+eco_pid=$!
 step eco-signoff-bad make eco-signoff-bad
 step eco-compare make check-eco
 step eco-compare-bad make check-eco-bad
 step eco-layout-checks make check-layout-eco
 step eco-scan-shift make scan-sim-eco
+
+finish_signoff signoff-base "${base_pid}" "${out}/base"
+finish_signoff signoff-eco "${eco_pid}" "${out}/eco"
 
 echo
 echo "=== VERDICTS"
