@@ -111,13 +111,45 @@ detailed routing. Area is standard-cell area without fill.
      - 0
      - 748,440
      - 09-review-fixes.rst
+   * - 10
+     - 845aa3c
+     - final, sign-off
+     - +0.525
+     - 0
+     - +0.146
+     - 10
+     - 0
+     - 747,914
+     - 10-slot-junction.rst
+   * - 11
+     - e291819
+     - final
+     - +0.049
+     - 0
+     - +0.101
+     - 46 (last iteration)
+     - 0
+     - not kept
+     - 10-slot-junction.rst
+   * - 12
+     - 3aed416
+     - final, sign-off
+     - +0.083
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 752,755
+     - 10-slot-junction.rst
 
 Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470,
--3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09; the records give the
-paths. Overflow is that at the end of global routing, in tracks from run 08
-on: each run's router reported the upper combiner junction at about 160% of
-what detailed routing fills, which detailed routing cleared in every run but
-run 08. Run 08 placed the same at 10 and at 3 threads; run 09 ran 3 threads
+-3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09 and +0.597, -0.076
+and -0.122 ns in runs 10 to 12; the records give the paths. Overflow is that
+at the end of global routing, in tracks from run 08 on: runs 08 and 09 quote
+the router's last iteration line, runs 10 and 12 its final congestion report
+(run 09 rebuilt read 93 there); up to run 09 the router reported the upper
+combiner junction at about 160% of what detailed routing fills, which detailed
+routing cleared in every run but run 08. Run 08 placed the same at 10 and at 3 threads; run 09 ran 3 threads
 up to detailed routing and 6 after it, and its routed database repeated that of
 an earlier run of the same inputs at the same thread counts bit for bit.
 Runs before 01 brought the flow up with a placeholder for the tracker, which

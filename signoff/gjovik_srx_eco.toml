@@ -39,4 +39,4 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2138                       # 5% of 42,764 cells, base layout built from a34cc45
+max = 2190                       # 5% of 43,803 cells, base layout of efa52e9 (run 13)
