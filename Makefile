@@ -23,7 +23,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 -include Makefile.scan
 -include Makefile.eco
 
-.PHONY: all ci cases model function signoff eco-signoff-bad early reset-xsim reset-xsim-bad clean
+.PHONY: all ci cases model function signoff eco-signoff-bad early reset-xsim reset-xsim-bad listed-misses clean
 
 all: ci
 
@@ -40,6 +40,20 @@ reset-xsim:
 	cd $(XSIM_DIR) && $(XSIM) --top reset_x_tb $(addprefix $(XSIM_ROOT)/,$(RTL)) $(KIT_MODELS) $(CURDIR)/tb/reset_x_tb.sv \
 	  > run.log 2>&1; status=$$?; grep -E "XCHECK" run.log | tail -3; \
 	  grep -q "XCHECK PASS" run.log && [ $$status -eq 0 ]
+
+# LISTED MISSES
+# A case that fails on the design and whose fix did not fit stays a listed
+# miss (Verification, Listed misses). It passes here only while it still fails
+# with the failure written there.
+MISS_DIR     ?= $(BUILD)/misses
+
+listed-misses:
+	@mkdir -p $(MISS_DIR)
+	ln -sfn $(CURDIR)/tests $(MISS_DIR)/tests
+	cd $(MISS_DIR) && $(XSIM) --top gjovik_srx_tb $(addprefix $(CURDIR)/,$(RTL)) $(KIT_MODELS) \
+	  $(CURDIR)/tb/gjovik_srx_tb.sv +test=store_newest +period_ns=8.474 > store_newest.log 2>&1; \
+	  grep -E "BENCH (PASS|FAIL)" store_newest.log | tail -2; \
+	  ! grep -q "BENCH PASS" store_newest.log && grep -q "(store_newest): status event code 9 detail 0000" store_newest.log
 
 reset-xsim-bad:
 	$(PYTHON) tests/cases/xsim_bad/run_cases.py

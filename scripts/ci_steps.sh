@@ -32,6 +32,7 @@ step floorplan-bad make check-floorplan-bad
 step eco-compare-bad make check-eco-bad
 step reset-xsim make reset-xsim
 step reset-xsim-bad make reset-xsim-bad
+step listed-misses make listed-misses
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
