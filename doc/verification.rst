@@ -465,7 +465,8 @@ A case that fails on the design and whose fix does not fit stays in
 tests/cases with its failure written here. It is not among the bench's twelve
 runs, which the sign-off bench check caps at twelve and which must all pass for
 the mutation check. ``make listed-misses`` (in CI) runs it on the RTL with the
-simulator and passes only while it still fails with the failure written here.
+simulator and passes only while it still fails with the failure written here;
+run on the passing case ``regs`` in its place, it fails.
 
 ``store_newest`` (design review C6, residue (b)). Frame 0 is lost on both
 links, relay copies of 1 to 7 take seven entries, and the phone copy of 8
