@@ -28,7 +28,8 @@ eco: $(ECO)/$(TOP).gds $(ECO)/views/$(TOP)_slow.lib
 # HAND-OFF VIEWS OF THE ECO REVISION
 $(ECO)/views/inputs.sha256: $(ECO)/$(TOP).gds FORCE
 	@$(STAMP) $@ $(ECO)/$(TOP).def $(ECO)/$(TOP).spef $(ECO)/$(TOP).gds $(wildcard constraints/*.sdc) \
-	  $(FLOW_LIB) $(BLOCK)/setup.tcl $(BLOCK)/views.tcl VIEW_CORNERS="$(VIEW_CORNERS)"
+	  $(FLOW_LIB) $(BLOCK)/setup.tcl $(BLOCK)/views.tcl scripts/spef_corner.py VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  SPEF_SCALES="$(SPEF_SCALES)"
 
 $(ECO)/views/$(TOP)_slow.lib: $(ECO)/views/inputs.sha256
 	$(call write_views,$(ECO_ENV),$(ECO),$(@D),$(ECO_SDC),$(ECO)/$(TOP).gds)

@@ -45,7 +45,9 @@ file                        content
 ``gjovik_srx_typ.lib``      timing model at 1.20 V, 25 C
 ``gjovik_srx_fast.lib``     timing model at 1.32 V, -40 C
 ``gjovik_srx.v``            netlist of the final layout, with scan
-``gjovik_srx.spef``         extracted parasitics of the final layout
+``gjovik_srx_slow.spef``    extracted parasitics, slow corner
+``gjovik_srx_typ.spef``     extracted parasitics, typical corner
+``gjovik_srx_fast.spef``    extracted parasitics, fast corner
 ``gjovik_srx_func.sdc``     functional constraints as the layout was timed
 ``gjovik_srx_shift.sdc``    scan shift constraints
 ==========================  ===================================================
@@ -60,10 +62,11 @@ of the block's constraints (``sg13g2_buf_2`` of the slow library), so their
 input arcs start at the pin and the chip's own drivers apply at every
 corner.
 
-There is one parasitics file for all corners. The flow's extraction rules
-(the platform's ``IHP_rcx_patterns.rules``) hold a single RC model, so the
-file carries nominal resistance and capacitance, and the three timing models
-were all written with it. Corner RC values would need another extraction.
+The extraction rules (the platform's ``IHP_rcx_patterns.rules``) hold a single
+RC model, nominal in resistance and capacitance. Each corner's parasitics file
+is that extraction with every capacitance scaled as the sign-off corners scale
+it: by 1.12 at the slow corner, 1.00 at the typical and 0.88 at the fast, with
+the resistances kept. Each timing model is written with its own corner's file.
 
 Outline and supplies
 --------------------

@@ -24,7 +24,7 @@ rename views_set_driving_cell set_driving_cell
 
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/gjovik_srx.spef
+read_spef $view_dir/gjovik_srx_$corner.spef
 
 # TIMING VIEW
 if {$mode eq "func"} {
