@@ -746,37 +746,39 @@ Margins
 repair            aim              reason
 ================  ===============  ==================================================
 slew              0.56 ns (30%     sign-off extracts the wires on its own and has
-                  below 0.8 ns)    read up to 30% more slew than the flow on long nets
+                  below 0.8 ns)    read up to 30% more slew than the flow; on nets
+                                   over 800 um up to three times as much, so the base
+                                   flow gives those repeaters (run 10's record)
 load              10% below the    as in the base flow
                   cells' limits
 hold              +0.05 ns         sign-off read hold within 10 ps of the flow in
                                    run 09 (+0.092 ns against the flow's 0.1 ns), and
                                    only ends below the aim are repaired
-setup             none of its own  the base keeps over 0.6 ns at the slow corner
+setup             none of its own  the ECO only adds and sizes cells off the clock
+                                   tree; its summary gives setup in every mode and
+                                   corner before and after, and sign-off judges it
 ================  ===============  ==================================================
 
-Trial on the base layout
-~~~~~~~~~~~~~~~~~~~~~~~~
+On the base layout of run 13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco`` on a copy of the base layout built from commit a34cc45 took three
-rounds and 22 minutes at four threads, views included
-(``build/eco/summary.txt``):
+``make eco`` on run 13's base layout (commit efa52e9) needed one round. The
+flow's own figures (``build/eco/summary.txt``):
 
 ==============================  ==========  ==========
 figure                          base        ECO
 ==============================  ==========  ==========
-setup WNS, func, slow / fast    0.634 ns    0.624 ns
-                                2.506 ns    2.503 ns
-setup WNS, shift, slow / fast   6.744 ns    6.744 ns
-                                7.785 ns    7.785 ns
+setup WNS, func, slow / fast    0.215 ns    0.663 ns
+                                2.499 ns    2.607 ns
+setup WNS, shift, slow / fast   6.517 ns    6.541 ns
+                                7.695 ns    7.707 ns
 setup TNS, every mode, corner   0           0
-hold WNS, func, fast            0.082 ns    0.073 ns
-hold WNS, shift, fast           0.082 ns    0.074 ns
-worst slew                      0.929 ns    0.728 ns
-pins over 0.8 ns / 1.2 ns       65 / 0      0 / 0
+hold WNS, func, fast            0.106 ns    0.103 ns
+hold WNS, shift, fast           0.106 ns    0.103 ns
+worst slew                      1.025 ns    0.670 ns
+pins over 0.8 ns / 1.2 ns       91 / 0      0 / 0
 ==============================  ==========  ==========
 
-Of 42,764 recorded cells (limit 2,138), 759 changed (1.8%): 357 added, 399
-resized, 3 moved, none removed. Detailed routing, the antenna check and the
-wiring check ended clean, and ``make equiv-eco`` proved the netlist equal to
-the RTL. The ECO layout has not been run through sign-off.
+Of 43,803 recorded cells (limit 2,190), 876 changed (2.0%): 280 added, 596
+resized, none moved or removed. The sign-off figures of both revisions are in
+run 13's record.
