@@ -133,8 +133,8 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        that passed gives the frame. A repeat of frame 10 in that span carries
        the other SEQN and stays unbound. Its layout did not route at this
        floorplan (run 08), so it was left out of run 09. It is back in the
-       RTL and was laid out in run 12, after the rework of the slot-block
-       junction (L1).
+       RTL, laid out after the rework of the slot-block junction (L1) and
+       signed off in run 13.
      - bench runs ``models`` (a) and ``deadline_race`` (b: copy A gives frame
        0x0B with no request, and a repeat of 0x0C between P and B is not
        bound to 0x0D). With binding by B alone ``deadline_race`` fails on an
@@ -200,9 +200,9 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        junction before the design repair; port buffers get bands of their own
        beside the west and DSP pins; the combiner channel is 160 um wide and
        the combiner stays in it (Plan, Slot block junction).
-     - run 12: global route 0 tracks over, detailed routing clean, with the
-       SEQN binding; pin channel and hold-buffer counts before and after in
-       its record
+     - runs 12 and 13: global route 0 tracks over on every layer, detailed
+       routing clean, with the SEQN binding; pin channel and hold-buffer
+       counts before and after in run 10's record
    * - L2
      - The sign-off configuration listed the slot store's registers as retimed
        (``u_slots.*``), with a reason that stated only the symptom. Synthesis
@@ -216,5 +216,4 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        ``macros`` stand in the pending list with a reason that starts with
        'tool:', and ``make equiv`` (the equivalence checker's proof of the
        placed netlist against the RTL) stands in for them.
-     - ``make equiv`` in CI; the rtl check of run 12's sign-off, which fails
-       on those items alone
+     - ``make equiv`` in CI; the rtl check of run 13's sign-off

@@ -698,10 +698,13 @@ sign-off command's static analysis against the 3% limit.
 Hold buffers
 ~~~~~~~~~~~~
 
-About 850 macro input pins need hold delay after the tree (address and data hold
-of 0.85 and 1.05 ns at the slow corner). At one or two delay cells a pin of about
-15 um2, this is 13,000 to 26,000 um2, against the limit of 10% of the
-standard-cell area (about 62,000 um2 at the planned size).
+The limit is 10% of the standard-cell area (about 62,000 um2 at the planned
+size). With the SRAM clock pins balanced with the registers, about 850 macro
+input pins needed hold delay after the tree (address and data hold of 0.85 and
+1.05 ns at the slow corner): at one or two delay cells a pin of about 15 um2,
+13,000 to 26,000 um2, and run 09 had 28,294 um2. With the SRAM clock branch
+these pins need none, and what is left pads register-to-register paths to the
+flow's 0.1 ns margin: 5,674 um2 (0.76%) in run 13.
 
 ECO revision
 ------------
