@@ -686,12 +686,12 @@ TopMetal1; each SRAM has Metal5 straps 2.0 um wide at a 20 um pitch over its
 Metal4 supply pins, joined to TopMetal1.
 
 The straps are sized from the larger of the workload's power and the scan
-shift power. The workload gave 40.3 mW at the typical corner (run 09,
-sign-off power check), 34 mA a rail at 1.2 V. Scan shift was not simulated for power; it clocks at 25 MHz instead of
+shift power. The workload gave 41.4 mW at the typical corner (run 13,
+sign-off power check), 35 mA a rail at 1.2 V. Scan shift was not simulated for power; it clocks at 25 MHz instead of
 118 MHz with no SRAM access, so its clock power is about a fifth of the
 workload's, and even with every flop toggling each shift cycle (6,428 flops,
 about 20 fJ each) its data power is about 1.6 mW, so the workload sets the
-grid. A core-wide current of 34 mA spread over 44 TopMetal1 straps a net
+grid. A core-wide current of 35 mA spread over 44 TopMetal1 straps a net
 (2.66 mm / 60 um) is under 1 mA a strap, and the drop is judged by the
 sign-off command's static analysis against the 3% limit.
 
