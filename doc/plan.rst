@@ -668,8 +668,10 @@ path sits at the notch's inner corner beside the radio pins and talks only to
 ``u_packet``, the control logic sits beside the frame store and the west pins,
 and the combiner in its channel. Logic moved into either area would add wires
 to the corridor, which is the floorplan's one way between south-east and
-north-west, and lengthen the paths it carries. The corridor itself now holds no
-logic; its cells are port and repair buffers.
+north-west, and lengthen the paths it carries. With the combiner in its
+channel, the routed corridor holds 359 cells in run 13 against 1,586 with run 09's
+flow: buffers of the clock tree, the repairs and the ports, and the reset
+synchronizers.
 
 Power grid
 ~~~~~~~~~~
