@@ -8,91 +8,120 @@ checks the CRC again, and it requests frames that are still missing over the
 side link. It is one flat block, `gjovik_srx`, in IHP SG13G2 at 118 MHz
 (8.474 ns at the slow corner), with 13 SRAM macros.
 
-![routed layout, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
+![routed layout of run 13, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
 
 The specification is doc/plan.rst (units, packet formats, tracker rules,
 floorplan, clocks, budgets) and doc/interface.rst (ports, registers, events,
-messages). doc/integration.rst is for the chip team (views, outline, supplies,
-clocks, test). doc/design_review.rst keeps the review findings and their tests,
-doc/models.rst the protocol models, doc/verification.rst the testbench.
+messages). doc/integration.rst is for the chip team (the two revisions, views,
+outline, supplies, clocks, test). doc/design_review.rst keeps the review
+findings and their tests, doc/models.rst the protocol models,
+doc/verification.rst the testbench.
+
+## Revisions
+
+Two revisions are delivered from one RTL. The base revision is built by
+`make layout`; the ECO revision, for the production stepping, is a script on
+the base revision's routed database (`make eco`) that holds 60 ps of hold
+uncertainty instead of 40 and a core-net transition limit of 0.8 ns instead of
+1.2, with the clock tree, macros, pins and power grid unchanged and at most 5%
+of the standard cells changed. Their views are in `build/flow/views` and
+`build/eco/views` (doc/integration.rst).
 
 ## Targets and results
 
-Figures from run 09 (layout of commit 84eac23; later commits change test
-inputs, documents and one comment of the flow settings only; records in runs/): the sign-off command's whole run
-on that layout, the flow's own reports and the project's checks.
+Figures from run 13: `make signoff` from a clean clone of commit 1066288. The
+last change to the design or to the layout stages is commit efa52e9; the
+commits after it to 1066288 change the views' parasitics files, a target for
+the listed miss, the ECO size bound of the sign-off configuration and
+documents. The sign-off command's whole run on each revision, the flow's
+own reports and the project's checks; records in runs/.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 8.474 ns | setup slack +0.404 ns (func, slow), hold +0.092 ns (func, fast), every mode and corner met | sign-off slack |
-| setup / hold uncertainty | 0.25 ns / 40 ps | in both modes' constraints | sign-off sdc |
-| on-chip variation | 5% early and late | on cells and nets | sign-off sdc |
-| core-net transition | 1.2 ns | 0 pins over, worst 1.128 ns (slow corner) | sign-off electrical |
-| static IR drop | 3% a rail | 0.079% on VSS, 0.085% on VDD, fed at the TopMetal1 block pins | sign-off ir |
-| power | none | 40.3 mW at the typical corner, bench workload | sign-off power |
-| hold buffers | under 10% of cell area | 3.78% (28,294 of 748,440 um2) | `make check-layout` |
-| starting utilization | 54% of the L-shaped core | 54.4% at the floorplan, 57.0% routed | flow, `make check-layout` |
-| placed timing before the tree | WNS no worse than -0.42 ns | +0.876 ns | flow |
-| merge cycles, 679-byte payload | at most 347 | 347 | bench, `FIGURE merge_cycles` |
-| cell count | about 31,000 | 31,803 at synthesis (FILTER_TAPS 38) | synthesis count by unit |
-| bench run time | under 40 s | 33.0 s of runs (commit df4a1c5), 41 s with the mutation check and DRC beside it | sign-off bench |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (commit 7611a38; run 09: 27, 16) | sign-off mutants |
-| DRC, LVS | no marker, no difference | DRC clean (main and extra rules), LVS clean | sign-off drc, lvs |
-| scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes, no SRAM access in shift | `make scan-sim` |
-| four-state reset | no unknown control output | passes, stale status rows at power-up cleared | `make reset-xsim` |
-| radio reset reach | only its own synchronizer | 2 flops, both in it | `make check-resets` |
-
+| target | limit | base revision | ECO revision | source |
+|---|---|---|---|---|
+| clock, slow corner (1.08 V, 125 C) | 8.474 ns | setup +0.158 ns (func, slow), hold +0.136 ns (fast), every mode and corner met | setup +0.622 ns (func, slow), hold +0.088 ns at 60 ps (fast), every mode and corner met | sign-off slack |
+| setup / hold uncertainty | 0.25 ns / 40 ps (ECO 60 ps) | in both modes' constraints | in both modes' constraints | sign-off sdc |
+| on-chip variation | 5% early and late | on cells and nets | on cells and nets | sign-off sdc |
+| core-net transition | 1.2 ns (ECO 0.8 ns) | 0 pins over, worst 1.148 ns | 0 pins over 0.8 ns, worst 0.740 ns | sign-off electrical |
+| static IR drop | 3% a rail | 0.136% (1.63 mV), fed at the TopMetal1 block pins | 0.136% (1.63 mV) | sign-off ir |
+| power | none | 41.4 mW at the typical corner, bench workload | 41.4 mW | sign-off power |
+| DRC, LVS | no marker, no difference | DRC clean (main and extra rules, density not checked), LVS clean | DRC clean, LVS clean | sign-off drc, lvs |
+| equivalence | netlist equal to the RTL | equiv passes; rtl open on a fault of the check (Status); `make equiv` proves it | equiv passes; rtl as the base; `make equiv-eco` proves it | sign-off equiv, rtl; `make equiv`, `make equiv-eco` |
+| ECO size | at most 5% of 43,803 cells (2,190) | | 1,112 by sign-off's count (280 added, 596 resized, 236 of them also moved), 876 by the project's; clock tree, macros, pins, grid unchanged | sign-off goals, frozen; `make check-eco` |
+| hold buffers | under 10% of cell area | 0.76% (5,674 of 750,465 um2) | 0.75% | `make check-layout`, `check-layout-eco` |
+| starting utilization | 54% of the L-shaped core | 54.5% at the floorplan, 57.0% routed | 57.1% routed | flow, `make check-layout` |
+| placed timing before the tree | WNS no worse than -0.42 ns | -0.122 ns | | flow |
+| global route, detailed route | | 0 tracks over on every layer, 0 violations | 0 violations | flow (run 13's record) |
+| merge cycles, 679-byte payload | at most 347 | 347 | | bench, `FIGURE merge_cycles` |
+| cell count | about 31,000 | 32,816 at synthesis (FILTER_TAPS 38) | | synthesis count by unit |
+| bench run time | under 40 s | 36.9 s of runs | | sign-off bench |
+| coverage | 90% of lines and branches | 99.37% of lines, 98.67% of branches | | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | | sign-off mutants |
+| scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes, no SRAM access in shift | shift passes | `make scan-sim`, `scan-sim-eco` |
+| four-state reset | no unknown control output | passes | | `make reset-xsim` |
+| radio reset reach | only its own synchronizer | 2 flops, both in it | | `make check-resets` |
 
 ## Status
 
-Run 09's whole sign-off ended **SIGNOFF PASS** (29 checks passed; frozen,
-rebuilt, levels, faults and record had nothing to judge), and
-`signoff/pending` is empty. Its figures are in runs/signoff.csv. The
-project's own checks passed on the same layout, each also seen to fail on its
-bad inputs, and `.ci/run` from a clean clone of commit 078ff25 with an empty
-HOME ended `10 passed, 0 failed` in about 13 minutes of steps.
+Run 13's `make signoff` ended `17 passed, 2 failed`. Every project check
+passed on both layouts, each also seen to fail on its bad inputs. The two
+failed steps are the sign-off runs, which ended **SIGNOFF OPEN**, not
+SIGNOFF PASS, so neither revision is signed off:
 
-The ECO revision (60 ps hold uncertainty, 0.8 ns transition limit) has its own
-configuration, `signoff/gjovik_srx_eco.toml`, which has not yet been run on an
-ECO layout. `make eco-signoff-bad` runs it on the base layout built from
-a34cc45, where electrical fails (worst slew 1.128 ns against 0.8 ns), and with
-the hold uncertainty left at 40 ps, where sdc fails. It was run with the ECO
-constraints of commit bad11e0.
+    SIGNOFF OPEN gjovik_srx (not signed off): 27 passed; open: rtl
+    SIGNOFF OPEN gjovik_srx_eco (not signed off): 28 passed; open: rtl
 
-After run 09, commit 7611a38 added a bench case (a relay copy whose length is
-above the phone copy type's maximum) that catches one more mutant; bench,
-coverage and mutants were run again on it (table above). The layout, whose
-design and flow files are unchanged since 84eac23 but for that comment, was not
-run again.
+What is open in both is the rtl check's comparison of the slot store's
+registers and macro enables, which stands in `signoff/pending` with a reason
+starting `tool:`. The check's own model of the RTL names element i of a
+one-bit unpacked array that is assigned under an asynchronous reset in a
+generate loop as element 7-i, so it pairs each slot bank's `bank_men`,
+`bank_wen`, capture registers and macro enables with another bank's.
+Synthesis keeps all of them under their names, and the equivalence checker's
+proof of the netlists against the RTL (`make equiv`, `make equiv-eco`) stands
+in for that check (doc/design_review.rst, L2). Until run 09 a `[[retimed]]`
+entry covered these registers; synthesis never moved them, so it was taken out.
 
-Open points, none of them a sign-off item:
+Release 1.0: `signoff run --release` on both configurations, in the same
+clone after run 13, ended `SIGNOFF FAIL` on the rtl check alone (28 and 29
+checks passed, with the record check within 2% of runs/signoff.csv), because
+the release bar admits no open item. The release goes on from run 13's routed
+databases of both revisions as tag `v1.0`, and it is **not signed off**.
 
-- Review case C3(b): a good phone copy of a frame that the primary accepted
-  only on a repeat the secondary missed is not bound to the frame, which is
-  then requested and delivered from a relayed copy. The closing rule, with a
-  12-byte relay header, passed the bench and the message model, but its layout
-  did not route at this floorplan (run 08); the plan keeps it as an open point.
-- The upper combiner junction and the mouths of the upper slot pin channels
-  are the floorplan's tightest place: the global router ends at 103 tracks over
-  there, and run 08 shows how little more logic it takes to break detailed
-  routing.
-- The early release of a missing frame (review C6) counts phone copies still
-  waiting for their number as held, so it can drop a frame whose good phone
-  copy is among them; the kept last entry can refuse the newest phone copy.
-- Six mutants survive that no input at the ports can show
+`.ci/run` from a clean clone of commit 3530ec1 with an empty HOME ended
+`12 passed, 0 failed` in 909 s of steps, beside the two sign-off runs.
+
+Open points:
+
+- The rtl check's misreading above (a fault of the sign-off command, pending
+  with `tool:`).
+- Review case C6, residue (b): the entry kept for a relay copy refuses the
+  newest phone copy, which is then lost with its frame's failed relay copy.
+  The case `store_newest` fails on the design and stays as a listed miss
+  (`make listed-misses`, doc/verification.rst); lending the entry would take
+  it from the requested relay copy of the missing frame.
+- The base revision's worst setup path has 0.158 ns at the slow corner and
+  its worst slew is 1.148 ns against 1.2 ns: little margin.
+- The global router's iteration lines still read a few tracks over at the
+  upper junction (2 in run 13) before its final report reads 0; the flow's
+  incremental route after the repair at global route prints an overflow
+  before its rerouting passes and no figure after them; detailed routing is
+  clean.
+- Seven mutants survive that no input at the ports can show
   (doc/verification.rst).
 - The hop selection's PERM5 control and the AFH table order follow the core
   specification as written in the plan, and are not checked against published
   test vectors; the protocol model's points S8 and S9 are kept as the plan has
   them.
+- The timing models leave out path exceptions with `-through` or `-to`, and
+  each corner's parasitics file scales the one nominal extraction as the
+  sign-off corners do (doc/integration.rst).
 
 The outline is frozen: core 2,662.56 x 1,776.60 um with a 931.68 x 710.64 um
 north-east notch (4.068 mm2), die 2,681.76 x 1,791.72 um (4.143 mm2), die
 polygon (0, 0) (2681.76, 0) (2681.76, 1081.08) (1750.08, 1081.08)
 (1750.08, 1791.72) (0, 1791.72) um. RTL changes after the freeze at commit
-da69bb5 answer review findings C1, C4, C5 and C6 of doc/design_review.rst;
-each has a test that failed before it.
+da69bb5 answer review findings C1, C3(b), C4, C5, C6 and L1 of
+doc/design_review.rst; each has a test or a layout run that failed before it.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -104,14 +133,16 @@ runs what CI runs: the sign-off command on the sources (lock, design, bench,
 coverage, mutants), the radio-reset reach check on the synthesized netlist,
 the flow through placement with its checks, the equivalence proof of the
 placed netlist against the RTL, the early sign-off run on the placed design,
-the floorplan check and the four-state reset simulation, each check with its
-bad inputs, and the ECO comparison's bad inputs. `.ci/run` installs what it
-needs and calls it.
+the floorplan check, the ECO comparison's bad inputs, the four-state reset
+simulation and the listed miss, each check with its bad inputs. `.ci/run`
+installs what it needs and calls it.
 
-Other targets: `make layout` (synthesis to GDS, the post-route repair, the hand-off
-views and a picture), `make signoff` (both revisions rebuilt, the whole
-sign-off of each with its own configuration, and the project's own checks on
-both layouts), `make model` (protocol models, outside CI), `make cases` (test
+Other targets: `make layout` (synthesis to GDS, the post-route repair, the
+hand-off views and a picture), `make eco` (the ECO revision from the base
+revision's routed database, with its views), `make signoff` (both revisions
+rebuilt, the whole sign-off of each with its own configuration, and the
+project's own checks on both layouts; `SIGNOFF_FLAGS=--record` records the
+figures), `make model` (protocol models, outside CI), `make cases` (test
 inputs from the reference model).
 
 ## Tools
@@ -120,4 +151,7 @@ The sign-off command `signoff` judges the block; only SIGNOFF PASS is signed
 off. The flow needs a synthesis tool, a place-and-route tool, a simulator and
 an equivalence checker, which `tools/README.rst` names with their versions and
 the steps each runs, and OpenROAD, Verilator, KLayout, Python 3 with NumPy and,
-for `make model`, Rumur. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
+for `make model`, Rumur. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`;
+make and the scripts stop when `PDK_ROOT` is not set. Thread counts are fixed
+for each stage in Makefile.flow, so that a clean checkout rebuilds the layout
+as it was signed off.
