@@ -162,6 +162,7 @@ combiner junction at about 160% of what detailed routing fills, which detailed
 routing cleared in every run but run 08. Run 08 placed the same at 10 and at 3 threads; run 09 ran 3 threads
 up to detailed routing and 6 after it, and its routed database repeated that of
 an earlier run of the same inputs at the same thread counts bit for bit.
-Runs before 01 brought the flow up with a placeholder for the tracker, which
+The records of runs 07 to 09 call the post-route repair stage the ECO stage;
+from run 10 on, ECO names only the ECO revision. Runs before 01 brought the flow up with a placeholder for the tracker, which
 was not yet written; they set the power grid's strap placement, the fences and
 the global-route settings, and are not listed.
