@@ -17,13 +17,14 @@ module srx_slots (
   output logic [63:0] rb_data
 );
 
-  logic        bank_men     [8];
-  logic        bank_wen     [8];
+  // One bit per bank: packed vectors (RTL conventions in the plan).
+  logic [7:0]  bank_men;
+  logic [7:0]  bank_wen;
   logic [8:0]  bank_addr    [8];
   logic [63:0] bank_din     [8];
   logic [63:0] bank_dout    [8];
-  logic        bank_read    [8];    // read taken by the macro last edge
-  logic        capture_clk  [8];
+  logic [7:0]  bank_read;           // read taken by the macro last edge
+  logic [7:0]  capture_clk;
   logic [63:0] bank_capture [8];
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
