@@ -133,8 +133,8 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        that passed gives the frame. A repeat of frame 10 in that span carries
        the other SEQN and stays unbound. Its layout did not route at this
        floorplan (run 08), so it was left out of run 09. It is back in the
-       RTL, laid out after the rework of the slot-block junction (L1) and
-       signed off in run 13.
+       RTL, laid out after the rework of the slot-block junction (L1),
+       through sign-off in run 13 and signed off in run 14.
      - bench runs ``models`` (a) and ``deadline_race`` (b: copy A gives frame
        0x0B with no request, and a repeat of 0x0C between P and B is not
        bound to 0x0D). With binding by B alone ``deadline_race`` fails on an
@@ -212,8 +212,12 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        is set by bank 7's hit), so it compares each bank's enable, capture
        and macro-enable logic with another bank's.
      - minor
-     - The retimed entry is gone. The rtl check's items ``registers`` and
-       ``macros`` stand in the pending list with a reason that starts with
-       'tool:', and ``make equiv`` (the equivalence checker's proof of the
-       placed netlist against the RTL) stands in for them.
-     - ``make equiv`` in CI; the rtl check of run 13's sign-off
+     - The retimed entry is gone. The slot store declares its one-bit
+       per-bank signals (``bank_men``, ``bank_wen``, ``bank_read``,
+       ``capture_clk``) as packed vectors, which the check reads with their
+       own indices, and the plan's RTL conventions make that the rule. The
+       netlist did not change, and the rtl items left the pending list.
+     - the rtl check of run 14's sign-off (7 of 7 items, both revisions;
+       before, in run 13, 528 registers and 24 macro inputs differed);
+       ``make equiv-netlist`` against release 1.0's netlist; ``make equiv``
+       in CI

@@ -52,7 +52,7 @@ RTL conventions
   (``logic [7:0] bank_men``), never a one-bit unpacked array
   (``logic bank_men [8]``). The sign-off command's RTL model stores element i
   of such an array as bit 7-i, so its registers would be compared with
-  another element's (design review, finding L2; the tool notes say how the
+  another element's (design review, finding L2; Tools, Notes, says how the
   front end reads them). Multi-bit unpacked arrays, such as ``bank_addr`` and
   ``bank_din``, are read with their indices and stay as they are.
 

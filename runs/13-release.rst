@@ -147,5 +147,5 @@ run, ended on the rtl check alone, which the release bar does not excuse:
    SIGNOFF FAIL gjovik_srx_eco (not signed off): 29 passed; failed: rtl; not applicable:
      lock, rebuilt, levels, faults
 
-Release 1.0 goes on from these routed databases, tagged ``v1.0``, and is not
+Release 1.0, commit 16d5102, goes on from these routed databases and is not
 signed off.
