@@ -19,29 +19,27 @@ Same function and same netlist
 ------------------------------
 
 The equivalence checker proves the changed RTL equal to release 1.0's
-synthesized netlist (from run 13's clone of 1066288):
+synthesized netlist (from run 13's clone of 1066288), with scan held off and
+the 13 SRAMs compared at their pins:
 
 .. code-block:: text
 
    make equiv-netlist NETLIST=<release 1.0>/build/flow/synth/gjovik_srx.v
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-     replace, with registers free (not paired one to one), assuming inputs held at
-     constants: scan_en=0; ... boxes, compared at their pins alone: 13
 
-It took 19 s. The same target failed on a copy of that netlist in which slot
-banks 0 and 1 take each other's write enable, so make stopped:
+The proof took 19 s and ended with exit 0 and no difference. The same target
+failed on a copy of that netlist in which slot banks 0 and 1 take each other's
+write enable:
 
 .. code-block:: text
 
    sed -f tests/cases/equiv_bad/bank_wen_swapped.sed <release 1.0 netlist> > swapped.v
    make equiv-netlist NETLIST=swapped.v EQUIV_NETLIST_DIR=build/equiv_netlist_bad
-   Verdict: INCONCLUSIVE (exit 2): no-reset the designs differ from some power-up,
-     but no difference was found after a reset (core_rst_n=0, rf_rst_n=0); ...
    make: *** [Makefile.flow:270: equiv-netlist] Error 2
 
-The checker found the difference only from a free power-up state and took
-12 minutes, so this bad input shows that the target fails, not that it names
-the cause.
+After 12 minutes the checker named the two macros' write-enable pins as the
+points that differ, found that difference only from a free power-up state and
+not after a reset, and ended undecided (exit 2), so make stopped. The verdict
+lines of both runs are in the tools' log excerpts (Tools, Files).
 
 Synthesis of the new RTL gave a netlist byte for byte equal to release 1.0's
 (SHA-256 9e92c077...591c2e for both), so instances, masters, names and
@@ -138,6 +136,9 @@ Not run or not judged
   rebuilt, levels and faults have nothing to judge in these configurations;
   record only wrote its figures.
 - DRC ran without the density rules, as in every run.
+- The equivalence job names no reset, so a netlist that differs, such as the
+  bad copy above, ends undecided with the differing points named, not with a
+  trace after reset.
 - The rtl check proved 6,604 of 6,656 registers; the next states of 52 filter
   product registers (53 in the ECO run) rest on 20,000 random cycles. The
   equivalence checker's proof of each placed netlist (``make equiv``,
