@@ -27,7 +27,7 @@ command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
        one-bit unpacked arrays as element 7-i, so it compared each bank's
        registers with another bank's; those items stood in the pending list
        with a 'tool:' reason (design review, finding L2).
-     - run 13 (runs/13-release.rst), clean clone of 1066288, layout of
+     - run 13 (its record in runs/), clean clone of 1066288, layout of
        efa52e9
    * - 1.1
      - f304701
@@ -39,6 +39,6 @@ command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
        the equivalence checker proves the new RTL equal to release 1.0's
        synthesized netlist, and synthesis gives a netlist byte for byte
        equal to release 1.0's, so both revisions' layouts are release 1.0's.
-     - run 14 (runs/14-release-1.1.rst), clean clone of f304701:
+     - run 14 (its record in runs/), clean clone of f304701:
        ``make signoff`` 19 passed, 0 failed, and ``signoff run --release``
        ``SIGNOFF PASS`` on both revisions

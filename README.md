@@ -83,7 +83,7 @@ store's one-bit unpacked arrays with element i as element 7-i and failed
 528 registers and 24 macro inputs. Release 1.1 declares those signals as
 packed vectors, with no change of function: the equivalence checker proves
 the new RTL equal to release 1.0's netlist, and synthesis gives the same
-netlist byte for byte (runs/14-release-1.1.rst).
+netlist byte for byte (run 14's record in runs/).
 
 `.ci/run` from a clean clone of commit f304701 with an empty HOME ended
 `12 passed, 0 failed` in 938 s of steps (15 min 44 s in all), with nothing
