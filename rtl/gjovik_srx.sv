@@ -97,6 +97,7 @@ module gjovik_srx #(
   srx_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -134,6 +135,7 @@ module gjovik_srx #(
     .clk            (core_clk),
     .kernel_clk     (hop_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .lc_slot_start  (lc_slot_start),
     .lc_slot_kind   (lc_slot_kind),
     .lc_slot_clk    (lc_slot_clk),
@@ -184,6 +186,7 @@ module gjovik_srx #(
   ) u_filter (
     .clk       (rx_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .smp_valid (smp_valid),
     .smp_i     (smp_i),
     .smp_q     (smp_q),
@@ -206,6 +209,7 @@ module gjovik_srx #(
   srx_demod u_demod (
     .clk        (rx_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .flt_valid  (flt_valid),
     .flt_i      (flt_i),
     .flt_q      (flt_q),
@@ -231,6 +235,7 @@ module gjovik_srx #(
     .clk          (rx_clk),
     .reg_clk      (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .slot_start   (slot_start),
     .slot_kind    (slot_kind),
     .slot_clk     (slot_clk),
@@ -289,6 +294,7 @@ module gjovik_srx #(
   srx_packet u_packet (
     .clk            (rx_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .sync_found     (sync_found),
     .rx_kind        (rx_kind),
     .rx_slot_clk    (rx_slot_clk),
@@ -378,6 +384,7 @@ module gjovik_srx #(
   srx_combiner u_combiner (
     .clk           (comb_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .phone_uap     (phone_uap),
     .mc_valid      (mc_valid),
     .mc_ready      (mc_ready),

@@ -2,6 +2,7 @@
 module srx_cordic (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       start,
   input  logic [9:0] in_i,
   input  logic [9:0] in_q,

@@ -2,6 +2,7 @@
 module srx_demod (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flt_valid,
   input  logic [9:0]  flt_i,
   input  logic [9:0]  flt_q,
@@ -23,6 +24,7 @@ module srx_demod (
   srx_cordic u_cordic (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .start (flt_valid),
     .in_i  (flt_i),
     .in_q  (flt_q),

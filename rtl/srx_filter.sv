@@ -4,6 +4,7 @@ module srx_filter #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       smp_valid,
   input  logic [7:0] smp_i,
   input  logic [7:0] smp_q,

@@ -3,6 +3,7 @@ module srx_hop (
   input  logic        clk,
   input  logic        kernel_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lc_slot_start,
   input  logic        lc_slot_kind,
   input  logic [27:0] lc_slot_clk,
@@ -100,6 +101,7 @@ module srx_hop (
   srx_hop_kernel u_kernel (
     .clk      (kernel_clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (slot_start),
     .slot_clk (slot_clk[27:1]),
     .address  (link_address),

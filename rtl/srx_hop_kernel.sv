@@ -2,6 +2,7 @@
 module srx_hop_kernel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [27:1] slot_clk,
   input  logic [27:0] address,       // {UAP[3:0], LAP}

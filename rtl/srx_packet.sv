@@ -2,6 +2,7 @@
 module srx_packet (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sync_found,
   input  logic        rx_kind,
   input  logic [27:0] rx_slot_clk,

@@ -2,6 +2,7 @@
 module srx_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,

@@ -3,6 +3,7 @@ module srx_sync (
   input  logic        clk,
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        slot_start,
   input  logic        slot_kind,
   input  logic [27:0] slot_clk,

@@ -127,6 +127,7 @@ module srx_tracker (
   srx_trk_regs u_regs (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .bus_wr             (bus_wr),
     .bus_rd             (bus_rd),
     .bus_addr           (bus_addr),
@@ -191,6 +192,7 @@ module srx_tracker (
   srx_trk_entries u_entries (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .now               (now),
     .cfg_deadline      (cfg_deadline),
     .deadline_hold     (deadline_hold),
@@ -257,6 +259,7 @@ module srx_tracker (
   srx_trk_link u_link (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .table_clearing   (table_clearing),
     .lc_msg_in_data   (lc_msg_in_data),
     .lc_msg_in_valid  (lc_msg_in_valid),
@@ -286,6 +289,7 @@ module srx_tracker (
   srx_trk_merge_port u_merge_port (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .issue            (merge_issue),
     .issue_frame      (merge_frame),
     .issue_phone      (merge_phone),
@@ -334,6 +338,7 @@ module srx_tracker (
   srx_trk_table u_table (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .ctrl_merge_en      (ctrl_merge_en),
     .frame_base_written (frame_base_written),
     .cfg_frame_base     (cfg_frame_base),
@@ -423,6 +428,7 @@ module srx_tracker (
   srx_trk_head u_head (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .tick             (tick),
     .ctrl_request_en  (ctrl_request_en),
     .cfg_retry        (cfg_retry),
@@ -458,6 +464,7 @@ module srx_tracker (
   srx_trk_frame_arb u_frame_arb (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .cw_en      (cw_en),
     .cw_buf     (cw_buf),
     .cw_addr    (cw_addr),
@@ -524,6 +531,7 @@ module srx_tracker (
   srx_trk_dsp u_dsp (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (dsp_start),
     .start_frame  (dsp_frame),
     .start_length (dsp_length),
@@ -584,6 +592,7 @@ module srx_tracker (
   ) u_events (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .raise           (raise),
     .raise_code      (raise_code),
     .raise_info      (raise_info),

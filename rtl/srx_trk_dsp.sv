@@ -2,6 +2,7 @@
 module srx_trk_dsp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [7:0]  start_frame,

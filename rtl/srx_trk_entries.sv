@@ -2,6 +2,7 @@
 module srx_trk_entries (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [15:0]     now,
   input  logic [15:0]     cfg_deadline,
@@ -201,7 +202,20 @@ module srx_trk_entries (
 
   // A merged frame is delivered with the relay header's L, which the merge writes into the phone
   // copy's descriptor.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic descriptor_write;
+  logic descriptor_clk;
+
+  assign descriptor_write = (pv_valid & claimed & header_ok & pv_kept) | merge_issue;
+
+  // Descriptor clock gate
+  srx_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_write),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_tag <= '0;
       entry_seqn <= '0;

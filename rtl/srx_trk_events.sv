@@ -4,6 +4,7 @@ module srx_trk_events #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic [SOURCES-1:0]       raise,
   input  logic [SOURCES-1:0][3:0]  raise_code,

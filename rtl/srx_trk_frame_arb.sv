@@ -2,6 +2,7 @@
 module srx_trk_frame_arb (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 cw_en,
   input  logic [2:0]           cw_buf,

@@ -2,6 +2,7 @@
 module srx_trk_head (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tick,
   input  logic        ctrl_request_en,

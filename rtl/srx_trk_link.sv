@@ -2,6 +2,7 @@
 module srx_trk_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        table_clearing,
 
   input  logic [31:0] lc_msg_in_data,

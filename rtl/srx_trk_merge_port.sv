@@ -2,6 +2,7 @@
 module srx_trk_merge_port (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       issue,
   input  logic [7:0] issue_frame,

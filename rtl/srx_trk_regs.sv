@@ -2,6 +2,7 @@
 module srx_trk_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bus_wr,
   input  logic        bus_rd,

@@ -2,6 +2,7 @@
 module srx_trk_table (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             ctrl_merge_en,
   input  logic             frame_base_written,
