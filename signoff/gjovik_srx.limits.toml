@@ -79,3 +79,9 @@ max = 347
 [[goal]]                         # fixed at RTL freeze: 54% starting utilization of the L-shaped core, bounding box 2,681.76 x 1,791.72 um
 figure = "die_area_um2"
 max = 4805000
+
+# POWER
+
+[[goal]]                         # the workload at the typical corner; release 1.1 drew 41.4 mW, 93% of it in register clock pins and the clock tree
+figure = "power_mw"
+max = 25.0
