@@ -23,7 +23,8 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 -include Makefile.scan
 -include Makefile.eco
 
-.PHONY: all ci cases model function signoff eco-signoff-bad early reset-xsim reset-xsim-bad listed-misses clean
+.PHONY: all ci cases model function signoff eco-signoff-bad early reset-xsim reset-xsim-bad listed-misses \
+  power-report power-report-bad clean
 
 all: ci
 
@@ -79,6 +80,18 @@ signoff: layout
 # constraints with the base revision's hold uncertainty.
 eco-signoff-bad:
 	$(PYTHON) tests/cases/eco_signoff_bad/run_cases.py --out $(BUILD)/signoff/eco_bad --flow $(FLOW) --jobs $(JOBS)
+
+# POWER BY UNIT AND GROUP
+# POWER_RUNS names the power folders of sign-off runs.
+POWER_RUNS   ?= $(BUILD)/signoff/base/power $(BUILD)/signoff/eco/power
+
+power-report:
+	$(PYTHON) scripts/power_by_unit.py $(POWER_RUNS)
+
+power-report-bad:
+	@for case in tests/cases/power_bad/*/; do \
+	  if $(PYTHON) scripts/power_by_unit.py $$case > /dev/null; then echo "passed on bad input $$case"; exit 1; fi; \
+	done
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/$(TOP).def --out $(BUILD)/signoff/early -j $(JOBS)

@@ -85,6 +85,8 @@ step eco-scan-shift make scan-sim-eco
 
 finish_signoff signoff-base "${base_pid}" "${out}/base"
 finish_signoff signoff-eco "${eco_pid}" "${out}/eco"
+step power-by-unit make power-report POWER_RUNS="${out}/base/power ${out}/eco/power"
+step power-by-unit-bad make power-report-bad
 
 echo
 echo "=== VERDICTS"
