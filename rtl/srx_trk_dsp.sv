@@ -48,7 +48,20 @@ module srx_trk_dsp (
 
   // The end of a frame is reported one cycle after the DSP takes its last
   // word, which keeps dsp_ready off the counters and the entries.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic done_update;
+  logic done_clk;
+
+  assign done_update = (dsp_valid & dsp_last) | done | (done_frame != frame) | (done_lost != lost);
+
+  // Frame end clock gate
+  srx_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_update),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       done_frame <= '0;
@@ -82,48 +95,105 @@ module srx_trk_dsp (
   assign load_body = advance & ~header_pending & (out_index != words) & (fifo_used != 3'd0);
   assign body_last = out_index == words - 9'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_data <= '0;
-    end else if (rd_valid) begin
-      fifo_data[fifo_write] <= rd_data;
+  logic [3:0] fifo_load;
+  logic [3:0] fifo_clk;
+
+  for (genvar j = 0; j < 4; j++) begin : g_fifo
+    assign fifo_load[j] = rd_valid & (fifo_write == 2'(j));
+
+    // Buffer word clock gate
+    srx_clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (fifo_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk[j])
+    );
+
+    always_ff @(posedge fifo_clk[j] or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_data[j] <= '0;
+      end else if (rd_valid & (fifo_write == 2'(j))) begin
+        fifo_data[j] <= rd_data;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stream registers move only between a start and the last word taken
+  // from the buffer.
+  logic stream_busy;
+  logic stream_clk;
+
+  assign stream_busy = start | active | header_pending | rd_valid | (fifo_used != 3'd0);
+
+  // Stream clock gate
+  srx_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_busy),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_used <= '0;
-      credits <= 3'd4;
     end else begin
       fifo_write <= fifo_write + {1'b0, rd_valid};
       fifo_read <= fifo_read + {1'b0, load_body};
       fifo_used <= fifo_used + {2'd0, rd_valid} - {2'd0, load_body};
+    end
+  end
+
+  // The credits reset to four and stay on the free clock: a reset that is
+  // low from the start has no falling edge in simulation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 3'd4;
+    end else begin
       credits <= credits - {2'd0, rd_grant} + {2'd0, load_body};
     end
   end
 
   // FRAME CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_load;
+  logic frame_clk;
+
+  assign frame_load = start & ~active;
+
+  // Frame start clock gate
+  srx_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
-      header_pending <= 1'b0;
       frame <= '0;
       length <= '0;
       lost <= 1'b0;
       words <= '0;
       start_buf_q <= '0;
-      issue_index <= '0;
-      out_index <= '0;
     end else if (start & ~active) begin
-      active <= 1'b1;
-      header_pending <= 1'b1;
       frame <= start_frame;
       length <= start_lost ? 10'd0 : start_length;
       lost <= start_lost;
       words <= start_lost ? 9'd0 : 9'((11'(start_length) + 11'd3) >> 2);
       start_buf_q <= start_buf;
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      header_pending <= 1'b0;
+      issue_index <= '0;
+      out_index <= '0;
+    end else if (start & ~active) begin
+      active <= 1'b1;
+      header_pending <= 1'b1;
       issue_index <= '0;
       out_index <= '0;
     end else begin
@@ -159,7 +229,22 @@ module srx_trk_dsp (
   assign body_word = body_last ? (fifo_data[fifo_read] & last_mask) : fifo_data[fifo_read];
 
   // PORT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every change of the port waits for advance, so a word the DSP holds off
+  // stops the port clock.
+  logic port_load;
+  logic port_clk;
+
+  assign port_load = advance & (dsp_valid | header_pending | (fifo_used != 3'd0));
+
+  // DSP port clock gate
+  srx_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       dsp_valid <= 1'b0;
       dsp_data <= '0;

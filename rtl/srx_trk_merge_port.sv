@@ -35,7 +35,20 @@ module srx_trk_merge_port (
   assign free = ~mc_valid & ~running;
   assign merging = mc_valid | running;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic command_update;
+  logic command_clk;
+
+  assign command_update = (issue & ~running) | mc_valid;
+
+  // Command clock gate
+  srx_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_update),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       mc_valid <= 1'b0;
       mc_frame <= '0;

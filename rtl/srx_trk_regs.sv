@@ -57,7 +57,23 @@ module srx_trk_regs (
   // cleared with it.
   assign frame_base_written = bus_wr & (bus_addr == ADDR_FRAME_BASE) & frame_base_allowed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_write;
+  logic settings_clk;
+
+  // The settings reset to values other than zero. A reset that is low from
+  // the start has no falling edge in simulation, so their clock also runs
+  // while the reset is held.
+  assign settings_write = bus_wr | ~rst_n;
+
+  // Settings clock gate
+  srx_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_write),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_retry        <= 4'd3;
       cfg_req_interval <= 16'd144;
@@ -72,7 +88,7 @@ module srx_trk_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_frame_base <= 8'd0;
     end else if (frame_base_written) begin
@@ -80,7 +96,17 @@ module srx_trk_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic relay_ack_clk;
+
+  // Relay acknowledge clock gate
+  srx_clock_gate u_relay_ack_gate (
+    .clk         (clk),
+    .enable      (relay_ack_load),
+    .test_enable (scan_en),
+    .gated_clk   (relay_ack_clk)
+  );
+
+  always_ff @(posedge relay_ack_clk or negedge rst_n) begin
     if (!rst_n) begin
       relay_ack <= '0;
     end else if (relay_ack_load) begin
@@ -98,43 +124,59 @@ module srx_trk_regs (
   logic [15:0] events_dropped;
   logic [15:0] msg_errors;
 
+  logic [7:0]  counter_step;
+  logic [7:0]  counter_clk;
+
+  assign counter_step = {count_msg_error, |count_dropped, count_request, count_lost,
+                         count_merge_fail, count_merge_pass, count_pkt_fail, count_pkt_ok};
+
+  // Counter clock gates
+  for (genvar c = 0; c < 8; c++) begin : g_counter_gate
+    srx_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (counter_step[c]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk[c])
+    );
+  end
+
   srx_trk_counter u_pkt_ok (
-    .clk   (clk),
+    .clk   (counter_clk[0]),
     .rst_n (rst_n),
     .step  (count_pkt_ok),
     .count (pkt_ok)
   );
 
   srx_trk_counter u_pkt_fail (
-    .clk   (clk),
+    .clk   (counter_clk[1]),
     .rst_n (rst_n),
     .step  (count_pkt_fail),
     .count (pkt_fail)
   );
 
   srx_trk_counter u_merge_pass (
-    .clk   (clk),
+    .clk   (counter_clk[2]),
     .rst_n (rst_n),
     .step  (count_merge_pass),
     .count (merge_pass)
   );
 
   srx_trk_counter u_merge_fail (
-    .clk   (clk),
+    .clk   (counter_clk[3]),
     .rst_n (rst_n),
     .step  (count_merge_fail),
     .count (merge_fail)
   );
 
   srx_trk_counter u_frames_lost (
-    .clk   (clk),
+    .clk   (counter_clk[4]),
     .rst_n (rst_n),
     .step  (count_lost),
     .count (frames_lost)
   );
 
   srx_trk_counter u_requests (
-    .clk   (clk),
+    .clk   (counter_clk[5]),
     .rst_n (rst_n),
     .step  (count_request),
     .count (requests)
@@ -143,14 +185,14 @@ module srx_trk_regs (
   srx_trk_counter #(
     .STEP_WIDTH (3)
   ) u_events_dropped (
-    .clk   (clk),
+    .clk   (counter_clk[6]),
     .rst_n (rst_n),
     .step  (count_dropped),
     .count (events_dropped)
   );
 
   srx_trk_counter u_msg_errors (
-    .clk   (clk),
+    .clk   (counter_clk[7]),
     .rst_n (rst_n),
     .step  (count_msg_error),
     .count (msg_errors)
@@ -179,7 +221,20 @@ module srx_trk_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_update;
+  logic read_clk;
+
+  assign read_update = bus_rd | (|bus_rdata);
+
+  // Read data clock gate
+  srx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_update),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rdata <= '0;
     end else begin
