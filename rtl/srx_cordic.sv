@@ -53,6 +53,27 @@ module srx_cordic (
   assign x_shifted = WIDTH'($signed(x) >>> iteration);
   assign y_shifted = WIDTH'($signed(y) >>> iteration);
 
+  logic finish;
+  logic phase_clk;
+
+  assign finish = busy & (iteration == 4'(ITERATIONS));
+
+  // Phase clock gate
+  srx_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (finish) begin
+      phase <= z[ANGLE_BITS-1:FRACTION] + 10'(z[FRACTION-1]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy      <= 1'b0;
@@ -61,7 +82,6 @@ module srx_cordic (
       y         <= '0;
       z         <= '0;
       done      <= 1'b0;
-      phase     <= '0;
     end else begin
       done <= 1'b0;
       if (!busy) begin
@@ -75,7 +95,6 @@ module srx_cordic (
       end else if (iteration == 4'(ITERATIONS)) begin
         busy  <= 1'b0;
         done  <= 1'b1;
-        phase <= z[ANGLE_BITS-1:FRACTION] + 10'(z[FRACTION-1]);
       end else begin
         iteration <= iteration + 4'd1;
         if (!y[WIDTH-1]) begin

@@ -37,13 +37,29 @@ module srx_demod (
   logic [9:0]      delta;           // d = p[n] - p[n-8], wraps at one turn
   logic            delta_valid;
 
+  logic history_clk;
+
+  // History clock gate
+  srx_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (phase_done),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history     <= '0;
-      delta       <= '0;
       delta_valid <= 1'b0;
     end else begin
       delta_valid <= phase_done;
+    end
+  end
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history     <= '0;
+      delta       <= '0;
+    end else begin
       if (phase_done) begin
         history <= {history[6:0], phase};
         delta   <= phase - history[7];
@@ -86,7 +102,25 @@ module srx_demod (
     end
   end
 
+  logic magnitude_clk;
+
+  // Magnitude clock gate
+  srx_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (delta_valid),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abs_valid  <= 1'b0;
+    end else begin
+      abs_valid <= delta_valid;
+    end
+  end
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       abs_d      <= '0;
       abs_e      <= '0;
@@ -95,9 +129,7 @@ module srx_demod (
       d_positive <= 1'b0;
       e_negative <= 1'b0;
       gfsk_soft  <= '0;
-      abs_valid  <= 1'b0;
     end else begin
-      abs_valid <= delta_valid;
       if (delta_valid) begin
         abs_d      <= abs_d_next;
         abs_e      <= abs_e_next;
@@ -161,6 +193,18 @@ module srx_demod (
   // which keeps sync_phase until its next sync_found.
   logic [2:0] sample_count;
   logic       running;
+  logic       symbol_write;
+  logic       symbol_clk;
+
+  assign symbol_write = abs_valid & running & (sample_count == sync_phase);
+
+  // Symbol clock gate
+  srx_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_write),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,9 +213,6 @@ module srx_demod (
       dm_valid     <= 1'b0;
       dm_hard      <= 1'b0;
       sym_valid    <= 1'b0;
-      sym_gfsk     <= '0;
-      sym_dqpsk    <= '0;
-      sym_8dpsk    <= '0;
     end else begin
       if (sync_found) begin
         running <= 1'b1;
@@ -184,6 +225,17 @@ module srx_demod (
       if (abs_valid) begin
         sample_count <= sample_count + 3'd1;
         dm_hard      <= d_positive;
+      end
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_gfsk     <= '0;
+      sym_dqpsk    <= '0;
+      sym_8dpsk    <= '0;
+    end else begin
+      if (abs_valid) begin
         if (running && sample_count == sync_phase) begin
           sym_gfsk  <= gfsk_soft;
           sym_dqpsk <= {soft_bit(dqpsk_bit1, dqpsk_dist1, 4), soft_bit(dqpsk_bit0, dqpsk_dist0, 4)};

@@ -61,7 +61,22 @@ module srx_sync (
   assign accept = slot_start & ctrl_rx_en & ~(receiving | found_now);
   assign missed = slot_start & (receiving | found_now);
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
+  logic setting_write;
+  logic setting_clk;
+
+  // The gate is also open in reset, so that the reset values load in a
+  // simulation whose reset input never falls.
+  assign setting_write = bus_wr | ~rst_n;
+
+  // Setting clock gate
+  srx_clock_gate u_setting_gate (
+    .clk         (reg_clk),
+    .enable      (setting_write),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_phone   <= '0;
       sync_relay   <= '0;
@@ -82,13 +97,32 @@ module srx_sync (
     end
   end
 
+  logic counter_event;
+  logic counter_clk;
+
+  assign counter_event = (smp_valid & smp_gap) | slot_start;
+
+  // Counter clock gate
+  srx_clock_gate u_counter_gate (
+    .clk         (reg_clk),
+    .enable      (counter_event),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_gaps <= '0;
-      slot_missed <= '0;
       irq_gap     <= 1'b0;
     end else begin
       irq_gap <= smp_valid & smp_gap;
+    end
+  end
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_gaps <= '0;
+      slot_missed <= '0;
+    end else begin
       if (smp_valid && smp_gap && sample_gaps != 16'hFFFF) begin
         sample_gaps <= sample_gaps + 16'd1;
       end
@@ -98,7 +132,20 @@ module srx_sync (
     end
   end
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
+  logic read_change;
+  logic read_clk;
+
+  assign read_change = bus_rd | (|bus_rdata);
+
+  // Read data clock gate
+  srx_clock_gate u_read_gate (
+    .clk         (reg_clk),
+    .enable      (read_change),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rdata <= '0;
     end else if (bus_rd) begin
@@ -125,8 +172,17 @@ module srx_sync (
   logic [11:0] window_symbols;
   logic        start_pending;
   logic        search_start;
+  logic        slot_setting_clk;
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
+  // Slot setting clock gate
+  srx_clock_gate u_slot_setting_gate (
+    .clk         (reg_clk),
+    .enable      (slot_start),
+    .test_enable (scan_en),
+    .gated_clk   (slot_setting_clk)
+  );
+
+  always_ff @(posedge slot_setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_kind        <= 1'b0;
       rx_slot_clk    <= '0;
@@ -182,12 +238,28 @@ module srx_sync (
   logic [TAPS-1:0] hard_bits;
   logic            window_valid;
 
+  logic window_clk;
+
+  // Window clock gate
+  srx_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (dm_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hard_bits    <= '0;
       window_valid <= 1'b0;
     end else begin
       window_valid <= dm_valid;
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hard_bits    <= '0;
+    end else begin
       if (dm_valid) begin
         hard_bits <= {hard_bits[TAPS-2:0], dm_hard};
       end
@@ -225,23 +297,57 @@ module srx_sync (
 
   assign distance = 7'(half_count[0]) + 7'(half_count[1]);
 
+  logic group_clk;
+  logic half_write;
+  logic half_clk;
+
+  assign half_write = group_valid | half_valid;
+
+  // Group count clock gate
+  srx_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  // Half count clock gate
+  srx_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (half_write),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_count <= '0;
       group_valid <= 1'b0;
-      half_count  <= '0;
       half_valid  <= 1'b0;
-      match       <= 1'b0;
       match_valid <= 1'b0;
     end else begin
       group_valid <= window_valid;
       half_valid  <= group_valid;
       match_valid <= half_valid;
+    end
+  end
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_count <= '0;
+    end else begin
       if (window_valid) begin
         for (int group = 0; group < 8; group++) begin
           group_count[group] <= ones(difference[8 * group +: 8]);
         end
       end
+    end
+  end
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_count  <= '0;
+      match       <= 1'b0;
+    end else begin
       if (group_valid) begin
         half_count[0] <= 6'(group_count[0]) + 6'(group_count[1]) + 6'(group_count[2]) + 6'(group_count[3]);
         half_count[1] <= 6'(group_count[4]) + 6'(group_count[5]) + 6'(group_count[6]) + 6'(group_count[7]);
@@ -268,7 +374,20 @@ module srx_sync (
   assign next_last   = match ? next_offset : last_offset;
   assign found_now   = searching & looking & match_valid & ~search_start & (next_offset == 3'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic search_change;
+  logic search_clk;
+
+  assign search_change = match_valid | search_start | rx_done | sync_found | no_sync;
+
+  // Search clock gate
+  srx_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_change),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       searching   <= 1'b0;
       looking     <= 1'b0;
