@@ -31,13 +31,29 @@ module srx_hop (
   localparam logic [7:0] ADDR_HOP_LAST   = 8'h15;
 
   // SLOT STROBE PORT
+  logic strobe_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_start <= 1'b0;
+    end else begin
+      slot_start <= lc_slot_start;
+    end
+  end
+
+  // Slot strobe clock gate
+  srx_clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (lc_slot_start),
+    .test_enable (scan_en),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_kind <= 1'b0;
       slot_clk <= '0;
     end else begin
-      slot_start <= lc_slot_start;
       if (lc_slot_start) begin
         slot_kind <= lc_slot_kind;
         slot_clk <= lc_slot_clk;
@@ -50,8 +66,22 @@ module srx_hop (
   logic [31:0] relay_addr;
   logic [78:0] afh_map;
   logic [31:0] read_value;
+  logic        slice_write;
+  logic        slice_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also runs in reset, so that the simulator sets afh_map to its reset value when the reset
+  // is already low at time zero.
+  assign slice_write = bus_wr || !rst_n;
+
+  // Register slice clock gate
+  srx_clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (slice_write),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       phone_addr <= '0;
       relay_addr <= '0;
@@ -80,7 +110,20 @@ module srx_hop (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_write;
+  logic read_clk;
+
+  assign read_write = bus_rd || (bus_rdata != '0);
+
+  // Read data clock gate
+  srx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_write),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rdata <= '0;
     end else begin
@@ -117,10 +160,22 @@ module srx_hop (
   logic busy;
   logic answer;
 
+  logic result_write;
+  logic result_clk;
+
   assign answer = busy && kernel_done && !slot_start;
   assign hop_clk_en = slot_start || busy;
+  assign result_write = slot_start || busy || lc_hop_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Kernel result clock gate
+  srx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_write),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       lc_hop_valid <= 1'b0;

@@ -289,8 +289,88 @@ module srx_packet (
     end
   end
 
+  // CLOCK GATES
+  logic header_write;
+  logic header_clk;
+  logic symbol_write;
+  logic symbol_clk;
+  logic entry_write;
+  logic entry_clk;
+  logic payload_write;
+  logic payload_clk;
+  logic relay_write;
+  logic relay_clk;
+  logic slot_write;
+  logic slot_clk;
+  logic buffer_write;
+  logic buffer_clk;
+
+  assign header_write  = start || (sym_valid && ((state == HEADER) || (state == GAP)));
+  assign symbol_write  = start || header_decide || ((state == PAYLOAD) && sym_valid) || bit_step;
+  assign entry_write   = start || (state == CHECK) || ent_claim || (field_end && (field == RELAY_HEADER));
+  assign payload_write = start || (state == CHECK) || bit_step;
+  assign relay_write   = start || (bit_step && (field == RELAY_HEADER));
+  assign slot_write    = start || slot_shift || sw_en;
+  assign buffer_write  = start || buffer_shift || buffer_full || fw_valid;
+
+  // Header clock gate
+  srx_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_write),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  // Symbol clock gate
+  srx_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_write),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  // Entry clock gate
+  srx_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_write),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  // Payload clock gate
+  srx_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (payload_write),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  // Relay header clock gate
+  srx_clock_gate u_relay_gate (
+    .clk         (clk),
+    .enable      (relay_write),
+    .test_enable (scan_en),
+    .gated_clk   (relay_clk)
+  );
+
+  // Slot word clock gate
+  srx_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_write),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  // Buffer word clock gate
+  srx_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_write),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
   // SYMBOL COUNT AND HEADER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= '0;
       copy_count   <= '0;
@@ -326,7 +406,7 @@ module srx_packet (
   end
 
   // WHITENING
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       whitening <= '0;
     end else if (start) begin
@@ -339,14 +419,19 @@ module srx_packet (
   // ENTRY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ent_claim  <= 1'b0;
+      ent_claim <= 1'b0;
+    end else begin
+      ent_claim <= (state == CHECK) && header_pass && ent_free_valid;
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       kept       <= 1'b0;
       entry      <= '0;
       modulation <= MOD_GFSK;
       maximum    <= '0;
     end else begin
-      ent_claim <= (state == CHECK) && header_pass && ent_free_valid;
-
       if (start || relay_fail) begin
         kept <= 1'b0;
       end else if ((state == CHECK) && header_pass) begin
@@ -365,7 +450,7 @@ module srx_packet (
   end
 
   // SYMBOL BITS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_bits <= '0;
       bits_left   <= '0;
@@ -393,7 +478,7 @@ module srx_packet (
   end
 
   // FIELDS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       field     <= RELAY_LENGTH;
       bit_count <= '0;
@@ -439,7 +524,7 @@ module srx_packet (
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc       <= '0;
       relay_crc <= '0;
@@ -465,7 +550,7 @@ module srx_packet (
   // LENGTH FIELDS
   // A relay copy takes its length from the relay header, so the relayed payload header's LENGTH is
   // not stored. A length that the type cannot carry fails the copy and is cut to what it can.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       length          <= '0;
       relay_length    <= '0;
@@ -509,7 +594,7 @@ module srx_packet (
   end
 
   // RELAY HEADER FIELDS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge relay_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '0;
       tag          <= '0;
@@ -542,7 +627,7 @@ module srx_packet (
   end
 
   // SLOT WRITES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_word <= '0;
       slot_lane <= '0;
@@ -571,7 +656,7 @@ module srx_packet (
   // A finished word waits at the output while the next one is assembled. The tracker takes it within
   // a few cycles, so a bit that still finds the previous word waiting fails the copy instead of
   // corrupting the buffer unnoticed.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_word    <= '0;
       buffer_index   <= '0;

@@ -31,14 +31,25 @@ module srx_slots (
     logic        write_hit;
     logic        read_a_hit;
     logic        read_b_hit;
+    logic        bank_access;
+    logic        bank_clk;
     logic [63:0] capture;
 
     // BANK INPUT REGISTERS
-    assign write_hit  = sw_en & (sw_slot == 3'(b));
-    assign read_a_hit = ra_en & (ra_slot == 3'(b));
-    assign read_b_hit = rb_en & (rb_slot == 3'(b));
+    assign write_hit   = sw_en & (sw_slot == 3'(b));
+    assign read_a_hit  = ra_en & (ra_slot == 3'(b));
+    assign read_b_hit  = rb_en & (rb_slot == 3'(b));
+    assign bank_access = write_hit | read_a_hit | read_b_hit | bank_men[b];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Bank input clock gate
+    srx_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_access),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_men[b]  <= 1'b0;
         bank_wen[b]  <= 1'b0;
@@ -216,7 +227,20 @@ module srx_slots (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_data_write;
+  logic read_data_clk;
+
+  assign read_data_write = port_a_valid[2] | port_b_valid[2];
+
+  // Read data clock gate
+  srx_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_write),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       ra_data <= '0;
       rb_data <= '0;
