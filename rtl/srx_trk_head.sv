@@ -48,7 +48,22 @@ module srx_trk_head (
   assign request_attempt = attempts + 4'd1;
 
   // MISSING STATE AND TIMERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The simulator resets a flop only at an edge of rst_n or of its clock, and
+  // the first reset may bring no edge of rst_n, so this gate opens in reset.
+  logic timer_enable;
+  logic timer_clk;
+
+  assign timer_enable = tick | miss_active | missing | ~rst_n;
+
+  // Missing state clock gate
+  srx_clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (timer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_active <= 1'b0;
       attempts <= '0;

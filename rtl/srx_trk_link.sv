@@ -48,7 +48,17 @@ module srx_trk_link (
   assign pop = head_valid & (answer_take | ~head_answer);
   assign used_next = used + {1'b0, accept} - {1'b0, pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic buffer_clk;
+
+  // Input buffer clock gate
+  srx_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_type <= '0;
       entry_fields <= '0;
@@ -94,7 +104,22 @@ module srx_trk_link (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The simulator resets a flop only at an edge of rst_n or of its clock, and
+  // the first reset may bring no edge of rst_n, so this gate opens in reset.
+  logic output_enable;
+  logic output_clk;
+
+  assign output_enable = request_load | lc_msg_out_valid | ~rst_n;
+
+  // Output register clock gate
+  srx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       lc_msg_out_valid <= 1'b0;
       lc_msg_out_data <= '0;

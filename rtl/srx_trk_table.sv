@@ -131,8 +131,23 @@ module srx_trk_table (
   assign clear_start = clear_wait & pipeline_empty;
   assign restart = clear_start;
 
+  // The simulator resets a flop only at an edge of rst_n or of its clock, and
+  // the first reset may bring no edge of rst_n, so this gate opens in reset.
+  logic clear_enable;
+  logic clear_clk;
+
+  assign clear_enable = frame_base_written | clear_wait | clear_run | ~rst_n;
+
+  // Clear clock gate
+  srx_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
   // The side link takes no message until the clear after a reset is done.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
     end else if (clear_run && clear_row == 6'd63) begin
@@ -140,7 +155,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_wait <= 1'b0;
       clear_run <= 1'b1;
@@ -177,7 +192,32 @@ module srx_trk_table (
   logic       deliver_pending;
   logic [3:0] grant;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic merge_pending_enable;
+  logic merge_pending_clk;
+  logic packet_pending_enable;
+  logic packet_pending_clk;
+
+  // A grant needs its source pending, so the pending flag covers the cycle it clears.
+  assign merge_pending_enable = mg_done | merge_pending;
+  assign packet_pending_enable = relay_load | packet_pending;
+
+  // Merge event clock gate
+  srx_clock_gate u_merge_pending_gate (
+    .clk         (clk),
+    .enable      (merge_pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merge_pending_clk)
+  );
+
+  // Packet event clock gate
+  srx_clock_gate u_packet_pending_gate (
+    .clk         (clk),
+    .enable      (packet_pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (packet_pending_clk)
+  );
+
+  always_ff @(posedge merge_pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_pending <= 1'b0;
       merge_pending_frame <= '0;
@@ -191,7 +231,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packet_pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_pending <= 1'b0;
       packet_pending_frame <= '0;
@@ -247,17 +287,24 @@ module srx_trk_table (
   assign look_earlier = ~early_found | (look_offset < early_offset);
   assign scan_done = ~scan_active & ~look_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic binding_enable;
+  logic binding_clk;
+
+  assign binding_enable = relay_load | scan_active | look_valid;
+
+  // Binding scan clock gate
+  srx_clock_gate u_binding_gate (
+    .clk         (clk),
+    .enable      (binding_enable),
+    .test_enable (scan_en),
+    .gated_clk   (binding_clk)
+  );
+
+  always_ff @(posedge binding_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
       scan_index <= '0;
       look_valid <= 1'b0;
-      look_entry <= '0;
-      look_held <= 1'b0;
-      look_equal <= 1'b0;
-      look_seqn <= 1'b0;
-      look_pass <= 1'b0;
-      look_offset <= '0;
     end else begin
       if (relay_load) begin
         scan_active <= 1'b1;
@@ -267,6 +314,20 @@ module srx_trk_table (
         scan_index <= scan_index + 3'd1;
       end
       look_valid <= scan_active & ~relay_load;
+    end
+  end
+
+  // The entries change with no strobe that reaches this module, so the look
+  // data stays on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_entry <= '0;
+      look_held <= 1'b0;
+      look_equal <= 1'b0;
+      look_seqn <= 1'b0;
+      look_pass <= 1'b0;
+      look_offset <= '0;
+    end else begin
       look_entry <= scan_index;
       look_held <= entry_state[scan_index] == E_HELD;
       look_equal <= entry_tag[scan_index] == packet_pending_tag;
@@ -276,7 +337,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge binding_clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_mask <= '0;
       at_found <= 1'b0;
@@ -405,7 +466,7 @@ module srx_trk_table (
   logic [2:0]  packet_entry;
   logic        packet_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packet_pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_kept <= 1'b0;
       packet_entry <= '0;
@@ -437,7 +498,20 @@ module srx_trk_table (
   assign chosen_found = at_found | early_found;
   assign chosen_entry = ((at_found & entry_pass[at_entry]) | ~early_found) ? at_entry : early_entry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = stage_valid[2];
+
+  // Cycle two clock gate
+  srx_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       phone_found <= 1'b0;
       phone_entry <= '0;
@@ -467,7 +541,7 @@ module srx_trk_table (
   assign merge_fit = ctrl_merge_en & phone_fit & relay_fit & (relay_length <= phone_max_length);
 
   // READ DATA CAPTURE, CYCLE 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else if (stage_valid[2]) begin
@@ -693,7 +767,21 @@ module srx_trk_table (
 
   assign head_row_written = stage_valid[3] & (frame3[5:0] == head[5:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_enable;
+  logic head_clk;
+
+  // Open in reset, as the clear gate is.
+  assign head_enable = clear_wait | stage_valid[3] | ~rst_n;
+
+  // Delivery point clock gate
+  srx_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_named <= 1'b0;
     end else if (clear_start | advance) begin
@@ -703,7 +791,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       head_known <= 1'b0;
@@ -748,7 +836,23 @@ module srx_trk_table (
   end
 
   // STATUS SRAM INPUT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A grant needs a waiting event, and status_men covers the cycle that returns it to 0.
+  logic event_waiting;
+  logic status_enable;
+  logic status_clk;
+
+  assign event_waiting = source_valid != 4'd0;
+  assign status_enable = event_waiting | stage_valid[3] | clear_run | status_men;
+
+  // Status input clock gate
+  srx_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_men <= 1'b0;
       status_wen <= 1'b0;
