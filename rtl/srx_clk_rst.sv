@@ -60,8 +60,12 @@ module srx_clk_rst (
   );
 
   // CLOCK GATES
+  // These three stay closed in reset, as the slot capture gates do, so that
+  // the registers behind them keep the behaviour proved against earlier
+  // netlists.
   srx_clock_gate u_rx_gate (
     .clk         (core_clk),
+    .reset_n     (1'b1),
     .enable      (rx_clk_en),
     .test_enable (scan_en),
     .gated_clk   (rx_clk)
@@ -69,6 +73,7 @@ module srx_clk_rst (
 
   srx_clock_gate u_comb_gate (
     .clk         (core_clk),
+    .reset_n     (1'b1),
     .enable      (comb_clk_en),
     .test_enable (scan_en),
     .gated_clk   (comb_clk)
@@ -76,6 +81,7 @@ module srx_clk_rst (
 
   srx_clock_gate u_hop_gate (
     .clk         (core_clk),
+    .reset_n     (1'b1),
     .enable      (hop_clk_en),
     .test_enable (scan_en),
     .gated_clk   (hop_clk)

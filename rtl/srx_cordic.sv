@@ -54,19 +54,10 @@ module srx_cordic (
   assign y_shifted = WIDTH'($signed(y) >>> iteration);
 
   logic finish;
-  logic phase_clk;
 
   assign finish = busy & (iteration == 4'(ITERATIONS));
 
-  // Phase clock gate
-  srx_clock_gate u_phase_gate (
-    .clk         (clk),
-    .enable      (finish),
-    .test_enable (scan_en),
-    .gated_clk   (phase_clk)
-  );
-
-  always_ff @(posedge phase_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (finish) begin

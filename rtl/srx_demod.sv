@@ -37,16 +37,6 @@ module srx_demod (
   logic [9:0]      delta;           // d = p[n] - p[n-8], wraps at one turn
   logic            delta_valid;
 
-  logic history_clk;
-
-  // History clock gate
-  srx_clock_gate u_history_gate (
-    .clk         (clk),
-    .enable      (phase_done),
-    .test_enable (scan_en),
-    .gated_clk   (history_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_valid <= 1'b0;
@@ -55,7 +45,9 @@ module srx_demod (
     end
   end
 
-  always_ff @(posedge history_clk or negedge rst_n) begin
+  logic sample_clk;
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       history     <= '0;
       delta       <= '0;
@@ -102,16 +94,6 @@ module srx_demod (
     end
   end
 
-  logic magnitude_clk;
-
-  // Magnitude clock gate
-  srx_clock_gate u_magnitude_gate (
-    .clk         (clk),
-    .enable      (delta_valid),
-    .test_enable (scan_en),
-    .gated_clk   (magnitude_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       abs_valid  <= 1'b0;
@@ -120,7 +102,7 @@ module srx_demod (
     end
   end
 
-  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       abs_d      <= '0;
       abs_e      <= '0;
@@ -194,16 +176,20 @@ module srx_demod (
   logic [2:0] sample_count;
   logic       running;
   logic       symbol_write;
-  logic       symbol_clk;
 
   assign symbol_write = abs_valid & running & (sample_count == sync_phase);
 
-  // Symbol clock gate
-  srx_clock_gate u_symbol_gate (
+  logic sample_step;
+
+  assign sample_step = phase_done | delta_valid | symbol_write;
+
+  // Sample clock gate
+  srx_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (symbol_write),
+    .reset_n     (rst_n),
+    .enable      (sample_step),
     .test_enable (scan_en),
-    .gated_clk   (symbol_clk)
+    .gated_clk   (sample_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,7 +215,7 @@ module srx_demod (
     end
   end
 
-  always_ff @(posedge symbol_clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_gfsk     <= '0;
       sym_dqpsk    <= '0;

@@ -39,6 +39,7 @@ module srx_filter #(
   // Delay line clock gate
   srx_clock_gate u_line_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
@@ -49,10 +50,8 @@ module srx_filter #(
       line_i <= '0;
       line_q <= '0;
     end else begin
-      if (take) begin
-        line_i <= {line_i[FILTER_TAPS-2:0], smp_i};
-        line_q <= {line_q[FILTER_TAPS-2:0], smp_q};
-      end
+      line_i <= {line_i[FILTER_TAPS-2:0], smp_i};
+      line_q <= {line_q[FILTER_TAPS-2:0], smp_q};
     end
   end
 
@@ -119,18 +118,10 @@ module srx_filter #(
     assign pre_sum_next[lane] = 9'($signed(near[lane][step])) + 9'($signed(far[lane][step]));
   end
 
-  logic pre_clk;
-
-  // Pre-add clock gate
-  srx_clock_gate u_pre_gate (
-    .clk         (clk),
-    .enable      (busy),
-    .test_enable (scan_en),
-    .gated_clk   (pre_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pre_sum   <= '0;
+      step_coef    <= '0;
       pre_valid <= 1'b0;
       pre_first <= 1'b0;
       pre_last  <= 1'b0;
@@ -138,14 +129,6 @@ module srx_filter #(
       pre_valid <= busy;
       pre_first <= busy && step == '0;
       pre_last  <= busy && step == STEP_BITS'(STEPS - 1);
-    end
-  end
-
-  always_ff @(posedge pre_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pre_sum   <= '0;
-      step_coef    <= '0;
-    end else begin
       if (busy) begin
         pre_sum   <= pre_sum_next;
         step_coef[0] <= coef[0][step];
@@ -165,18 +148,9 @@ module srx_filter #(
     assign product_next[lane] = PRODUCT_BITS'($signed(pre_sum[lane]) * $signed(step_coef[lane % 2]));
   end
 
-  logic product_clk;
-
-  // Product clock gate
-  srx_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (pre_valid),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      product       <= '0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last  <= 1'b0;
@@ -184,13 +158,6 @@ module srx_filter #(
       product_valid <= pre_valid;
       product_first <= pre_first;
       product_last  <= pre_last;
-    end
-  end
-
-  always_ff @(posedge product_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product       <= '0;
-    end else begin
       if (pre_valid) begin
         product <= product_next;
       end
@@ -218,28 +185,12 @@ module srx_filter #(
                                  | (addend_a[channel] & addend_b[channel])) << 1;
   end
 
-  logic accumulator_clk;
-
-  // Accumulator clock gate
-  srx_clock_gate u_accumulator_gate (
-    .clk         (clk),
-    .enable      (product_valid),
-    .test_enable (scan_en),
-    .gated_clk   (accumulator_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accumulator      <= '0;
       accumulator_done <= 1'b0;
     end else begin
       accumulator_done <= product_valid & product_last;
-    end
-  end
-
-  always_ff @(posedge accumulator_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator      <= '0;
-    end else begin
       if (product_valid) begin
         accumulator[0] <= save_sum[0] + save_carry[0];
         accumulator[1] <= save_sum[1] + save_carry[1];
@@ -265,29 +216,13 @@ module srx_filter #(
     end
   end
 
-  logic output_clk;
-
-  // Output clock gate
-  srx_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (accumulator_done),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flt_valid <= 1'b0;
-    end else begin
-      flt_valid <= accumulator_done;
-    end
-  end
-
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
       flt_i     <= '0;
       flt_q     <= '0;
     end else begin
+      flt_valid <= accumulator_done;
       if (accumulator_done) begin
         flt_i <= limited[0];
         flt_q <= limited[1];

@@ -31,7 +31,6 @@ module srx_hop (
   localparam logic [7:0] ADDR_HOP_LAST   = 8'h15;
 
   // SLOT STROBE PORT
-  logic strobe_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,15 +40,9 @@ module srx_hop (
     end
   end
 
-  // Slot strobe clock gate
-  srx_clock_gate u_strobe_gate (
-    .clk         (clk),
-    .enable      (lc_slot_start),
-    .test_enable (scan_en),
-    .gated_clk   (strobe_clk)
-  );
+  logic control_clk;
 
-  always_ff @(posedge strobe_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_kind <= 1'b0;
       slot_clk <= '0;
@@ -67,21 +60,10 @@ module srx_hop (
   logic [78:0] afh_map;
   logic [31:0] read_value;
   logic        slice_write;
-  logic        slice_clk;
 
-  // The gate also runs in reset, so that the simulator sets afh_map to its reset value when the reset
-  // is already low at time zero.
-  assign slice_write = bus_wr || !rst_n;
+  assign slice_write = bus_wr;
 
-  // Register slice clock gate
-  srx_clock_gate u_slice_gate (
-    .clk         (clk),
-    .enable      (slice_write),
-    .test_enable (scan_en),
-    .gated_clk   (slice_clk)
-  );
-
-  always_ff @(posedge slice_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       phone_addr <= '0;
       relay_addr <= '0;
@@ -111,19 +93,10 @@ module srx_hop (
   end
 
   logic read_write;
-  logic read_clk;
 
   assign read_write = bus_rd || (bus_rdata != '0);
 
-  // Read data clock gate
-  srx_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_write),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rdata <= '0;
     end else begin
@@ -161,21 +134,25 @@ module srx_hop (
   logic answer;
 
   logic result_write;
-  logic result_clk;
 
   assign answer = busy && kernel_done && !slot_start;
   assign hop_clk_en = slot_start || busy;
   assign result_write = slot_start || busy || lc_hop_valid;
 
-  // Kernel result clock gate
-  srx_clock_gate u_result_gate (
+  logic control_change;
+
+  assign control_change = lc_slot_start | slice_write | read_write | result_write;
+
+  // Control clock gate
+  srx_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (result_write),
+    .reset_n     (rst_n),
+    .enable      (control_change),
     .test_enable (scan_en),
-    .gated_clk   (result_clk)
+    .gated_clk   (control_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       lc_hop_valid <= 1'b0;

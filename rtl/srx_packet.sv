@@ -291,19 +291,12 @@ module srx_packet (
 
   // CLOCK GATES
   logic header_write;
-  logic header_clk;
   logic symbol_write;
-  logic symbol_clk;
   logic entry_write;
-  logic entry_clk;
   logic payload_write;
-  logic payload_clk;
   logic relay_write;
-  logic relay_clk;
   logic slot_write;
-  logic slot_clk;
   logic buffer_write;
-  logic buffer_clk;
 
   assign header_write  = start || (sym_valid && ((state == HEADER) || (state == GAP)));
   assign symbol_write  = start || header_decide || ((state == PAYLOAD) && sym_valid) || bit_step;
@@ -313,64 +306,29 @@ module srx_packet (
   assign slot_write    = start || slot_shift || sw_en;
   assign buffer_write  = start || buffer_shift || buffer_full || fw_valid;
 
-  // Header clock gate
-  srx_clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (header_write),
-    .test_enable (scan_en),
-    .gated_clk   (header_clk)
-  );
+  logic decode_clk;
 
-  // Symbol clock gate
-  srx_clock_gate u_symbol_gate (
-    .clk         (clk),
-    .enable      (symbol_write),
-    .test_enable (scan_en),
-    .gated_clk   (symbol_clk)
-  );
+  logic decode_step;
 
-  // Entry clock gate
-  srx_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (entry_write),
-    .test_enable (scan_en),
-    .gated_clk   (entry_clk)
-  );
+  assign decode_step = header_write |
+      symbol_write |
+      entry_write |
+      payload_write |
+      relay_write |
+      slot_write |
+      buffer_write;
 
-  // Payload clock gate
-  srx_clock_gate u_payload_gate (
+  // Decoder clock gate
+  srx_clock_gate u_decode_gate (
     .clk         (clk),
-    .enable      (payload_write),
+    .reset_n     (rst_n),
+    .enable      (decode_step),
     .test_enable (scan_en),
-    .gated_clk   (payload_clk)
-  );
-
-  // Relay header clock gate
-  srx_clock_gate u_relay_gate (
-    .clk         (clk),
-    .enable      (relay_write),
-    .test_enable (scan_en),
-    .gated_clk   (relay_clk)
-  );
-
-  // Slot word clock gate
-  srx_clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (slot_write),
-    .test_enable (scan_en),
-    .gated_clk   (slot_clk)
-  );
-
-  // Buffer word clock gate
-  srx_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (buffer_write),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
+    .gated_clk   (decode_clk)
   );
 
   // SYMBOL COUNT AND HEADER
-  always_ff @(posedge header_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= '0;
       copy_count   <= '0;
@@ -406,7 +364,7 @@ module srx_packet (
   end
 
   // WHITENING
-  always_ff @(posedge symbol_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       whitening <= '0;
     end else if (start) begin
@@ -425,7 +383,7 @@ module srx_packet (
     end
   end
 
-  always_ff @(posedge entry_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       kept       <= 1'b0;
       entry      <= '0;
@@ -450,7 +408,7 @@ module srx_packet (
   end
 
   // SYMBOL BITS
-  always_ff @(posedge symbol_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_bits <= '0;
       bits_left   <= '0;
@@ -478,7 +436,7 @@ module srx_packet (
   end
 
   // FIELDS
-  always_ff @(posedge payload_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       field     <= RELAY_LENGTH;
       bit_count <= '0;
@@ -524,7 +482,7 @@ module srx_packet (
   end
 
   // CHECKS
-  always_ff @(posedge payload_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc       <= '0;
       relay_crc <= '0;
@@ -550,7 +508,7 @@ module srx_packet (
   // LENGTH FIELDS
   // A relay copy takes its length from the relay header, so the relayed payload header's LENGTH is
   // not stored. A length that the type cannot carry fails the copy and is cut to what it can.
-  always_ff @(posedge payload_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       length          <= '0;
       relay_length    <= '0;
@@ -594,7 +552,7 @@ module srx_packet (
   end
 
   // RELAY HEADER FIELDS
-  always_ff @(posedge relay_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '0;
       tag          <= '0;
@@ -627,7 +585,7 @@ module srx_packet (
   end
 
   // SLOT WRITES
-  always_ff @(posedge slot_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_word <= '0;
       slot_lane <= '0;
@@ -656,7 +614,7 @@ module srx_packet (
   // A finished word waits at the output while the next one is assembled. The tracker takes it within
   // a few cycles, so a bit that still finds the previous word waiting fails the copy instead of
   // corrupting the buffer unnoticed.
-  always_ff @(posedge buffer_clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_word    <= '0;
       buffer_index   <= '0;

@@ -103,21 +103,12 @@ module srx_regs (
   assign irq_clear = bus_wr && bus_addr == ADDR_IRQ_STATUS ? bus_wdata[4:0] : 5'd0;
 
   logic control_write;
-  logic control_clk;
 
-  // The gate also runs in reset, so that the simulator sets ctrl to its reset value when the reset is
-  // already low at time zero.
-  assign control_write = bus_wr || !rst_n;
+  assign control_write = bus_wr;
 
-  // Control clock gate
-  srx_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (control_write),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
+  logic register_clk;
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 5'h1F;
       irq_enable <= '0;
@@ -164,21 +155,25 @@ module srx_regs (
   end
 
   logic read_write;
-  logic read_clk;
 
   assign read_write = bus_rd || read_done || (local_rdata != '0) || (read_data != '0) || (reg_rdata != '0);
 
-  // Read data clock gate
-  srx_clock_gate u_read_gate (
+  logic register_change;
+
+  assign register_change = control_write | read_write;
+
+  // Register clock gate
+  srx_clock_gate u_register_gate (
     .clk         (clk),
-    .enable      (read_write),
+    .reset_n     (rst_n),
+    .enable      (register_change),
     .test_enable (scan_en),
-    .gated_clk   (read_clk)
+    .gated_clk   (register_clk)
   );
 
   // Unit read data are taken only in their answer cycle, because a unit may
   // keep its last answer.
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       local_rdata <= '0;
       read_data <= '0;

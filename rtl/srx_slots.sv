@@ -25,31 +25,34 @@ module srx_slots (
   logic [63:0] bank_dout    [8];
   logic [7:0]  bank_read;           // read taken by the macro last edge
   logic [7:0]  capture_clk;
+  logic [7:0]  bank_access;
+  logic [3:0]  pair_clk;
   logic [63:0] bank_capture [8];
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic        write_hit;
     logic        read_a_hit;
     logic        read_b_hit;
-    logic        bank_access;
-    logic        bank_clk;
     logic [63:0] capture;
 
     // BANK INPUT REGISTERS
     assign write_hit   = sw_en & (sw_slot == 3'(b));
     assign read_a_hit  = ra_en & (ra_slot == 3'(b));
     assign read_b_hit  = rb_en & (rb_slot == 3'(b));
-    assign bank_access = write_hit | read_a_hit | read_b_hit | bank_men[b];
+    assign bank_access[b] = write_hit | read_a_hit | read_b_hit | bank_men[b];
 
-    // Bank input clock gate
-    srx_clock_gate u_bank_gate (
-      .clk         (clk),
-      .enable      (bank_access),
-      .test_enable (scan_en),
-      .gated_clk   (bank_clk)
-    );
+    // Bank pair input clock gate
+    if (b % 2 == 0) begin : g_pair
+      srx_clock_gate u_pair_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (bank_access[b] | bank_access[b + 1]),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk[b / 2])
+      );
+    end
 
-    always_ff @(posedge bank_clk or negedge rst_n) begin
+    always_ff @(posedge pair_clk[b / 2] or negedge rst_n) begin
       if (!rst_n) begin
         bank_men[b]  <= 1'b0;
         bank_wen[b]  <= 1'b0;
@@ -82,8 +85,10 @@ module srx_slots (
       end
     end
 
+    // Closed in reset
     srx_clock_gate u_capture_gate (
       .clk         (clk),
+      .reset_n     (1'b1),
       .enable      (bank_read[b]),
       .test_enable (scan_en),
       .gated_clk   (capture_clk[b])
@@ -235,6 +240,7 @@ module srx_slots (
   // Read data clock gate
   srx_clock_gate u_read_data_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (read_data_write),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)

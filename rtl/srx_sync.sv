@@ -62,21 +62,12 @@ module srx_sync (
   assign missed = slot_start & (receiving | found_now);
 
   logic setting_write;
-  logic setting_clk;
 
-  // The gate is also open in reset, so that the reset values load in a
-  // simulation whose reset input never falls.
-  assign setting_write = bus_wr | ~rst_n;
+  assign setting_write = bus_wr;
 
-  // Setting clock gate
-  srx_clock_gate u_setting_gate (
-    .clk         (reg_clk),
-    .enable      (setting_write),
-    .test_enable (scan_en),
-    .gated_clk   (setting_clk)
-  );
+  logic slice_clk;
 
-  always_ff @(posedge setting_clk or negedge rst_n) begin
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_phone   <= '0;
       sync_relay   <= '0;
@@ -98,17 +89,8 @@ module srx_sync (
   end
 
   logic counter_event;
-  logic counter_clk;
 
   assign counter_event = (smp_valid & smp_gap) | slot_start;
-
-  // Counter clock gate
-  srx_clock_gate u_counter_gate (
-    .clk         (reg_clk),
-    .enable      (counter_event),
-    .test_enable (scan_en),
-    .gated_clk   (counter_clk)
-  );
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +100,7 @@ module srx_sync (
     end
   end
 
-  always_ff @(posedge counter_clk or negedge rst_n) begin
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_gaps <= '0;
       slot_missed <= '0;
@@ -133,19 +115,10 @@ module srx_sync (
   end
 
   logic read_change;
-  logic read_clk;
 
   assign read_change = bus_rd | (|bus_rdata);
 
-  // Read data clock gate
-  srx_clock_gate u_read_gate (
-    .clk         (reg_clk),
-    .enable      (read_change),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rdata <= '0;
     end else if (bus_rd) begin
@@ -172,17 +145,21 @@ module srx_sync (
   logic [11:0] window_symbols;
   logic        start_pending;
   logic        search_start;
-  logic        slot_setting_clk;
 
-  // Slot setting clock gate
-  srx_clock_gate u_slot_setting_gate (
+  logic slice_change;
+
+  assign slice_change = setting_write | counter_event | read_change | slot_start;
+
+  // Register slice clock gate
+  srx_clock_gate u_slice_gate (
     .clk         (reg_clk),
-    .enable      (slot_start),
+    .reset_n     (rst_n),
+    .enable      (slice_change),
     .test_enable (scan_en),
-    .gated_clk   (slot_setting_clk)
+    .gated_clk   (slice_clk)
   );
 
-  always_ff @(posedge slot_setting_clk or negedge rst_n) begin
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_kind        <= 1'b0;
       rx_slot_clk    <= '0;
@@ -243,6 +220,7 @@ module srx_sync (
   // Window clock gate
   srx_clock_gate u_window_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (dm_valid),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -297,27 +275,9 @@ module srx_sync (
 
   assign distance = 7'(half_count[0]) + 7'(half_count[1]);
 
-  logic group_clk;
   logic half_write;
-  logic half_clk;
 
   assign half_write = group_valid | half_valid;
-
-  // Group count clock gate
-  srx_clock_gate u_group_gate (
-    .clk         (clk),
-    .enable      (window_valid),
-    .test_enable (scan_en),
-    .gated_clk   (group_clk)
-  );
-
-  // Half count clock gate
-  srx_clock_gate u_half_gate (
-    .clk         (clk),
-    .enable      (half_write),
-    .test_enable (scan_en),
-    .gated_clk   (half_clk)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -331,7 +291,9 @@ module srx_sync (
     end
   end
 
-  always_ff @(posedge group_clk or negedge rst_n) begin
+  logic search_clk;
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_count <= '0;
     end else begin
@@ -343,7 +305,7 @@ module srx_sync (
     end
   end
 
-  always_ff @(posedge half_clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_count  <= '0;
       match       <= 1'b0;
@@ -375,14 +337,18 @@ module srx_sync (
   assign found_now   = searching & looking & match_valid & ~search_start & (next_offset == 3'd7);
 
   logic search_change;
-  logic search_clk;
 
   assign search_change = match_valid | search_start | rx_done | sync_found | no_sync;
+
+  logic search_step;
+
+  assign search_step = window_valid | half_write | search_change;
 
   // Search clock gate
   srx_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (search_change),
+    .reset_n     (rst_n),
+    .enable      (search_step),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );

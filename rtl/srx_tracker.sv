@@ -96,30 +96,9 @@ module srx_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_cycle <= '0;
-    end else begin
-      tick_cycle <= tick_cycle + 10'd1;
-    end
-  end
-
-  // The simulator resets a flop only at an edge of rst_n or of its clock, and
-  // the first reset may bring no edge of rst_n, so this gate opens in reset.
-  logic tick_enable;
-  logic tick_clk;
-
-  assign tick_enable = tick | ~rst_n;
-
-  // Tick count clock gate
-  srx_clock_gate u_tick_gate (
-    .clk         (clk),
-    .enable      (tick_enable),
-    .test_enable (scan_en),
-    .gated_clk   (tick_clk)
-  );
-
-  always_ff @(posedge tick_clk or negedge rst_n) begin
-    if (!rst_n) begin
       now <= '0;
     end else begin
+      tick_cycle <= tick_cycle + 10'd1;
       if (tick) begin
         now <= now + 16'd1;
       end

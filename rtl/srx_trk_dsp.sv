@@ -49,19 +49,12 @@ module srx_trk_dsp (
   // The end of a frame is reported one cycle after the DSP takes its last
   // word, which keeps dsp_ready off the counters and the entries.
   logic done_update;
-  logic done_clk;
 
   assign done_update = (dsp_valid & dsp_last) | done | (done_frame != frame) | (done_lost != lost);
 
-  // Frame end clock gate
-  srx_clock_gate u_done_gate (
-    .clk         (clk),
-    .enable      (done_update),
-    .test_enable (scan_en),
-    .gated_clk   (done_clk)
-  );
+  logic stream_clk;
 
-  always_ff @(posedge done_clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       done_frame <= '0;
@@ -95,43 +88,19 @@ module srx_trk_dsp (
   assign load_body = advance & ~header_pending & (out_index != words) & (fifo_used != 3'd0);
   assign body_last = out_index == words - 9'd1;
 
-  logic [3:0] fifo_load;
-  logic [3:0] fifo_clk;
-
-  for (genvar j = 0; j < 4; j++) begin : g_fifo
-    assign fifo_load[j] = rd_valid & (fifo_write == 2'(j));
-
-    // Buffer word clock gate
-    srx_clock_gate u_fifo_gate (
-      .clk         (clk),
-      .enable      (fifo_load[j]),
-      .test_enable (scan_en),
-      .gated_clk   (fifo_clk[j])
-    );
-
-    always_ff @(posedge fifo_clk[j] or negedge rst_n) begin
-      if (!rst_n) begin
-        fifo_data[j] <= '0;
-      end else if (rd_valid & (fifo_write == 2'(j))) begin
-        fifo_data[j] <= rd_data;
-      end
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_data <= '0;
+    end else if (rd_valid) begin
+      fifo_data[fifo_write] <= rd_data;
     end
   end
 
   // The stream registers move only between a start and the last word taken
   // from the buffer.
   logic stream_busy;
-  logic stream_clk;
 
   assign stream_busy = start | active | header_pending | rd_valid | (fifo_used != 3'd0);
-
-  // Stream clock gate
-  srx_clock_gate u_stream_gate (
-    .clk         (clk),
-    .enable      (stream_busy),
-    .test_enable (scan_en),
-    .gated_clk   (stream_clk)
-  );
 
   always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +114,6 @@ module srx_trk_dsp (
     end
   end
 
-  // The credits reset to four and stay on the free clock: a reset that is
-  // low from the start has no falling edge in simulation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 3'd4;
@@ -157,19 +124,10 @@ module srx_trk_dsp (
 
   // FRAME CONTROL
   logic frame_load;
-  logic frame_clk;
 
   assign frame_load = start & ~active;
 
-  // Frame start clock gate
-  srx_clock_gate u_frame_gate (
-    .clk         (clk),
-    .enable      (frame_load),
-    .test_enable (scan_en),
-    .gated_clk   (frame_clk)
-  );
-
-  always_ff @(posedge frame_clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame <= '0;
       length <= '0;
@@ -232,19 +190,23 @@ module srx_trk_dsp (
   // Every change of the port waits for advance, so a word the DSP holds off
   // stops the port clock.
   logic port_load;
-  logic port_clk;
 
   assign port_load = advance & (dsp_valid | header_pending | (fifo_used != 3'd0));
 
-  // DSP port clock gate
-  srx_clock_gate u_port_gate (
+  logic stream_change;
+
+  assign stream_change = done_update | rd_valid | stream_busy | frame_load | port_load;
+
+  // Stream clock gate
+  srx_clock_gate u_stream_gate (
     .clk         (clk),
-    .enable      (port_load),
+    .reset_n     (rst_n),
+    .enable      (stream_change),
     .test_enable (scan_en),
-    .gated_clk   (port_clk)
+    .gated_clk   (stream_clk)
   );
 
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       dsp_valid <= 1'b0;
       dsp_data <= '0;

@@ -174,24 +174,7 @@ module srx_trk_entries (
 
   assign pv_release = pv_valid & claimed & ~(relay_load & pv_kept) & ~phone_keep;
 
-  // An expiry needs age_held. The simulator resets a flop only at an edge of
-  // rst_n or of its clock, and the first reset may bring no edge of rst_n, so
-  // this gate opens in reset.
-  logic state_write;
-  logic state_clk;
-
-  assign state_write = ent_claim | pv_valid | set_a_valid | set_b_valid | unbind_valid |
-                       release_valid | age_held | ~rst_n;
-
-  // Entry state clock gate
-  srx_clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (state_write),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge state_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_state <= '0;
     end else begin
@@ -227,6 +210,7 @@ module srx_trk_entries (
   // Descriptor clock gate
   srx_clock_gate u_descriptor_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (descriptor_write),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clk)

@@ -35,7 +35,6 @@ module srx_trk_events #(
   logic [SOURCES-1:0]       event_valid;
   logic [SOURCES-1:0][3:0]  event_code;
   logic [SOURCES-1:0][15:0] event_info;
-  logic [SOURCES-1:0]       event_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,22 +44,22 @@ module srx_trk_events #(
     end
   end
 
-  for (genvar k = 0; k < SOURCES; k++) begin : g_event
-    // Event clock gate
-    srx_clock_gate u_event_gate (
-      .clk         (clk),
-      .enable      (raise[k]),
-      .test_enable (scan_en),
-      .gated_clk   (event_clk[k])
-    );
+  logic event_write;
 
-    always_ff @(posedge event_clk[k] or negedge rst_n) begin
-      if (!rst_n) begin
-        event_code[k] <= '0;
-        event_info[k] <= '0;
-      end else if (raise[k]) begin
-        event_code[k] <= raise_code[k];
-        event_info[k] <= raise_info[k];
+  assign event_write = |raise;
+
+  logic queue_clk;
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_code <= '0;
+      event_info <= '0;
+    end else begin
+      for (int k = 0; k < SOURCES; k++) begin
+        if (raise[k]) begin
+          event_code[k] <= raise_code[k];
+          event_info[k] <= raise_info[k];
+        end
       end
     end
   end
@@ -103,17 +102,8 @@ module srx_trk_events #(
   end
 
   logic queue_write;
-  logic queue_clk;
 
   assign queue_write = |event_valid;
-
-  // Queue slot clock gate
-  srx_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (queue_write),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk)
-  );
 
   always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,19 +120,10 @@ module srx_trk_events #(
   end
 
   logic queue_busy;
-  logic count_clk;
 
   assign queue_busy = (used != 4'd0) | (|event_valid) | (dropped != 3'd0) | irq_evt_ovf;
 
-  // Queue count clock gate
-  srx_clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (queue_busy),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       used <= '0;
@@ -153,7 +134,7 @@ module srx_trk_events #(
   end
 
   // DROPS
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= '0;
       irq_evt_ovf <= 1'b0;
@@ -165,19 +146,23 @@ module srx_trk_events #(
 
   // PORT REGISTERS
   logic port_load;
-  logic port_clk;
 
   assign port_load = mg_start | mg_done | (used != 4'd0) | lc_status_valid;
 
-  // Status port clock gate
-  srx_clock_gate u_port_gate (
+  logic queue_change;
+
+  assign queue_change = event_write | queue_write | queue_busy | port_load;
+
+  // Event queue clock gate
+  srx_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (port_load),
+    .reset_n     (rst_n),
+    .enable      (queue_change),
     .test_enable (scan_en),
-    .gated_clk   (port_clk)
+    .gated_clk   (queue_clk)
   );
 
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       lc_status_valid <= 1'b0;
       lc_status_code <= '0;

@@ -48,29 +48,30 @@ module srx_trk_frame_arb (
   assign rd_grant = rd_req & ~(cw_en & (cw_buf[2:1] == rd_buf[2:1])) & ~(fw_valid & (fw_buf[2:1] == rd_buf[2:1]));
 
   // MACRO INPUT REGISTERS
-  // A macro's registers are clocked in each cycle that hits it and in the
+  // The registers are clocked in each cycle that hits a macro and in the
   // cycle after, which returns men and wen to 0.
-  logic [3:0] macro_access;
-  logic [3:0] macro_clk;
+  logic macro_access;
+  logic macro_clk;
 
-  for (genvar m = 0; m < 4; m++) begin : g_macro
-    assign macro_access[m] = cw_hit[m] | fw_hit[m] | rd_hit[m] | frame_men[m] | frame_wen[m];
+  assign macro_access = |{cw_hit, fw_hit, rd_hit, frame_men, frame_wen};
 
-    // Macro input clock gate
-    srx_clock_gate u_macro_gate (
-      .clk         (clk),
-      .enable      (macro_access[m]),
-      .test_enable (scan_en),
-      .gated_clk   (macro_clk[m])
-    );
+  // Macro input clock gate
+  srx_clock_gate u_macro_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (macro_access),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
-    always_ff @(posedge macro_clk[m] or negedge rst_n) begin
-      if (!rst_n) begin
-        frame_men[m] <= 1'b0;
-        frame_wen[m] <= 1'b0;
-        frame_addr[m] <= '0;
-        frame_din[m] <= '0;
-      end else begin
+  always_ff @(posedge macro_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_men <= '0;
+      frame_wen <= '0;
+      frame_addr <= '0;
+      frame_din <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
         frame_men[m] <= cw_hit[m] | fw_hit[m] | rd_hit[m];
         frame_wen[m] <= cw_hit[m] | fw_hit[m];
         if (cw_hit[m]) begin
@@ -114,25 +115,25 @@ module srx_trk_frame_arb (
     end
   end
 
-  logic [3:0] capture_load;
-  logic [3:0] capture_clk;
+  logic capture_clk;
 
-  for (genvar m = 0; m < 4; m++) begin : g_capture
-    assign capture_load[m] = read_out & (read_out_macro == 2'(m));
+  // Read capture clock gate
+  srx_clock_gate u_capture_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (read_out),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
 
-    // Read capture clock gate
-    srx_clock_gate u_capture_gate (
-      .clk         (clk),
-      .enable      (capture_load[m]),
-      .test_enable (scan_en),
-      .gated_clk   (capture_clk[m])
-    );
-
-    always_ff @(posedge capture_clk[m] or negedge rst_n) begin
-      if (!rst_n) begin
-        capture[m] <= '0;
-      end else if (read_out & (read_out_macro == 2'(m))) begin
-        capture[m] <= frame_dout[m];
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (read_out & (read_out_macro == 2'(m))) begin
+          capture[m] <= frame_dout[m];
+        end
       end
     end
   end

@@ -48,16 +48,15 @@ module srx_trk_head (
   assign request_attempt = attempts + 4'd1;
 
   // MISSING STATE AND TIMERS
-  // The simulator resets a flop only at an edge of rst_n or of its clock, and
-  // the first reset may bring no edge of rst_n, so this gate opens in reset.
   logic timer_enable;
   logic timer_clk;
 
-  assign timer_enable = tick | miss_active | missing | ~rst_n;
+  assign timer_enable = tick | miss_active | missing;
 
   // Missing state clock gate
   srx_clock_gate u_timer_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (timer_enable),
     .test_enable (scan_en),
     .gated_clk   (timer_clk)

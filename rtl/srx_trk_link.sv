@@ -48,17 +48,9 @@ module srx_trk_link (
   assign pop = head_valid & (answer_take | ~head_answer);
   assign used_next = used + {1'b0, accept} - {1'b0, pop};
 
-  logic buffer_clk;
+  logic link_clk;
 
-  // Input buffer clock gate
-  srx_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_type <= '0;
       entry_fields <= '0;
@@ -104,22 +96,24 @@ module srx_trk_link (
     end
   end
 
-  // The simulator resets a flop only at an edge of rst_n or of its clock, and
-  // the first reset may bring no edge of rst_n, so this gate opens in reset.
   logic output_enable;
-  logic output_clk;
 
-  assign output_enable = request_load | lc_msg_out_valid | ~rst_n;
+  assign output_enable = request_load | lc_msg_out_valid;
 
-  // Output register clock gate
-  srx_clock_gate u_output_gate (
+  logic link_change;
+
+  assign link_change = accept | output_enable;
+
+  // Link clock gate
+  srx_clock_gate u_link_gate (
     .clk         (clk),
-    .enable      (output_enable),
+    .reset_n     (rst_n),
+    .enable      (link_change),
     .test_enable (scan_en),
-    .gated_clk   (output_clk)
+    .gated_clk   (link_clk)
   );
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       lc_msg_out_valid <= 1'b0;
       lc_msg_out_data <= '0;

@@ -43,6 +43,7 @@ module srx_trk_merge_port (
   // Command clock gate
   srx_clock_gate u_command_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (command_update),
     .test_enable (scan_en),
     .gated_clk   (command_clk)

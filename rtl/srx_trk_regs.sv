@@ -58,22 +58,12 @@ module srx_trk_regs (
   assign frame_base_written = bus_wr & (bus_addr == ADDR_FRAME_BASE) & frame_base_allowed;
 
   logic settings_write;
-  logic settings_clk;
 
-  // The settings reset to values other than zero. A reset that is low from
-  // the start has no falling edge in simulation, so their clock also runs
-  // while the reset is held.
-  assign settings_write = bus_wr | ~rst_n;
+  assign settings_write = bus_wr;
 
-  // Settings clock gate
-  srx_clock_gate u_settings_gate (
-    .clk         (clk),
-    .enable      (settings_write),
-    .test_enable (scan_en),
-    .gated_clk   (settings_clk)
-  );
+  logic register_clk;
 
-  always_ff @(posedge settings_clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_retry        <= 4'd3;
       cfg_req_interval <= 16'd144;
@@ -88,7 +78,7 @@ module srx_trk_regs (
     end
   end
 
-  always_ff @(posedge settings_clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_frame_base <= 8'd0;
     end else if (frame_base_written) begin
@@ -96,17 +86,7 @@ module srx_trk_regs (
     end
   end
 
-  logic relay_ack_clk;
-
-  // Relay acknowledge clock gate
-  srx_clock_gate u_relay_ack_gate (
-    .clk         (clk),
-    .enable      (relay_ack_load),
-    .test_enable (scan_en),
-    .gated_clk   (relay_ack_clk)
-  );
-
-  always_ff @(posedge relay_ack_clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       relay_ack <= '0;
     end else if (relay_ack_load) begin
@@ -125,58 +105,51 @@ module srx_trk_regs (
   logic [15:0] msg_errors;
 
   logic [7:0]  counter_step;
-  logic [7:0]  counter_clk;
 
   assign counter_step = {count_msg_error, |count_dropped, count_request, count_lost,
                          count_merge_fail, count_merge_pass, count_pkt_fail, count_pkt_ok};
 
-  // Counter clock gates
-  for (genvar c = 0; c < 8; c++) begin : g_counter_gate
-    srx_clock_gate u_counter_gate (
-      .clk         (clk),
-      .enable      (counter_step[c]),
-      .test_enable (scan_en),
-      .gated_clk   (counter_clk[c])
-    );
-  end
+  logic counter_event;
+
+  assign counter_event = |counter_step;
 
   srx_trk_counter u_pkt_ok (
-    .clk   (counter_clk[0]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_pkt_ok),
     .count (pkt_ok)
   );
 
   srx_trk_counter u_pkt_fail (
-    .clk   (counter_clk[1]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_pkt_fail),
     .count (pkt_fail)
   );
 
   srx_trk_counter u_merge_pass (
-    .clk   (counter_clk[2]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_merge_pass),
     .count (merge_pass)
   );
 
   srx_trk_counter u_merge_fail (
-    .clk   (counter_clk[3]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_merge_fail),
     .count (merge_fail)
   );
 
   srx_trk_counter u_frames_lost (
-    .clk   (counter_clk[4]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_lost),
     .count (frames_lost)
   );
 
   srx_trk_counter u_requests (
-    .clk   (counter_clk[5]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_request),
     .count (requests)
@@ -185,14 +158,14 @@ module srx_trk_regs (
   srx_trk_counter #(
     .STEP_WIDTH (3)
   ) u_events_dropped (
-    .clk   (counter_clk[6]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_dropped),
     .count (events_dropped)
   );
 
   srx_trk_counter u_msg_errors (
-    .clk   (counter_clk[7]),
+    .clk   (register_clk),
     .rst_n (rst_n),
     .step  (count_msg_error),
     .count (msg_errors)
@@ -222,19 +195,23 @@ module srx_trk_regs (
   end
 
   logic read_update;
-  logic read_clk;
 
   assign read_update = bus_rd | (|bus_rdata);
 
-  // Read data clock gate
-  srx_clock_gate u_read_gate (
+  logic register_change;
+
+  assign register_change = settings_write | relay_ack_load | counter_event | read_update;
+
+  // Register clock gate
+  srx_clock_gate u_register_gate (
     .clk         (clk),
-    .enable      (read_update),
+    .reset_n     (rst_n),
+    .enable      (register_change),
     .test_enable (scan_en),
-    .gated_clk   (read_clk)
+    .gated_clk   (register_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rdata <= '0;
     end else begin

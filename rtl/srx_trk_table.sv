@@ -131,23 +131,14 @@ module srx_trk_table (
   assign clear_start = clear_wait & pipeline_empty;
   assign restart = clear_start;
 
-  // The simulator resets a flop only at an edge of rst_n or of its clock, and
-  // the first reset may bring no edge of rst_n, so this gate opens in reset.
   logic clear_enable;
-  logic clear_clk;
 
-  assign clear_enable = frame_base_written | clear_wait | clear_run | ~rst_n;
+  assign clear_enable = frame_base_written | clear_wait | clear_run;
 
-  // Clear clock gate
-  srx_clock_gate u_clear_gate (
-    .clk         (clk),
-    .enable      (clear_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clear_clk)
-  );
+  logic table_clk;
 
   // The side link takes no message until the clear after a reset is done.
-  always_ff @(posedge clear_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
     end else if (clear_run && clear_row == 6'd63) begin
@@ -155,7 +146,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge clear_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_wait <= 1'b0;
       clear_run <= 1'b1;
@@ -193,31 +184,13 @@ module srx_trk_table (
   logic [3:0] grant;
 
   logic merge_pending_enable;
-  logic merge_pending_clk;
   logic packet_pending_enable;
-  logic packet_pending_clk;
 
   // A grant needs its source pending, so the pending flag covers the cycle it clears.
   assign merge_pending_enable = mg_done | merge_pending;
   assign packet_pending_enable = relay_load | packet_pending;
 
-  // Merge event clock gate
-  srx_clock_gate u_merge_pending_gate (
-    .clk         (clk),
-    .enable      (merge_pending_enable),
-    .test_enable (scan_en),
-    .gated_clk   (merge_pending_clk)
-  );
-
-  // Packet event clock gate
-  srx_clock_gate u_packet_pending_gate (
-    .clk         (clk),
-    .enable      (packet_pending_enable),
-    .test_enable (scan_en),
-    .gated_clk   (packet_pending_clk)
-  );
-
-  always_ff @(posedge merge_pending_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_pending <= 1'b0;
       merge_pending_frame <= '0;
@@ -231,7 +204,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge packet_pending_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_pending <= 1'b0;
       packet_pending_frame <= '0;
@@ -288,19 +261,10 @@ module srx_trk_table (
   assign scan_done = ~scan_active & ~look_valid;
 
   logic binding_enable;
-  logic binding_clk;
 
   assign binding_enable = relay_load | scan_active | look_valid;
 
-  // Binding scan clock gate
-  srx_clock_gate u_binding_gate (
-    .clk         (clk),
-    .enable      (binding_enable),
-    .test_enable (scan_en),
-    .gated_clk   (binding_clk)
-  );
-
-  always_ff @(posedge binding_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
       scan_index <= '0;
@@ -337,7 +301,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge binding_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_mask <= '0;
       at_found <= 1'b0;
@@ -466,7 +430,7 @@ module srx_trk_table (
   logic [2:0]  packet_entry;
   logic        packet_pass;
 
-  always_ff @(posedge packet_pending_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_kept <= 1'b0;
       packet_entry <= '0;
@@ -499,19 +463,10 @@ module srx_trk_table (
   assign chosen_entry = ((at_found & entry_pass[at_entry]) | ~early_found) ? at_entry : early_entry;
 
   logic capture_enable;
-  logic capture_clk;
 
   assign capture_enable = stage_valid[2];
 
-  // Cycle two clock gate
-  srx_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture_enable),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       phone_found <= 1'b0;
       phone_entry <= '0;
@@ -541,7 +496,7 @@ module srx_trk_table (
   assign merge_fit = ctrl_merge_en & phone_fit & relay_fit & (relay_length <= phone_max_length);
 
   // READ DATA CAPTURE, CYCLE 2
-  always_ff @(posedge capture_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else if (stage_valid[2]) begin
@@ -768,20 +723,10 @@ module srx_trk_table (
   assign head_row_written = stage_valid[3] & (frame3[5:0] == head[5:0]);
 
   logic head_enable;
-  logic head_clk;
 
-  // Open in reset, as the clear gate is.
-  assign head_enable = clear_wait | stage_valid[3] | ~rst_n;
+  assign head_enable = clear_wait | stage_valid[3];
 
-  // Delivery point clock gate
-  srx_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_named <= 1'b0;
     end else if (clear_start | advance) begin
@@ -791,7 +736,7 @@ module srx_trk_table (
     end
   end
 
-  always_ff @(posedge head_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       head_known <= 1'b0;
@@ -839,20 +784,30 @@ module srx_trk_table (
   // A grant needs a waiting event, and status_men covers the cycle that returns it to 0.
   logic event_waiting;
   logic status_enable;
-  logic status_clk;
 
   assign event_waiting = source_valid != 4'd0;
   assign status_enable = event_waiting | stage_valid[3] | clear_run | status_men;
 
-  // Status input clock gate
-  srx_clock_gate u_status_gate (
+  logic table_step;
+
+  assign table_step = clear_enable |
+      merge_pending_enable |
+      packet_pending_enable |
+      binding_enable |
+      capture_enable |
+      head_enable |
+      status_enable;
+
+  // Table clock gate
+  srx_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (status_enable),
+    .reset_n     (rst_n),
+    .enable      (table_step),
     .test_enable (scan_en),
-    .gated_clk   (status_clk)
+    .gated_clk   (table_clk)
   );
 
-  always_ff @(posedge status_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_men <= 1'b0;
       status_wen <= 1'b0;
