@@ -20,6 +20,67 @@ global_connect
 # ports included, so they come after the stitch.
 with_test_nets {buffer_ports -inputs -outputs}
 
+# RESET TREE
+# Left to the repair, the core reset's buffers ran in chains of up to 45
+# along the die, and its recovery checks missed by 0.89 ns at placement
+# (0.05 ns to spare in run 14). A net that drives more than reset_tree_limit
+# reset pins gets a tree instead: its loads are split at the median of their
+# longer side until at most eight are left, each such group gets a buffer at
+# its centre, and so on up to the driver. The tree's nets are kept from the
+# repair.
+proc split_by_median {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_median [lrange $sorted 0 [expr {$half - 1}]]] [split_by_median [lrange $sorted $half end]]
+}
+
+proc item_of {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+set block [ord::get_db_block]
+set reset_buffers 0
+foreach net [$block getNets] {
+  set reset_pins 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr reset_pins
+    }
+  }
+  if {$reset_pins <= $reset_tree_limit} {
+    continue
+  }
+  set items [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [item_of $iterm]} }]
+  set level 0
+  while {[llength $items] > 8} {
+    set cell [lindex $reset_tree_cells [expr {min($level, [llength $reset_tree_cells] - 1)}]]
+    set next {}
+    foreach group [split_by_median $items] {
+      set count [llength $group]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / $count}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / $count}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $group { sta::db_to_sta_pin [lindex $item 0] }] \
+        -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
+      set inst [$block findInst [get_full_name $buffer]]
+      set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+      lappend next [list [$inst findITerm A] $x $y]
+      incr reset_buffers
+    }
+    set items $next
+    incr level
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "place: $reset_buffers reset tree buffers"
+
 # PIN CHANNEL FAN-OUT
 # The design repair clusters loads by distance, so its trees join cells of two
 # pin channels that a macro column lies between, whose top carries no
@@ -28,7 +89,6 @@ with_test_nets {buffer_ports -inputs -outputs}
 # and the channels of one row are fed through a buffer at the junction
 # between them. The reset, scan enable and write data trees then run along
 # the channels, and the repair sees only their parts.
-set block [ord::get_db_block]
 set channel_boxes {}
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else { continue } }]
 foreach lower $macros {
@@ -80,7 +140,7 @@ foreach box $channel_boxes {
 
 set channel_buffers 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
   set groups {}

@@ -19,11 +19,37 @@ read_extracted $rc_rules $flow_dir/postroute/routed.spef
 set before_count [slew_violations $flow_dir/postroute/electrical_before.txt]
 report_stage postroute_before
 
+# SLOW DRIVERS
+# repair_design judges wires by estimate, and a few long nets of one-drive
+# cells read far more slew once extracted (1.13 ns here, 1.24 ns at
+# sign-off). Each driver whose extracted slew is over postroute_driver_slew
+# gets a buffer beside it.
+set_max_transition $postroute_driver_slew [current_design]
+with_test_nets {write_report $flow_dir/postroute/slow_drivers.txt report_check_types -max_slew -violators}
+set slow_nets {}
+set handle [open $flow_dir/postroute/slow_drivers.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [get_property $pin direction] eq "output"} {
+      lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+close $handle
+set slow_nets [lsort -unique $slow_nets]
+read_constraints
+set_propagated_clock [all_clocks]
+
 # REPAIR
 # The limit is tightened by a margin, because sign-off extracts the wires on
 # its own and has read up to 30% more slew than this flow on long nets.
 set before [net_signatures]
 global_route -start_incremental
+foreach net $slow_nets {
+  insert_buffer -net $net -buffer_cell $channel_buffer_cell -buffer_name slow_driver -net_name slow_driver
+}
+puts "postroute: [llength $slow_nets] slow drivers buffered"
 with_test_nets {repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_cap_margin}
 detailed_placement
 check_placement -verbose

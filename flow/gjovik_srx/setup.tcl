@@ -116,6 +116,8 @@ set sram_strap_pitch 20.0
 set signal_layers Metal2-Metal5
 set place_density 0.60
 set channel_buffer_cell sg13g2_buf_4
+set reset_tree_limit 1000              ;# reset pins above which a net gets a built tree
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# by level, from the registers up
 
 # CLOCK TREE AND REPAIR
 set timing_corners {slow fast}
@@ -153,6 +155,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # POST-ROUTE REPAIR
 set postroute_slew_margin 30          ;# percent below the 1.2 ns limit
 set postroute_cap_margin 10
+set postroute_driver_slew 0.9         ;# extracted slew above which a driver gets a buffer
 
 # SCAN
 set scan_chain_count 8
