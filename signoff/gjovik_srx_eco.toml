@@ -39,4 +39,4 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2190                       # 5% of 43,803 cells, base layout of efa52e9 (run 13)
+max = 2089                       # 5% of 41,795 cells, base layout of a30fe32 (run 15)
