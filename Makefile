@@ -24,7 +24,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 -include Makefile.eco
 
 .PHONY: all ci cases model function signoff eco-signoff-bad early reset-xsim reset-xsim-bad listed-misses \
-  power-report power-report-bad clean
+  power-report power-report-bad gate-report gate-report-bad clean
 
 all: ci
 
@@ -92,6 +92,23 @@ power-report-bad:
 	@for case in tests/cases/power_bad/*/; do \
 	  if $(PYTHON) scripts/power_by_unit.py $$case > /dev/null; then echo "passed on bad input $$case"; exit 1; fi; \
 	done
+
+# CLOCK GATES OF THE ROUTED BASE LAYOUT
+GATE_DIR     ?= $(BUILD)/gates
+
+gate-report:
+	@mkdir -p $(GATE_DIR)
+	DEF=$(BUILD)/flow/final/$(TOP).def SDC=constraints/$(TOP)_func.sdc SPEF=$(BUILD)/flow/final/$(TOP).spef \
+	  OUT=$(GATE_DIR)/gates.txt openroad -exit -no_init scripts/gate_report.tcl > $(GATE_DIR)/gates.log 2>&1 \
+	  || { tail -3 $(GATE_DIR)/gates.log; exit 1; }
+	cat $(GATE_DIR)/gates.txt
+
+gate-report-bad:
+	@mkdir -p $(GATE_DIR)
+	! DEF=$(BUILD)/flow/final/$(TOP).def SDC=tests/cases/gate_report_bad/enables_untimed.sdc \
+	  SPEF=$(BUILD)/flow/final/$(TOP).spef OUT=$(GATE_DIR)/bad.txt openroad -exit -no_init scripts/gate_report.tcl \
+	  > $(GATE_DIR)/bad.log 2>&1
+	grep -q "its enable is not timed" $(GATE_DIR)/bad.log
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/$(TOP).def --out $(BUILD)/signoff/early -j $(JOBS)
