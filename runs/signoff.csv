@@ -1,30 +1,30 @@
 name,figure,value
 gjovik_srx,bench_merge_cycles,347
-gjovik_srx,cell_area_um2,750465
+gjovik_srx,cell_area_um2,729601
 gjovik_srx,core_area_um2,4.7303e+06
 gjovik_srx,die_area_um2,4.80496e+06
 gjovik_srx,excepted_endpoints,128
 gjovik_srx,exceptions,14
-gjovik_srx,hold_slack_ns,0.136092
+gjovik_srx,hold_slack_ns,0.133427
 gjovik_srx,max_delays_ns,8.474
 gjovik_srx,period_ns,8.474
-gjovik_srx,power_mw,41.432
-gjovik_srx,setup_slack_ns,0.158422
-gjovik_srx,synth_cells,31686
-gjovik_srx,timed_endpoints,34352
-gjovik_srx,wire_length_um,3.77339e+06
+gjovik_srx,power_mw,10.819
+gjovik_srx,setup_slack_ns,0.556219
+gjovik_srx,synth_cells,30448
+gjovik_srx,timed_endpoints,34398
+gjovik_srx,wire_length_um,3.75565e+06
 gjovik_srx_eco,bench_merge_cycles,347
-gjovik_srx_eco,cell_area_um2,754130
+gjovik_srx_eco,cell_area_um2,733344
 gjovik_srx_eco,core_area_um2,4.7303e+06
 gjovik_srx_eco,die_area_um2,4.80496e+06
-gjovik_srx_eco,eco_changed_cells,1112
+gjovik_srx_eco,eco_changed_cells,1131
 gjovik_srx_eco,excepted_endpoints,128
 gjovik_srx_eco,exceptions,14
-gjovik_srx_eco,hold_slack_ns,0.088385
+gjovik_srx_eco,hold_slack_ns,0.096088
 gjovik_srx_eco,max_delays_ns,8.474
 gjovik_srx_eco,period_ns,8.474
-gjovik_srx_eco,power_mw,41.4467
-gjovik_srx_eco,setup_slack_ns,0.621569
-gjovik_srx_eco,synth_cells,31686
-gjovik_srx_eco,timed_endpoints,34352
-gjovik_srx_eco,wire_length_um,3.77248e+06
+gjovik_srx_eco,power_mw,10.8242
+gjovik_srx_eco,setup_slack_ns,0.745707
+gjovik_srx_eco,synth_cells,30448
+gjovik_srx_eco,timed_endpoints,34398
+gjovik_srx_eco,wire_length_um,3.75615e+06
