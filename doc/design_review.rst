@@ -4,8 +4,8 @@ Design review
 Findings R1 to R9 come from a review of the plan against the requirements
 before design work. Findings C1 to C6 come from a second reading of the plan,
 after the design was built; each was run as a directed test on the design as it
-stood, and the design was changed only where the test failed. Findings L1 and
-L2 come from the layout and sign-off runs after the freeze. Each finding was
+stood, and the design was changed only where the test failed. Findings L1 to
+L3 come from the layout and sign-off runs after the freeze. Each finding was
 worked through a concrete case. The last column names the bench run or flow run
 that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
 
@@ -221,3 +221,17 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
        before, in run 13, 528 registers and 24 macro inputs differed);
        ``make equiv-netlist`` against release 1.0's netlist; ``make equiv``
        in CI
+   * - L3
+     - The workload drew 41.4 mW at the typical corner in run 14: 26.5 mW in
+       register clock pins and 12.2 mW in the clock tree. Only the receive,
+       combiner and hop gates and the eight slot capture gates existed, so
+       most of the 6,656 registers were clocked in every cycle while they held
+       their values.
+     - serious
+     - Every bank that holds in most cycles is behind a clock gate whose
+       enable is the OR of its load conditions (plan, Clock gating): 34 gates
+       for 6,154 registers. The function is unchanged, and the gates added
+       are held open in reset. The workload draws 10.8 mW.
+     - the power check of run 15's sign-off (both revisions, goal 25 mW);
+       ``make equiv-netlist`` against release 1.1's netlist; bench; ``make
+       scan-sim``

@@ -78,6 +78,10 @@ Metal5, and the supply grid Metal5 and TopMetal1. ``VDD`` and ``VSS`` are
 block pins on the TopMetal1 straps (3.0 um wide, 60 um pitch), which the chip
 joins from TopMetal2. TopMetal2 is free over the whole block.
 
+The workload of the bench draws 10.8 mW at the typical corner (run 15), about
+9 mA at 1.2 V, with 34 clock gates closed in most cycles. The static drop on
+each rail is judged at the TopMetal1 block pins against 3%.
+
 Pins lie on the edge of their interface: link controller, register port,
 clocks, resets and test on the west edge, the DSP port on the south edge, and
 the radio port on the notch's inner edges.
@@ -104,6 +108,7 @@ Scan shift runs at up to 25 MHz on both clocks with ``scan_en`` and
 ``test_mode`` high; the resets are then taken straight from the ports and
 must stay released. There are eight chains: ``scan_in[0]`` to ``scan_in[6]``
 on ``core_clk`` and ``scan_in[7]`` on ``rf_clk``. Each ``scan_out`` is 0
-unless ``scan_en`` is high. No SRAM is accessed during shift. The SRAMs'
+unless ``scan_en`` is high, and ``scan_en`` opens every clock gate, so shift
+clocks all registers. No SRAM is accessed during shift. The SRAMs'
 built-in test ports are tied off inside their wrappers, so the block offers
 no memory test of its own.

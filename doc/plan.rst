@@ -446,11 +446,105 @@ Because its assertion is not aligned with the clock, its output passes two more
 FIFO's drop flag. No ``core_clk`` flop sees ``rf_rst_n``, and samples already
 written are still read.
 
-Three clock gates (``sg13g2_slgcp_1`` behind ``srx_clock_gate``) stop the
-receive path while no slot is searched or received, the combiner between merges
-and the hop kernel between slots. Eight more stop each slot bank's capture
-register except in the cycle after a read. ``scan_en`` drives every gate's test
-enable.
+The synchronized core reset drives 6,482 reset pins across the die. The layout
+builds its buffer tree before the placement repair, eight loads a buffer, split
+at the median of the longer side, and keeps the repair off it, because the
+repair's own buffering ran in chains that missed recovery at placement. Its
+recovery checks then hold 3.6 ns at placement and 4.5 ns at sign-off (run 15).
+
+Clock gating
+~~~~~~~~~~~~
+
+A register that is clocked draws about 4.7 uW at its clock pin whether or not
+its value changes, and most registers hold their value in most cycles. Release
+1.1 drew 41.4 mW in the workload, 26.5 mW of it in registers and 12.2 mW in the
+clock tree (run 14). We therefore put every bank that holds in most cycles
+behind a clock gate (``sg13g2_slgcp_1`` behind ``srx_clock_gate``). A gate's
+enable is the OR of its bank's load conditions, so it is true in every cycle
+that can change one of the bank's registers and a closed gate only stops
+registers that would have held. A register that is written in every cycle,
+such as an SRAM enable (``men <= hit``), is covered by its own set bits
+(``hit | men``), so the cycle that returns it to 0 is clocked too. No
+register takes a value where it held before, so the function is release 1.1's
+at every register and port, and ``make equiv-netlist`` proves the RTL against
+release 1.1's synthesized netlist.
+
+The rules:
+
+- Banks of one unit whose enables are rare share a gate. Each gated clock
+  slows the register-level simulation, which the sign-off checks repeat many
+  times: the bench's ``workload`` run took 4.9 s with release 1.1's 11 gates,
+  12.9 s with one gate a bank (99) and 6.2 s with the 34 gates kept, for
+  6,154 registers (single runs, with other jobs on the machine).
+- ``scan_en`` drives every gate's test enable, so shift clocks every register.
+- The wrapper holds the gate open while the reset is asserted. A simulation
+  whose reset is low from the first instant sees no edge of it, and the
+  registers behind a closed gate would then keep their start values. The
+  receive, combiner, hop and slot capture gates, which release 1.1 had
+  already, stay closed in reset as they were, because the equivalence
+  checker found no proof against release 1.1 with those changed too.
+- Enables are ORs of registers and short decodes, because a gate's clock
+  arrives ahead of its registers' by the tree below it.
+
+=====================  =====================================  ==================================  =========  =====
+unit                   gate                                   enable                              registers  duty
+=====================  =====================================  ==================================  =========  =====
+clock and reset        ``u_rx_gate``                          slot searched or received           294        99.4%
+clock and reset        ``u_comb_gate``                        merge running                       148        0.04%
+clock and reset        ``u_hop_gate``                         hop kernel running                  168        0.05%
+filter                 ``u_line_gate``                        sample taken                        608        6.7%
+demodulator            ``u_sample_gate``                      phase, delta or symbol written      154        14%
+access-code search     ``u_window_gate``                      hard bit from the demodulator       505        6.7%
+access-code search     ``u_search_gate``                      window, half count or state step    79         27%
+access-code search     ``u_slice_gate``                       register write or read, slot start  311        0.01%
+packet                 ``u_decode_gate``                      header, symbol, bit or word step    364        2.5%
+slot store             ``u_pair_gate`` (4)                    access to either bank of a pair     150 each   0.16%
+slot store             ``u_capture_gate`` (8)                 read in the cycle before            64 each    0.04%
+slot store             ``u_read_data_gate``                   port read data valid                128        0.04%
+hop selection          ``u_control_gate``                     slot start, register access         212        0.06%
+host registers         ``u_register_gate``                    register write or read              106        0.01%
+tracker entries        ``u_descriptor_gate``                  verdict kept or merge length        496        0.00%
+tracker table          ``u_table_gate``                       table event, scan or clear          291        0.03%
+tracker events         ``u_queue_gate``                       event raised or queued              292        0.01%
+tracker DSP port       ``u_stream_gate``                      frame streamed                      231        0.03%
+tracker registers      ``u_register_gate``                    write, read or counted event        220        0.01%
+frame store            ``u_macro_gate``                       frame SRAM access                   172        0.1%
+frame store            ``u_capture_gate``                     frame SRAM read data                128        0.02%
+missing-frame timers   ``u_timer_gate``                       tick or frame missing               37         26%
+side link              ``u_link_gate``                        message in or request out           59         0.00%
+merge port             ``u_command_gate``                     merge command                       39         0.00%
+=====================  =====================================  ==================================  =========  =====
+
+The duty is the share of core clock edges that pass the gate in the workload
+(sign-off power check, run 15). The receive path's gate is open in nearly
+every cycle of the workload, which receives throughout. Left on the free or
+receive clock are the filter's multiply-accumulate pipeline (busy in 10 of 15
+cycles), the phase iteration (12 of 15), valid pipelines, the free-running
+tick and sweep counters, and the sample FIFO on ``rf_clk``.
+
+Power by unit in the workload at the typical corner, in mW, from the sign-off
+power check (``make power-report``). Cells that synthesis or the layout named,
+such as the clock tree, buffers and logic, carry no unit.
+
+=======================  ============  ============
+group                    run 14 (1.1)  run 15
+=======================  ============  ============
+registers: tracker       10.26         1.01
+registers: filter        3.92          1.77
+registers: sync          3.90          0.34
+registers: slot store    3.56          0.16
+registers: packet        1.57          0.09
+registers: hop           1.06          0.01
+registers: demodulator   1.05          0.54
+registers: host regs     0.81          0.28
+registers: sample FIFO   0.34          0.34
+registers: others        0.02          0.02
+clock tree               12.13         3.59
+clock gates              0.03          0.07
+logic                    1.86          1.69
+SRAMs                    0.91          0.91
+total                    41.43         10.82
+=======================  ============  ============
 
 Full scan uses about eight chains, each in one clock domain, with the ``rf_clk``
 flops on a chain of their own, ordered by placement after the first global
@@ -698,13 +792,15 @@ rails, because a Metal5 shape over a rail blocks the rail's via stack to
 TopMetal1; each SRAM has Metal5 straps 2.0 um wide at a 20 um pitch over its
 Metal4 supply pins, joined to TopMetal1.
 
-The straps are sized from the larger of the workload's power and the scan
-shift power. The workload gave 41.4 mW at the typical corner (run 13,
-sign-off power check), 35 mA a rail at 1.2 V. Scan shift was not simulated for power; it clocks at 25 MHz instead of
-118 MHz with no SRAM access, so its clock power is about a fifth of the
-workload's, and even with every flop toggling each shift cycle (6,428 flops,
-about 20 fJ each) its data power is about 1.6 mW, so the workload sets the
-grid. A core-wide current of 35 mA spread over 44 TopMetal1 straps a net
+The straps were sized from the larger of the workload's power and the scan
+shift power, when the workload drew 41.4 mW at the typical corner (run 13),
+35 mA a rail at 1.2 V, and the grid is kept as built. With clock gating the
+workload draws 10.8 mW (run 15). Scan shift, which was not simulated for power,
+opens every gate but clocks at 25 MHz instead of 118 MHz with no SRAM access:
+the registers and tree of release 1.1 scaled to 25 MHz draw about 8.2 mW, and
+even with every flop toggling each shift cycle (6,428 flops, about 20 fJ each)
+the data power is about 1.6 mW. Both stay well under the 41.4 mW that set the
+straps. A core-wide current of 35 mA spread over 44 TopMetal1 straps a net
 (2.66 mm / 60 um) is under 1 mA a strap, and the drop is judged by the
 sign-off command's static analysis against the 3% limit.
 
@@ -717,7 +813,8 @@ input pins needed hold delay after the tree (address and data hold of 0.85 and
 1.05 ns at the slow corner): at one or two delay cells a pin of about 15 um2,
 13,000 to 26,000 um2, and run 09 had 28,294 um2. With the SRAM clock branch
 these pins need none, and what is left pads register-to-register paths to the
-flow's 0.1 ns margin: 5,674 um2 (0.76%) in run 13.
+flow's 0.1 ns margin: 5,674 um2 (0.76%) in run 13, and 9,798 um2 (1.34%) in
+run 15, with the clock gates and the reset tree.
 
 ECO revision
 ------------
@@ -775,26 +872,26 @@ setup             none of its own  the ECO only adds and sizes cells off the clo
                                    corner before and after, and sign-off judges it
 ================  ===============  ==================================================
 
-On the base layout of run 13
+On the base layout of run 15
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco`` on run 13's base layout (commit efa52e9) needed one round. The
+``make eco`` on run 15's base layout (commit a30fe32) needed two rounds. The
 flow's own figures (``build/eco/summary.txt``):
 
 ==============================  ==========  ==========
 figure                          base        ECO
 ==============================  ==========  ==========
-setup WNS, func, slow / fast    0.215 ns    0.663 ns
-                                2.499 ns    2.607 ns
-setup WNS, shift, slow / fast   6.517 ns    6.541 ns
-                                7.695 ns    7.707 ns
+setup WNS, func, slow / fast    0.732 ns    0.748 ns
+                                2.607 ns    2.612 ns
+setup WNS, shift, slow / fast   6.680 ns    6.680 ns
+                                7.764 ns    7.764 ns
 setup TNS, every mode, corner   0           0
-hold WNS, func, fast            0.106 ns    0.103 ns
-hold WNS, shift, fast           0.106 ns    0.103 ns
-worst slew                      1.025 ns    0.670 ns
-pins over 0.8 ns / 1.2 ns       91 / 0      0 / 0
+hold WNS, func, fast            0.116 ns    0.085 ns
+hold WNS, shift, fast           0.116 ns    0.085 ns
+worst slew                      0.917 ns    0.567 ns
+pins over 0.8 ns / 1.2 ns       124 / 0     0 / 0
 ==============================  ==========  ==========
 
-Of 43,803 recorded cells (limit 2,190), 876 changed (2.0%): 280 added, 596
-resized, none moved or removed. The sign-off figures of both revisions are in
-run 13's record.
+Of 41,795 recorded cells (limit 2,089), 929 changed (2.2%): 281 added, 648
+resized, none moved or removed. On run 13's base layout 876 of 43,803 had
+changed. The sign-off figures of both revisions are in run 15's record.

@@ -42,3 +42,25 @@ command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
      - run 14 (its record in runs/), clean clone of f304701:
        ``make signoff`` 19 passed, 0 failed, and ``signoff run --release``
        ``SIGNOFF PASS`` on both revisions
+   * - 1.2
+     - 3fadc94
+     - not signed off
+     - Release 1.1 with clock gating: 34 gates for 6,154 registers, each
+       enable the OR of its bank's load conditions (plan, Clock gating), so
+       the workload draws 10.8 mW instead of 41.4 mW. No change of function:
+       the equivalence checker proves the RTL equal to release 1.1's
+       synthesized netlist. The flow builds the core reset's tree itself and
+       buffers slow drivers after routing, and the ECO bound is renewed.
+       Both revisions ended ``SIGNOFF OPEN`` in ``make signoff``: every check
+       passed, the power goal of 25 mW included, but the mutation check's
+       draw of all logic caught 24 of 30 against 85%, and that item stands in
+       the pending list. ``signoff run --release`` was not run, since its bars
+       allow nothing open.
+     - run 15 (its record in runs/), clean clone of 3fadc94:
+       ``make signoff`` 19 passed, 2 failed (the two sign-off runs, open)
+
+Release 1.1 stays the signed-off release. It builds from its own commit,
+f304701, as run 14 did, and is judged by the limits of that commit; the
+commits after it change the RTL, the flow and the sign-off configuration. The
+locked limits now also hold the power goal of 25 mW, which release 1.1's
+41.4 mW misses.

@@ -390,6 +390,30 @@ frame sharing its status row (S12). S3 lowers ``DEADLINE`` during the merge,
 so it tests the rule only if the block compares the deadline while the merge
 runs (every cycle, or at a tick inside its 347 cycles).
 
+Clock gating
+------------
+
+The bench and its cases did not change when the clock gates were added
+(plan, Clock gating), and they pass as before, with ``FIGURE merge_cycles``
+at 347. The enables are checked by proof rather than by new runs:
+``make equiv-netlist NETLIST=...`` proves the RTL against release 1.1's
+synthesized netlist, whose registers have no gates, so no enable can miss a
+cycle in which its bank loads. An enable that is true too often changes no
+function and shows only in power, which the sign-off power check measures
+with each gate's duty. No extra bench was written for this reason.
+
+Two hazards of gated registers are covered outside the bench:
+
+- Shift must clock every register. ``scan_en`` drives each gate's test
+  enable, and ``make scan-sim`` shifts patterns through every chain of the
+  routed netlist.
+- The bench holds ``core_rst_n`` low from its first instant, so the simulator
+  sees no edge of the reset, and a register behind a closed gate would keep
+  its start value. The first runs with gates that stayed closed in reset
+  failed ``regs`` and six other runs on registers whose reset value is not
+  zero. The gates added for clock gating are therefore held open while the
+  reset is asserted. ``make reset-xsim`` runs the reset in four states.
+
 Mutation check
 --------------
 
@@ -407,6 +431,38 @@ survived, and one more (12) came with the relay header's new field positions,
 whose text the draw reads. No input at the ports shows it either. In the same
 run coverage reached 99.37% of lines (1,894 of 1,906) and 98.67% of branches
 (816 of 827).
+
+With the clock gates (commit ea65d9a, ``make function``, and run 15 on
+both revisions) the check caught 24
+of 30 mutants, under its bar of 85%, and 17 of 20 in control logic. The gates'
+test pins moved the draw, so it set aside 27 mutants that show only in scan
+mode or at idle RAM pins, against 3 before. Six of the draw survived: the
+three that no port shows from before (15, 17 and 25, listed as 12, 15 and 25
+in the second table), and three new ones (6, 21 and 37, in the table below).
+The control draw lost the same three as before (93, 99 and 102, listed as 93,
+98 and 100). The bench and
+its cases are locked, so the item stays open in ``signoff/pending``.
+
+==========================================  ===================================================
+mutant                                      why it survived
+==========================================  ===================================================
+``u_tracker.u_regs.relay_ack`` never        After a core reset in operation the register keeps
+reset (6)                                   the last relay acknowledgment, where the design
+                                            reads 0, until the next relay copy loads it. Only
+                                            a read of ``RELAY_ACK`` in that time shows it, and
+                                            no run makes one.
+``u_tracker.u_frame_arb.read_out`` never    The register takes ``read_issued``, which the reset
+reset (21)                                  holds at 0, at every core clock edge, and what it
+                                            drives is reset too, so we read it as unobservable.
+                                            It now also enables the capture gate, and the
+                                            check's proof did not decide it in its time.
+``u_tracker.u_head.request_age`` bit 9      The bit is cleared only in the cycle that ends a
+cleared when the wait for H ends (37)       wait for H, and the age is cleared again when the
+                                            next wait starts, before it is compared, so we read
+                                            it as unobservable. The proof did not decide it.
+==========================================  ===================================================
+
+The second table is from the runs before clock gating.
 
 ==========================================  ===================================================
 mutant                                      why it survived
