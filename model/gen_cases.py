@@ -427,8 +427,10 @@ class Run:
         t.timers = []
         t.inputs = []
 
-    def reset_core(self, cycles):
-        self.tracker.advance(self.time)
+    def reset_core(self, cycles, results_by=None):
+        """`results_by` is a model time, later than the bench's own, by which the results that come before the
+        reset are taken: the bench's reset waits for them itself, so it follows the last one closely."""
+        self.tracker.advance(self.time if results_by is None else max(self.time, results_by))
         self.flush_epoch()
         self.expected.append((TAG_EPOCH, 0, 0, 0, 0))
         self.command(OP_RESET_CORE, cycles)
@@ -436,6 +438,7 @@ class Run:
         self.registers = {address: reset for address, (_, _, reset, _) in REGISTERS.items()}
         self.extra_counters = {"SLOT_MISSED": 0, "MSG_ERRORS": 0}
         self.gap_range = None
+        self.hop_last = REGISTERS[ADDRESS["HOP_LAST"]][2]
         self.tracker.reset(self.time)
 
     def reset_rf(self, cycles):
@@ -898,6 +901,37 @@ def run_reset_core():
     # The primary relays frame 3 again and then frame 2: each is delivered once, in order
     fr.send(fr.relay(0x03, None, user=user3))
     fr.send(fr.relay(0x02, None, user=fr.user(6)))
+    run.finish()
+    return run
+
+def run_reset_state():
+    """Core resets taken just after the DSP port has stalled, while the reads that refill its buffer are on their
+    way from the frame store and RELAY_ACK holds a relay header's value. After each, every register reads its
+    reset value before any write, and the next frame goes through the DSP port whole."""
+    run = Run("reset_state", 22, 200_000)
+    fr = Frames(run)
+    run.configure(interval=50, deadline=160)
+    run.dsp(DSP_READY)
+    fr.send(fr.relay(0x00, None, user=fr.user(6)))
+    run.read("RELAY_ACK")
+    for number, stall in enumerate((2, 3, 5, 8)):
+        if number:
+            run.configure(interval=50, deadline=160)
+            run.dsp(DSP_READY)
+            fr.send(fr.relay(0x00, None, user=fr.user(5 + number)))
+        # A 40-byte frame, of which the DSP takes `stall` words. The bench reaches the reset 40 samples before the
+        # copy ends, ahead of the relay verdict, and resets once the words have come.
+        run.dsp(DSP_READY, stall_after=stall)
+        copy = fr.relay(0x01, None, user=fr.user(40))
+        fr.send(copy, wait=False)
+        run.wait_played(run.segment(copy.samples)[1] - 40)
+        run.reset_core(4, results_by=run.time + 100 * CYCLES_PER_SAMPLE)
+        for address in sorted(REGISTERS):
+            run.read(address)
+    run.configure(interval=50, deadline=160)
+    run.dsp(DSP_READY)
+    fr.send(fr.relay(0x00, None, user=fr.user(12)))
+    run.read("RELAY_ACK")
     run.finish()
     return run
 

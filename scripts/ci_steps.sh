@@ -33,6 +33,7 @@ step eco-compare-bad make check-eco-bad
 step reset-xsim make reset-xsim
 step reset-xsim-bad make reset-xsim-bad
 step listed-misses make listed-misses
+step reset-state-bad make reset-state-bad
 step power-by-unit-bad make power-report-bad
 
 if [ "${failed}" -ne 0 ]; then
