@@ -43,21 +43,25 @@ command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
        ``make signoff`` 19 passed, 0 failed, and ``signoff run --release``
        ``SIGNOFF PASS`` on both revisions
    * - 1.2
-     - 3fadc94
+     - 77559a9
      - not signed off
      - Release 1.1 with clock gating: 34 gates for 6,154 registers, each
        enable the OR of its bank's load conditions (plan, Clock gating), so
        the workload draws 10.8 mW instead of 41.4 mW. No change of function:
        the equivalence checker proves the RTL equal to release 1.1's
        synthesized netlist. The flow builds the core reset's tree itself and
-       buffers slow drivers after routing, and the ECO bound is renewed.
-       Both revisions ended ``SIGNOFF OPEN`` in ``make signoff``: every check
-       passed, the power goal of 25 mW included, but the mutation check's
-       draw of all logic caught 24 of 30 against 85%, and that item stands in
-       the pending list. ``signoff run --release`` was not run, since its bars
-       allow nothing open.
-     - run 15 (its record in runs/), clean clone of 3fadc94:
-       ``make signoff`` 19 passed, 2 failed (the two sign-off runs, open)
+       buffers slow drivers after routing, and the ECO bound is renewed. Two
+       extra benches run a case of core resets with frame reads in flight
+       (Verification, Extra benches). Both revisions end ``SIGNOFF PASS`` in
+       ``make signoff``, the power goal of 25 mW included, with the mutation
+       check at 26 of 30. ``signoff run --release`` ends ``SIGNOFF FAIL`` on
+       both on the mutation check alone: a release counts the locked bench
+       alone, which catches 24 of 30 against 85%.
+     - run 16 (its record in runs/), clean clone of 77559a9:
+       ``make signoff`` 21 passed, 0 failed; ``signoff run --release``
+       ``SIGNOFF FAIL`` (mutants) on both revisions. Run 15 (clean clone of
+       3fadc94, the same RTL and layout without the extra benches) ended
+       ``SIGNOFF OPEN`` on the mutation item in ``make signoff``.
 
 Release 1.1 stays the signed-off release. It builds from its own commit,
 f304701, as run 14 did, and is judged by the limits of that commit; the

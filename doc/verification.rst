@@ -400,7 +400,7 @@ at 347. The enables are checked by proof rather than by new runs:
 synthesized netlist, whose registers have no gates, so no enable can miss a
 cycle in which its bank loads. An enable that is true too often changes no
 function and shows only in power, which the sign-off power check measures
-with each gate's duty. No extra bench was written for this reason.
+with each gate's duty. No extra bench was written for the enables.
 
 Two hazards of gated registers are covered outside the bench:
 
@@ -413,6 +413,47 @@ Two hazards of gated registers are covered outside the bench:
   failed ``regs`` and six other runs on registers whose reset value is not
   zero. The gates added for clock gating are therefore held open while the
   reset is asserted. ``make reset-xsim`` runs the reset in four states.
+
+Extra benches
+-------------
+
+The bench and its twelve cases are locked with the limits, and the sign-off
+bench check takes twelve runs at most, so a run that the mutation check asked
+for goes to two extra benches (sign-off configuration, ``[[extra_bench]]``).
+The sign-off command counts them for coverage and mutants, but not at a
+release, which counts the locked bench alone.
+
+Both run one case of the project's own, ``reset_state`` (written by
+``model/gen_cases.py`` like the others). It loads ``RELAY_ACK`` from a relay
+header and reads it, then four times: a 40-byte frame of which the DSP takes
+2, 3, 5 or 8 words and stalls, a core reset as soon as those words have come
+(the command is reached 40 samples before the copy ends and waits for them),
+a read of every mapped register at its reset value before any write, and a
+short frame through the DSP port whole. At three of the four resets a read
+that refills the port's buffer is in flight from the frame store (the
+resets after 2, 3 and 5 words, seen in a traced run of the second bench).
+
+- ``gjovik_srx_tb`` (the locked bench as it is) takes the resets as the
+  bench always does, several cycles long and released through the
+  synchronizer.
+- ``gjovik_srx_test_reset_tb`` (tb/gjovik_srx_test_reset_tb.sv) holds the
+  locked bench whole as a child and turns each of those resets into a
+  test-mode pulse: it raises ``test_mode`` at the falling edge where the bench
+  pulls ``core_rst_n`` low, releases the reset 1.5 ns later, before any
+  rising edge, and lowers ``test_mode`` after three ``rf_clk`` cycles. In test
+  mode the reset reaches the registers straight from the port, as scan test
+  applies it with the clocks stopped, so every register must clear on the
+  pulse alone. The child's port checks are told of the pulse (no word held
+  over it, three quiet edges, and the status table's clear timed from the
+  pulse, without the two synchronizer edges that test mode skips). It writes
+  to those bench variables and never looks inside ``dut``.
+
+``make reset-state`` runs both on the RTL in the four-state simulator, and
+``make reset-state-bad`` (in CI) on two copies of the RTL: with the reset of
+``relay_ack`` removed the first bench fails (``register 1c read 0000aae4,
+expected 00000000``), and with ``read_out`` of the frame store's read
+pipeline taken out of the reset, still clocked, the second fails on the next
+frame's seventh DSP word; the unchanged RTL passes both.
 
 Mutation check
 --------------
@@ -440,8 +481,16 @@ mode or at idle RAM pins, against 3 before. Six of the draw survived: the
 three that no port shows from before (15, 17 and 25, listed as 12, 15 and 25
 in the second table), and three new ones (6, 21 and 37, in the table below).
 The control draw lost the same three as before (93, 99 and 102, listed as 93,
-98 and 100). The bench and
-its cases are locked, so the item stays open in ``signoff/pending``.
+98 and 100). The bench and its cases are locked, so that item stood open in
+``signoff/pending``.
+
+With the extra benches (commit 77559a9; ``make function``, and run 16 on both
+revisions) the check catches 26 of 30 mutants, over its bar, and 17 of 20 in
+control logic, and the pending row is gone. Mutant 6 fails both extra
+benches' runs and 21 the test-mode one; 15, 17, 25 and 37 survive. By the
+locked bench alone, which is what the check counts at a release, the draw
+stays at 24 of 30 (80%), so ``signoff run --release`` fails the item until a
+core reset with frame reads in flight is among the locked runs.
 
 ==========================================  ===================================================
 mutant                                      why it survived
@@ -450,12 +499,16 @@ mutant                                      why it survived
 reset (6)                                   the last relay acknowledgment, where the design
                                             reads 0, until the next relay copy loads it. Only
                                             a read of ``RELAY_ACK`` in that time shows it, and
-                                            no run makes one.
+                                            no run of the locked bench makes one. Both extra
+                                            benches now catch it (Extra benches).
 ``u_tracker.u_frame_arb.read_out`` never    The register takes ``read_issued``, which the reset
-reset (21)                                  holds at 0, at every core clock edge, and what it
-                                            drives is reset too, so we read it as unobservable.
-                                            It now also enables the capture gate, and the
-                                            check's proof did not decide it in its time.
+reset (21)                                  holds at 0, at every core clock edge, so a reset
+                                            that spans a clock edge clears it; it was first read
+                                            as unobservable. A test-mode reset pulse, which
+                                            no edge samples, leaves it set when a frame read
+                                            is in flight, and the DSP port's buffer then takes
+                                            a stale word. ``gjovik_srx_test_reset_tb`` now
+                                            catches it (Extra benches).
 ``u_tracker.u_head.request_age`` bit 9      The bit is cleared only in the cycle that ends a
 cleared when the wait for H ends (37)       wait for H, and the age is cleared again when the
                                             next wait starts, before it is compared, so we read
@@ -566,7 +619,8 @@ Not covered
   (``lost_frame``), not with a passed copy of another frame, where the release
   comes after the requested relay copy of H, nor with failed copies alone.
 - Scan shift, which the project's scan simulation covers, and test mode beyond
-  the radio reset pulse in ``reset_rf``.
+  the radio reset pulse in ``reset_rf`` and the core reset pulses of the
+  second extra bench.
 - A status table holding random rows at power-up, which the bench cannot set
   from the ports. The four-state reset simulation (``make reset-xsim``) fills
   the SRAM model with rows that mark frames 0 to 3 delivered, good, merging and

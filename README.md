@@ -8,7 +8,7 @@ checks the CRC again, and it requests frames that are still missing over the
 side link. It is one flat block, `gjovik_srx`, in IHP SG13G2 at 118 MHz
 (8.474 ns at the slow corner), with 13 SRAM macros.
 
-![routed layout of run 15, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
+![routed layout of runs 15 and 16, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
 
 The specification is doc/plan.rst (units, packet formats, tracker rules,
 floorplan, clocks, budgets) and doc/interface.rst (ports, registers, events,
@@ -29,11 +29,12 @@ of the standard cells changed. Their views are in `build/flow/views` and
 
 ## Targets and results
 
-Figures from run 15: `make signoff` from a clean clone of commit 3fadc94,
-release 1.2, the last commit that changes the design, the flow or the sign-off
-configuration, with the locked limits and bench beside it. The sign-off
-command's whole run on each revision, the flow's own reports and the project's
-checks; records in runs/.
+Figures from run 16: `make signoff` from a clean clone of commit 77559a9,
+release 1.2, the last commit that changes the design, the flow, the benches
+or the sign-off configuration, with the locked limits and bench beside it.
+The sign-off command's whole run on each revision, the flow's own reports and
+the project's checks; records in runs/. Run 16 rebuilt run 15's layouts byte
+for byte, so the layout figures are run 15's as well.
 
 | target | limit | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -54,44 +55,48 @@ checks; records in runs/.
 | global route, detailed route | | 0 tracks over on every layer, 0 violations | 0 violations | flow (run 15's record) |
 | merge cycles, 679-byte payload | at most 347 | 347 | | bench, `FIGURE merge_cycles` |
 | cell count | about 31,000 | 31,481 at synthesis (FILTER_TAPS 38) | | synthesis count by unit |
-| bench run time | under 40 s | 36.8 s (make signoff, the ECO run beside it); 51 s in CI beside a sign-off run | 47.4 s | sign-off bench |
+| bench run time | under 40 s | 45 s for the twelve locked runs (run 16, with two release runs beside it; 36.8 s in run 15); 47 s in CI | 49 s | sign-off bench |
 | coverage | 90% of lines and branches | 99.39% of lines, 98.03% of branches | | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | **24 of 30 (open)**, 17 of 20 | the same | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) with the extra benches, 24 of 30 (80%) by the locked bench alone, which is what a release counts; 17 of 20 | the same | sign-off mutants |
 | scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes with every gate open, no SRAM access in shift | shift passes | `make scan-sim`, `scan-sim-eco` |
 | four-state reset | no unknown control output | passes | | `make reset-xsim` |
 | radio reset reach | only its own synchronizer | 2 flops, both in it | | `make check-resets` |
 
 ## Status
 
-The current release is 1.2, commit 3fadc94, with clock gating, and it is
-**not signed off** (doc/releases.rst lists every release). Run 15's `make
-signoff` in a clean clone of that commit, with the locked limits and bench
-beside it, ended `19 passed, 2 failed`: every project check passed on both
-layouts, and the sign-off command ended
+The current release is 1.2, commit 77559a9, with clock gating and two extra
+benches, and it is **not signed off** (doc/releases.rst lists every release).
+Run 16's `make signoff` in a clean clone of that commit, with the locked
+limits and bench beside it, ended `21 passed, 0 failed`:
 
-    SIGNOFF OPEN gjovik_srx (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN gjovik_srx_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gjovik_srx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gjovik_srx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The power goal passes on both revisions (10.8 mW against 25 mW). The open
-item is the mutation check's draw of all logic: 24 of 30 mutants caught
-against 85%, with six survivors, three of them new with the clock-gating
-edits (doc/verification.rst, Mutation check). It stands in
-`signoff/pending`. The locked bench cannot take a new case, so it stays open,
-and `signoff run --release`, whose bars allow nothing open, was not run.
+`signoff run --release` in the same clone ended `SIGNOFF FAIL` on both
+revisions on the mutation check alone: a release counts the locked bench
+alone, which catches 24 of 30 mutants against 85%. The extra benches, which
+catch 26 of 30, do not count there (doc/verification.rst, Extra benches and
+Mutation check). The power goal passes on both revisions (10.8 mW against
+25 mW), at the release bars too.
 
 Release 1.1 (commit f304701) is the last signed-off release (run 14).
 
-`.ci/run` from a clean clone of commit 8fc7439 with an empty HOME ended
-`13 passed, 0 failed` in 1,322 s of steps (22 min 9 s in all), with run 15
-running beside it; its bench took 51 s.
+`.ci/run` from a clean clone of commit 77559a9 with an empty HOME ended
+`14 passed, 0 failed` in 1,270 s of steps (21 min 16 s in all), with run 16
+running beside it; its bench took 47 s.
 
 Open points:
 
-- The mutation check's draw of all logic catches 24 of 30 mutants against
-  85%. Survivor 6 shows only in a read of `RELAY_ACK` after a core reset in
-  operation, which the locked bench does not make; 21 and 37 we read as
-  unobservable, but the check's proof left them undecided; 15, 17 and 25 no
-  port shows, as before.
+- At a release the mutation check's draw of all logic catches 24 of 30 mutants
+  against 85%, since only the locked bench counts there. Survivor 6 needs a
+  read of `RELAY_ACK` after a core reset in operation, and 21 a core reset in
+  test mode while a frame read is in flight; the locked bench makes neither,
+  and the extra benches that do are not counted at a release. 15, 17 and 25
+  no port shows; 37 reads as unobservable, but the check's proof left it
+  undecided.
+- The mutation check's proof gave one mutant (4) three different verdicts on
+  the same RTL in run 16's four runs (equivalent, set aside, survived), so its
+  replacement is drawn in some runs and not in others.
 - The rtl check proves 6,604 of 6,656 registers; the next states of 52
   filter product registers rest on its random runs. `make equiv` proves the
   whole placed netlist.
@@ -100,10 +105,10 @@ Open points:
   The case `store_newest` fails on the design and stays as a listed miss
   (`make listed-misses`, doc/verification.rst); lending the entry would take
   it from the requested relay copy of the missing frame.
-- The clock gates slow the register-level simulation: the bench's runs took
-  36.8 s and 47.4 s in run 15's two sign-off runs and 51 s in CI, each with
-  other runs beside it, against the 40 s after which the sign-off command
-  warns that gatesim and mutants slow down.
+- The clock gates slow the register-level simulation: the twelve locked runs
+  took 45 s and 49 s in run 16's two sign-off runs and 47 s in CI, each with
+  other runs beside it (36.8 s in run 15), against the 40 s after which the
+  sign-off command warns that gatesim and mutants slow down.
 - The receive path's gate is open in 99.4% of the workload, so the filter's
   multiply-accumulate pipeline (1.8 mW) is now the largest register load.
 - The global router's iteration lines read up to 10 tracks over before its
@@ -137,8 +142,9 @@ coverage, mutants), the radio-reset reach check on the synthesized netlist,
 the flow through placement with its checks, the equivalence proof of the
 placed netlist against the RTL, the early sign-off run on the placed design,
 the floorplan check, the ECO comparison's bad inputs, the four-state reset
-simulation, the listed miss and the power report's bad inputs, each check
-with its bad inputs. `.ci/run` installs what it needs and calls it.
+simulation, the listed miss, the extra benches' case on RTL copies with a
+reset removed and the power report's bad inputs, each check with its bad
+inputs. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make layout` (synthesis to GDS, the post-route repair, the
 hand-off views and a picture), `make eco` (the ECO revision from the base
@@ -149,7 +155,8 @@ figures), `make equiv-netlist NETLIST=...` (the RTL proved equal to a given netl
 as an earlier release's), `make power-report` (power by unit and group from
 sign-off power runs), `make gate-report` (each clock gate's tree and enable
 slack on the routed base layout), `make model` (protocol models, outside CI),
-`make cases` (test inputs from the reference model).
+`make cases` (test inputs from the reference model), `make reset-state` (the
+extra benches' case in the simulator).
 
 ## Tools
 
