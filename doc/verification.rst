@@ -446,7 +446,11 @@ resets after 2, 3 and 5 words, seen in a traced run of the second bench).
   pulse alone. The child's port checks are told of the pulse (no word held
   over it, three quiet edges, and the status table's clear timed from the
   pulse, without the two synchronizer edges that test mode skips). It writes
-  to those bench variables and never looks inside ``dut``.
+  to those bench variables and never looks inside ``dut``. It depends on
+  their names (``test_mode``, ``core_rst_n``, ``dsp_hold``, ``out_hold``,
+  ``quiet_edges``, ``table_released``): a locked bench that renamed one would
+  stop it from compiling, and one that added another port check tied to the
+  reset would need it told of the pulse as well.
 
 ``make reset-state`` runs both on the RTL in the four-state simulator, and
 ``make reset-state-bad`` (in CI) on two copies of the RTL: with the reset of
