@@ -181,6 +181,16 @@ detailed routing. Area is standard-cell area without fill.
      - 0
      - 729,601
      - 16-release-1.2-extra-benches.rst
+   * - 17
+     - b6c04f2 (release 1.2 candidate, core reset runs in the sign-off bench), function checks there
+     - function checks of both revisions on run 16's layouts
+     - as run 16 (same layout)
+     - 0
+     - as run 16
+     - not run
+     - not run
+     - 729,601
+     - 17-release-1.2-bench.rst
 
 Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470,
 -3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09 and +0.597, -0.076,
