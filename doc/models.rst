@@ -5,8 +5,8 @@ The tracker keeps the frame stream in order while four kinds of requester
 change its state: packet verdicts, merge verdicts, side-link answers and
 delivery. Two pieces of that state are shared. The entries and the status table
 are changed by packets and messages over milliseconds, and the status table
-itself is changed by a five-cycle read-modify-write on a single-port SRAM. We
-checked both in Murphi before the tracker's RTL was written, each at the
+itself is changed by a five-cycle read-modify-write on a single-port SRAM. Both
+were checked in Murphi before the tracker's RTL was written, each at the
 smallest size at which its requests collide. The models are explicit-state
 models checked with Rumur (Debian package ``rumur``, version 2025.02.02).
 
@@ -231,7 +231,7 @@ Rules decided
 
 Where the plan (sections Entries and frame store, Tracker rules, Status table)
 and the interface (sections Side link, Status events, Where requests meet) are
-silent or fail a property, we decided as below. The committed models follow
+silent or fail a property, the models decide as below. The committed models follow
 these rules. Each is written as a proposed wording for the specification, with
 the bench scenario that shows it.
 
@@ -260,8 +260,8 @@ entry still applies the rules, as a copy that failed and cannot be merged: it
 binds its phone copy, which makes F good if that copy passed, and it names F."
 
 D5. Relay copy of a frame being merged. The rules listed no case for it, and
-the model stopped on it (relay copy of a frame in an unexpected state). We take
-it as a duplicate, covered by D1's wording with "being merged" added to "already
+the model stopped on it (relay copy of a frame in an unexpected state). It is taken
+as a duplicate, covered by D1's wording with "being merged" added to "already
 good, delivered or lost". At the block's timing it cannot happen, because a
 merge lasts at most 518 cycles (4.4 us) and a relay packet far longer.
 
@@ -356,12 +356,12 @@ only its SEQN tells it from a copy of the next frame. Bench:
 Points left open
 ----------------
 
-These need a change beyond a rule's wording, so we left the models as the plan
+These need a change beyond a rule's wording, so the models stay as the plan
 has them.
 
 - SEQN after a missed phone copy. A phone copy is taken as a retransmission when
   its SEQN equals that of the previous phone copy whose header passed. If the
-  copy between them was not heard, a new frame is dropped (S8). We propose that
+  copy between them was not heard, a new frame is dropped (S8). The proposal is that
   a phone slot ending in ``NO_SYNC`` or a failed header clears the previous-SEQN
   record. The tracker already receives ``no_sync`` and ``rx_kind``.
 - Retransmissions and clock tags, when the primary has not taken the frame
@@ -371,7 +371,7 @@ has them.
 - ``FRAME_BASE`` during traffic (not modeled). The interface says that frames
   behind a new ``FRAME_BASE`` are freed "as they are next seen". A good frame
   that is never relayed again keeps its entry for good, and rows of the old
-  numbers stay as they are. We propose that ``FRAME_BASE`` is written only while
+  numbers stay as they are. The proposal is that ``FRAME_BASE`` is written only while
   ``STATUS[7:0]`` is zero, and that the write clears the status table as after
   reset (D10).
 
@@ -620,6 +620,6 @@ For D4, D8, S8 and S9 the copy also carried an assertion that names the harm,
 because the harm there is a lost frame, which the properties allow. The S8 row
 shows a weakness that the committed rules keep. The S9 row was checked before
 D15, which closes S9 when the primary took the frame before. Two errors in the first
-versions of the models were our own (the pipeline model captured the output of
+versions of the models were errors of the models themselves (the pipeline model captured the output of
 the next read instead of its own, and a ghost frame number fell out of its
 range). They were fixed in the models and are not part of the protocol.

@@ -458,7 +458,7 @@ Clock gating
 A register that is clocked draws about 4.7 uW at its clock pin whether or not
 its value changes, and most registers hold their value in most cycles. Release
 1.1 drew 41.4 mW in the workload, 26.5 mW of it in registers and 12.2 mW in the
-clock tree (run 14). We therefore put every bank that holds in most cycles
+clock tree (run 14). Every bank that holds in most cycles therefore sits
 behind a clock gate (``sg13g2_slgcp_1`` behind ``srx_clock_gate``). A gate's
 enable is the OR of its bank's load conditions, so it is true in every cycle
 that can change one of the bank's registers and a closed gate only stops

@@ -694,6 +694,13 @@ Not covered
 - Scan shift, which the project's scan simulation covers, and test mode beyond
   the radio reset pulse in ``reset_rf`` and the two core reset pulses in
   ``reset_core``.
+- The test-mode bypass of the reset synchronizers itself. A probe copy of the
+  RTL whose synchronizers ignore ``test_mode`` (run once with
+  ``make reset-state STATE_ROOT=...``, not committed) passes ``reset_core``:
+  the pulse still clears every register through the synchronizers'
+  asynchronous reset, and only the release comes two edges later, which no
+  check bounds from above (``lc_msg_in_ready`` must stay low for the table
+  clear, and be high 200 cycles after the last message).
 - A status table holding random rows at power-up, which the bench cannot set
   from the ports. The four-state reset simulation (``make reset-xsim``) fills
   the SRAM model with rows that mark frames 0 to 3 delivered, good, merging and
