@@ -115,6 +115,9 @@ Open points:
   same RTL: equivalent in run 16's `make signoff` and in run 17 on both
   revisions, set aside and survived in run 16's two release runs. Replaced,
   its place goes to 37, a survivor; the count is the same either way.
+- The bench does not check the test-mode bypass of the reset synchronizers:
+  an RTL copy whose synchronizers ignore `test_mode` passes `reset_core`
+  (Verification, Not covered).
 - The rtl check proves 6,604 of 6,656 registers; the next states of 52
   filter product registers rest on its random runs. `make equiv` proves the
   whole placed netlist.
