@@ -43,34 +43,34 @@ command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
        ``make signoff`` 19 passed, 0 failed, and ``signoff run --release``
        ``SIGNOFF PASS`` on both revisions
    * - 1.2
-     - b6c04f2 (candidate; 77559a9 before it)
+     - 77559a9 (1387901 holds the same sources)
      - not signed off
      - Release 1.1 with clock gating: 34 gates for 6,154 registers, each
        enable the OR of its bank's load conditions (plan, Clock gating), so
        the workload draws 10.8 mW instead of 41.4 mW. No change of function:
        the equivalence checker proves the RTL equal to release 1.1's
        synthesized netlist. The flow builds the core reset's tree itself and
-       buffers slow drivers after routing, and the ECO bound is renewed.
-       At 77559a9 two extra benches ran a case of core resets with frame
-       reads in flight; both revisions ended ``SIGNOFF PASS`` in
-       ``make signoff``, and ``SIGNOFF FAIL`` in ``signoff run --release`` on
-       the mutation check alone, since a release counts the sign-off bench
-       alone (24 of 30 against 85%). b6c04f2 moves those runs into the
-       sign-off bench's ``reset_core``, with a test-mode core reset pulse of
-       the bench's own (Verification, Core reset state), and retires the
-       extra benches; RTL, constraints and layout are 77559a9's. By the
-       sign-off bench alone the mutation check now catches 26 of 30 and 17
-       of 20. What remains: the locked copies of the bench and of
-       ``reset_core``'s three case files predate b6c04f2, so the lock check
-       fails on them until they are renewed, and the sign-off command does
-       not take the lock on the pending list; then ``make signoff`` and
-       ``signoff run --release`` on both revisions from a clean clone.
-     - run 17 (its record in runs/), clean clone of b6c04f2: the function
-       checks on both revisions, ``SIGNOFF FAIL`` on the lock check alone
-       (design, bench, coverage, gatesim and mutants pass). Run 16, clean
-       clone of 77559a9: ``make signoff`` 21 passed, 0 failed;
-       ``signoff run --release`` ``SIGNOFF FAIL`` (mutants) on both
-       revisions.
+       buffers slow drivers after routing, and the ECO bound is renewed. Two
+       extra benches run a case of core resets with frame reads in flight
+       (Verification, Extra benches). Both revisions end ``SIGNOFF PASS`` in
+       ``make signoff``, the power goal of 25 mW included, with the mutation
+       check at 26 of 30. ``signoff run --release`` ends ``SIGNOFF FAIL`` on
+       both on the mutation check alone: a release counts the locked bench
+       alone, which catches 24 of 30 against 85%. What remains: the
+       candidate bench of commit 3b0b6ad, which makes the extra benches'
+       runs itself (Verification, Candidate bench), needs its locked copies
+       renewed, since the lock check takes no pending row and CI fails while
+       the bench differs from them; then 1387901 reverted, and
+       ``make signoff`` and ``signoff run --release`` on both revisions from
+       a clean clone.
+     - run 16 (its record in runs/), clean clone of 77559a9:
+       ``make signoff`` 21 passed, 0 failed; ``signoff run --release``
+       ``SIGNOFF FAIL`` (mutants) on both revisions. Runs 17 and 18, clean
+       clones of the candidates b6c04f2 and 3b0b6ad: function checks on both
+       revisions, ``SIGNOFF FAIL`` on the lock check alone (design, bench,
+       coverage, gatesim and mutants pass, 26 of 30 by the bench alone). Run 15 (clean clone of
+       3fadc94, the same RTL and layout without the extra benches) ended
+       ``SIGNOFF OPEN`` on the mutation item in ``make signoff``.
 
 Release 1.1 stays the signed-off release. It builds from its own commit,
 f304701, as run 14 did, and is judged by the limits of that commit; the

@@ -191,6 +191,16 @@ detailed routing. Area is standard-cell area without fill.
      - not run
      - 729,601
      - 17-release-1.2-bench.rst
+   * - 18
+     - 558cb70 and 1387901 (locked bench back), 3b0b6ad (candidate bench), function checks there
+     - CI of 558cb70; function checks of 3b0b6ad on both revisions on run 16's layouts
+     - as run 16 (same layout)
+     - 0
+     - as run 16
+     - not run
+     - not run
+     - 729,601
+     - 18-release-1.2-candidate-bench.rst
 
 Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470,
 -3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09 and +0.597, -0.076,

@@ -29,16 +29,15 @@ of the standard cells changed. Their views are in `build/flow/views` and
 
 ## Targets and results
 
-Layout and timing figures from run 16: `make signoff` from a clean clone of
-commit 77559a9, the last commit that changes the design, the flow or the
-layout's sign-off configuration, with the locked limits and bench beside it:
-the sign-off command's whole run on each revision, the flow's own reports and
-the project's checks. Run 16 rebuilt run 15's layouts byte for byte, so the
-layout figures are run 15's as well. Bench, coverage and mutation figures
-from run 17: the sign-off command's function checks (lock, design, bench,
-coverage, mutants, gatesim) on both revisions from a clean clone of commit
-b6c04f2, which gave the sign-off bench its core reset runs, with run 16's
-layouts, which that commit does not change. Records in runs/.
+Figures from run 16: `make signoff` from a clean clone of commit 77559a9,
+release 1.2, the last commit that changes the design, the flow, the benches
+or the sign-off configuration, with the locked limits and bench beside it.
+The sign-off command's whole run on each revision, the flow's own reports and
+the project's checks; records in runs/. Run 16 rebuilt run 15's layouts byte
+for byte, so the layout figures are run 15's as well. The tree's RTL,
+benches, cases, constraints, flow and sign-off configuration are 77559a9's
+(commits 558cb70 and 1387901 restored them); only documents and run records
+differ.
 
 | target | limit | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -59,9 +58,9 @@ layouts, which that commit does not change. Records in runs/.
 | global route, detailed route | | 0 tracks over on every layer, 0 violations | 0 violations | flow (run 15's record) |
 | merge cycles, 679-byte payload | at most 347 | 347 | | bench, `FIGURE merge_cycles` |
 | cell count | about 31,000 | 31,481 at synthesis (FILTER_TAPS 38) | | synthesis count by unit |
-| bench run time | under 40 s | twelve runs with nothing beside them: 43.2 s and 34.8 s at the command's own core count, 35.0 s four at a time, 32.4 s one at a time (commit b6c04f2); 42.6 s in run 17's function check, beside the other revision's | 39.5 s (run 17) | sign-off bench |
-| coverage | 90% of lines and branches | 99.44% of lines, 98.15% of branches (run 17) | the same | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 by the sign-off bench alone, as a release counts (run 17) | the same | sign-off mutants |
+| bench run time | under 40 s | 45 s for the twelve locked runs (run 16, with two release runs beside it; 36.8 s in run 15); 47 s in CI, 41 s in CI of 558cb70 (run 18) | 49 s | sign-off bench |
+| coverage | 90% of lines and branches | 99.39% of lines, 98.03% of branches | | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) with the extra benches, 24 of 30 (80%) by the locked bench alone, which is what a release counts; 17 of 20 | the same | sign-off mutants |
 | scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes with every gate open, no SRAM access in shift | shift passes | `make scan-sim`, `scan-sim-eco` |
 | four-state reset | no unknown control output | passes | | `make reset-xsim` |
 | radio reset reach | only its own synchronizer | 2 flops, both in it | | `make check-resets` |
@@ -71,53 +70,62 @@ layouts, which that commit does not change. Records in runs/.
 Release 1.1 (commit f304701) is the last signed-off release (run 14).
 
 Release 1.2, clock gating, is **not signed off** (Releases lists every
-release). Its RTL, constraints and layouts are those of commit 77559a9, on
-which run 16's `make signoff` in a clean clone ended `21 passed, 0 failed`
-with `SIGNOFF PASS` on both revisions, and `signoff run --release` ended
-`SIGNOFF FAIL` on both on the mutation check alone: a release counts the
-sign-off bench alone, which then caught 24 of 30 mutants against 85%.
+release). Its RTL, constraints, layouts and benches are those of commit
+77559a9, which the tree has again (commits 558cb70 and 1387901). Run 16's `make signoff` in a
+clean clone of 77559a9, with the locked limits and bench beside it, ended
+`21 passed, 0 failed`:
 
-Commit b6c04f2, the release's candidate now, gives the sign-off bench a
-test-mode core reset of its own and the core reset state in its run
-`reset_core` (Verification, Core reset state), and retires the extra
-benches. Run 17's function checks from a clean clone of it, with the locked
-limits and bench beside it and run 16's layouts, ended on both revisions:
+    SIGNOFF PASS gjovik_srx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gjovik_srx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-    SIGNOFF FAIL gjovik_srx (not signed off): 5 passed; failed: lock; not run: size, equiv, rtl, ...
-    SIGNOFF FAIL gjovik_srx_eco (not signed off): 5 passed; failed: lock; not run: size, equiv, rtl, ...
+`signoff run --release` in the same clone ended `SIGNOFF FAIL` on both
+revisions on the mutation check alone: a release counts the locked bench
+alone, which catches 24 of 30 mutants against 85%. The extra benches, which
+catch 26 of 30, do not count there (Verification, Extra benches and Mutation
+check). The power goal passes on both revisions (10.8 mW against 25 mW), at
+the release bars too.
 
-design, bench, coverage, gatesim and mutants passed, the mutation check at
-26 of 30 and 17 of 20 by the sign-off bench alone. The lock check fails on
-the four files whose locked copies predate b6c04f2: `tb/gjovik_srx_tb.sv`
-and `tests/cases/reset_core_cmd.hex`, `reset_core_expect.hex` and
-`reset_core_samples.hex`. The sign-off command does not take the lock on the
-pending list ("the lock can't be left open"), so signoff/pending is empty and
-the lock stands failed, in `make function` and in CI's sign-off step too
-wherever the locked files are beside the checkout, until those copies are
-renewed from b6c04f2. `make signoff SIGNOFF_FLAGS=--record` and
-`signoff run --release` on both revisions from a clean clone then remain.
+The candidate for the locked bench is commit 3b0b6ad: the extra benches'
+runs in the bench itself, with a test-mode core reset of its own, and the
+side-link input's rise after a core reset checked from above too
+(Verification, Candidate bench). Run 18's function checks of it from a clean
+clone, on both revisions, passed design, bench, coverage, gatesim and
+mutants, the mutation check at 26 of 30 and 17 of 20 by the bench alone, and
+ended `SIGNOFF FAIL` on the lock check alone. Its bench and `reset_core` files
+differ from their locked copies, the sign-off command takes no pending row
+for the lock, and the early sign-off run in CI always makes it, so no commit
+with that bench passes CI until those locked copies are renewed from
+3b0b6ad. Commit 1387901 therefore sets the candidate aside, with the locked
+bench, its cases and the extra benches back in the tree (the sources equal
+77559a9's); reverting it brings the candidate back. `make signoff
+SIGNOFF_FLAGS=--record` and `signoff run --release` on both revisions then
+remain.
 
-`.ci/run` from a clean clone of commit b6c04f2 with an empty HOME and
-nothing else running ended `14 passed, 0 failed` in 1,001 s of steps (16 min
-45 s in all); the locked files were not beside that clone, so its lock check
-was not applicable, and its bench took 41 s.
+`.ci/run` from a clean clone of commit 558cb70 (the sources of 1387901),
+with the locked limits and bench beside it and an empty HOME, ended `14 passed, 0 failed` in 1,151 s
+of steps (19 min 15 s in all, run 18 beside it), its lock check passing in
+the function step and in the early run; its bench took 41 s.
 
 Open points:
 
-- The lock check fails until the locked copies of the bench and of
-  `reset_core`'s three case files are renewed from b6c04f2 (above); the
-  release runs wait for it.
-- Survivors of the mutation check: 15, 17, 25 and 37 of the draw of all
+- At a release the mutation check's draw of all logic catches 24 of 30
+  mutants against 85%, since only the locked bench counts there: survivor 6
+  needs a read of `RELAY_ACK` after a core reset in operation, and 21 a core
+  reset in test mode while a frame read is in flight. The candidate bench
+  makes both and catches 26 of 30 alone (run 18); it waits for the locked
+  copies' renewal (above).
+- Survivors with the extra benches: 15, 17, 25 and 37 of the draw of all
   logic and 93, 99 and 102 of the control draw, each shown unobservable at
   the ports by reasoning in the verification notes; the check's own proof
   left 37 undecided.
 - The mutation check's proof gave one mutant (4) different verdicts on the
-  same RTL: equivalent in run 16's `make signoff` and in run 17 on both
-  revisions, set aside and survived in run 16's two release runs. Replaced,
+  same RTL: equivalent in run 16's `make signoff` and in runs 17 and 18 on
+  both revisions, set aside and survived in run 16's two release runs. Replaced,
   its place goes to 37, a survivor; the count is the same either way.
-- The bench does not check the test-mode bypass of the reset synchronizers:
-  an RTL copy whose synchronizers ignore `test_mode` passes `reset_core`
-  (Verification, Not covered).
+- The locked bench and the extra benches do not check the test-mode bypass
+  of the reset synchronizers: an RTL copy whose synchronizers ignore
+  `test_mode` passes them (Verification, Not covered). The candidate bench
+  fails it.
 - The rtl check proves 6,604 of 6,656 registers; the next states of 52
   filter product registers rest on its random runs. `make equiv` proves the
   whole placed netlist.
@@ -126,13 +134,11 @@ Open points:
   The case `store_newest` fails on the design and stays as a listed miss
   (`make listed-misses`; Verification, Listed misses); lending the entry would take
   it from the requested relay copy of the missing frame.
-- The twelve runs of the sign-off bench took 43.2 s and 34.8 s at the
-  sign-off command's own core count with nothing beside them, 35.0 s four at
-  a time and 32.4 s one at a time (commit b6c04f2), and 42.6 s and 39.5 s in
-  run 17's two function checks side by side: at times over the 40 s after
-  which the sign-off command warns that gatesim and mutants slow down. The
-  clock gates slowed the register-level simulation (36.8 s in run 15 before
-  `reset_core` grew), and every check is kept.
+- The clock gates slow the register-level simulation: the twelve locked runs
+  took 45 s and 49 s in run 16's two sign-off runs and 47 s and 41 s in CI
+  (runs 16 and 18), each with other runs beside it (36.8 s in run 15),
+  against the 40 s after which the sign-off command warns that gatesim and
+  mutants slow down. The candidate bench's took 42.9 s and 33.8 s in run 18.
 - The receive path's gate is open in 99.4% of the workload, so the filter's
   multiply-accumulate pipeline (1.8 mW) is now the largest register load.
 - The global router's iteration lines read up to 10 tracks over before its
@@ -166,7 +172,7 @@ coverage, mutants), the radio-reset reach check on the synthesized netlist,
 the flow through placement with its checks, the equivalence proof of the
 placed netlist against the RTL, the early sign-off run on the placed design,
 the floorplan check, the ECO comparison's bad inputs, the four-state reset
-simulation, the listed miss, the bench's core reset run on RTL copies with a
+simulation, the listed miss, the extra benches' case on RTL copies with a
 reset removed and the power report's bad inputs, each check with its bad
 inputs. `.ci/run` installs what it needs and calls it.
 
@@ -180,8 +186,7 @@ as an earlier release's), `make power-report` (power by unit and group from
 sign-off power runs), `make gate-report` (each clock gate's tree and enable
 slack on the routed base layout), `make model` (protocol models, outside CI),
 `make cases` (test inputs from the reference model), `make reset-state` (the
-bench's run `reset_core`, with its core reset state, in the four-state
-simulator).
+extra benches' case in the four-state simulator).
 
 ## Tools
 
