@@ -59,25 +59,21 @@ listed-misses:
 reset-xsim-bad:
 	$(PYTHON) tests/cases/xsim_bad/run_cases.py
 
-# RESET STATE CASE
-# The extra benches' case (Verification, Extra benches) in the simulator, on
-# the RTL under STATE_ROOT: the sign-off bench with functional core resets,
-# then with test-mode reset pulses. Both must pass; the bad inputs are copies
-# with a reset removed.
+# RESET STATE RUN
+# The sign-off bench's run reset_core in the four-state simulator, on the RTL
+# under STATE_ROOT. Its second part takes core resets with frame reads in
+# flight, two of them as test-mode pulses, and reads every register after each
+# (Verification, Runs). The bad inputs are copies with a reset removed.
 STATE_ROOT   ?= $(CURDIR)
 STATE_DIR    ?= $(BUILD)/reset_state
-STATE_TOPS   := gjovik_srx_tb gjovik_srx_test_reset_tb
 
 reset-state:
 	@mkdir -p $(STATE_DIR)
 	ln -sfn $(CURDIR)/tests $(STATE_DIR)/tests
-	@status=0; for top in $(STATE_TOPS); do \
-	  ( cd $(STATE_DIR) && $(XSIM) --top $$top $(addprefix $(STATE_ROOT)/,$(RTL)) $(KIT_MODELS) \
-	    $(CURDIR)/tb/gjovik_srx_tb.sv $(CURDIR)/tb/gjovik_srx_test_reset_tb.sv +test=reset_state \
-	    +period_ns=8.474 > run_$$top.log 2>&1 ); \
-	  echo "$$top: $$(grep -E 'BENCH (PASS|FAIL)' $(STATE_DIR)/run_$$top.log | tail -1)"; \
-	  grep -q "BENCH PASS" $(STATE_DIR)/run_$$top.log || status=1; \
-	done; exit $$status
+	@cd $(STATE_DIR) && $(XSIM) --top gjovik_srx_tb $(addprefix $(STATE_ROOT)/,$(RTL)) $(KIT_MODELS) \
+	  $(CURDIR)/tb/gjovik_srx_tb.sv +test=reset_core +period_ns=8.474 > run.log 2>&1; status=$$?; \
+	  echo "reset_core: $$(grep -E 'BENCH (PASS|FAIL)' run.log | tail -1)"; \
+	  grep -q "BENCH PASS" run.log && [ $$status -eq 0 ]
 
 reset-state-bad:
 	$(PYTHON) tests/cases/reset_state_bad/run_cases.py

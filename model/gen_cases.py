@@ -32,6 +32,7 @@ OP_RF_PATTERN = 0x0F
 OP_IRQ = 0x10
 OP_READ_RANGE = 0x11
 OP_RF_PULSE = 0x12
+OP_CORE_PULSE = 0x13
 OP_HEADER = 0xA5
 
 # What WAIT_COUNT counts: event codes 1..14, then side-link messages
@@ -427,14 +428,20 @@ class Run:
         t.timers = []
         t.inputs = []
 
-    def reset_core(self, cycles, results_by=None):
+    def reset_core(self, cycles, results_by=None, test_mode=False):
         """`results_by` is a model time, later than the bench's own, by which the results that come before the
-        reset are taken: the bench's reset waits for them itself, so it follows the last one closely."""
+        reset are taken: the bench's reset waits for them itself, so it follows the last one closely. With
+        `test_mode` the reset is a pulse in test mode that no clock edge samples, and `cycles` is the time for
+        which test mode is held after it; the block runs again from the pulse on."""
         self.tracker.advance(self.time if results_by is None else max(self.time, results_by))
         self.flush_epoch()
         self.expected.append((TAG_EPOCH, 0, 0, 0, 0))
-        self.command(OP_RESET_CORE, cycles)
-        self.time += cycles + 3
+        if test_mode:
+            self.command(OP_CORE_PULSE, cycles)
+            self.time += cycles + 1
+        else:
+            self.command(OP_RESET_CORE, cycles)
+            self.time += cycles + 3
         self.registers = {address: reset for address, (_, _, reset, _) in REGISTERS.items()}
         self.extra_counters = {"SLOT_MISSED": 0, "MSG_ERRORS": 0}
         self.gap_range = None
@@ -479,7 +486,8 @@ class Run:
             else:
                 self.read(name)
 
-    def finish(self, status=True, settle_entries=True):
+    def finish(self, status=True, settle_entries=True, last=True):
+        """Runs the timers out and reads the counters and status; `last` ends the run there."""
         self.settle(0)
         t = self.tracker
         # Run the model's timers out, so that the registers read below no longer move
@@ -499,6 +507,8 @@ class Run:
         if status:
             # A phone copy that no relay header named leaves the entry count open until its deadline
             self.read("STATUS", mask=None if settle_entries else 0x3FF00)
+        if not last:
+            return
         self.command(OP_END)
         self.flush_epoch()
         self.expected.append((TAG_END, 0, 0, 0, 0))
@@ -901,20 +911,24 @@ def run_reset_core():
     # The primary relays frame 3 again and then frame 2: each is delivered once, in order
     fr.send(fr.relay(0x03, None, user=user3))
     fr.send(fr.relay(0x02, None, user=fr.user(6)))
+    run.finish(last=False)
+
+    # The reset state: a functional reset from idle, then four more with frame reads in flight
+    run.reset_core(4)
+    reset_state(run, fr)
     run.finish()
     return run
 
-def run_reset_state():
+def reset_state(run, fr):
     """Core resets taken just after the DSP port has stalled, while the reads that refill its buffer are on their
-    way from the frame store and RELAY_ACK holds a relay header's value. After each, every register reads its
-    reset value before any write, and the next frame goes through the DSP port whole."""
-    run = Run("reset_state", 22, 200_000)
-    fr = Frames(run)
+    way from the frame store and RELAY_ACK holds a relay header's value. Two of the four are test-mode pulses
+    that no clock edge samples, so that every register must clear on the pulse alone. After each, every register
+    reads its reset value before any write, and the next frame goes through the DSP port whole."""
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_READY)
     fr.send(fr.relay(0x00, None, user=fr.user(6)))
     run.read("RELAY_ACK")
-    for number, stall in enumerate((2, 3, 5, 8)):
+    for number, (stall, test_mode) in enumerate(((2, True), (3, False), (5, True), (8, False))):
         if number:
             run.configure(interval=50, deadline=160)
             run.dsp(DSP_READY)
@@ -925,15 +939,13 @@ def run_reset_state():
         copy = fr.relay(0x01, None, user=fr.user(40))
         fr.send(copy, wait=False)
         run.wait_played(run.segment(copy.samples)[1] - 40)
-        run.reset_core(4, results_by=run.time + 100 * CYCLES_PER_SAMPLE)
+        run.reset_core(16 if test_mode else 4, results_by=run.time + 100 * CYCLES_PER_SAMPLE, test_mode=test_mode)
         for address in sorted(REGISTERS):
             run.read(address)
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_READY)
     fr.send(fr.relay(0x00, None, user=fr.user(12)))
     run.read("RELAY_ACK")
-    run.finish()
-    return run
 
 def run_reset_rf():
     run = Run("reset_rf", 16, 200_000)

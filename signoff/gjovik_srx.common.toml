@@ -46,20 +46,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan"
-
-# EXTRA BENCHES
-
-# The sign-off bench with a case of the project's own, reset_state: core
-# resets taken while frame reads are in flight and RELAY_ACK holds a relay
-# header's value, each followed by a read of every register before any write.
-# The second bench runs the same case with each of those resets made a
-# test-mode pulse that no clock edge samples (Verification, Extra benches).
-[[extra_bench]]
-top = "gjovik_srx_tb"
-files = ["tb/gjovik_srx_tb.sv"]
-plusargs = ["+test=reset_state"]
-
-[[extra_bench]]
-top = "gjovik_srx_test_reset_tb"
-files = ["tb/gjovik_srx_tb.sv", "tb/gjovik_srx_test_reset_tb.sv"]
-plusargs = ["+test=reset_state"]

@@ -100,7 +100,8 @@ module gjovik_srx_tb;
 
   // SIDE-LINK INPUT AFTER A CORE RESET
   // lc_msg_in_ready stays low while the status table is cleared, 64 rows one a cycle after the two
-  // synchronizer edges, and rises at the 67th edge after the release
+  // synchronizer edges, and rises at the 67th edge after the release: not before, and not after, since
+  // the input buffer is empty then
   localparam int TABLE_CLEAR_EDGES = 66;
   bit     table_check;       // a core reset was released and lc_msg_in_ready has not risen since
   longint table_released;
@@ -114,6 +115,10 @@ module gjovik_srx_tb;
       end else if (lc_msg_in_valid === 1'b1) begin
         $display("a waiting side-link message is taken %0d cycles after the core reset", cycle - table_released);
       end
+    end else if (table_check && core_rst_n && cycle - table_released > TABLE_CLEAR_EDGES) begin
+      table_check = 1'b0;
+      fail($sformatf("lc_msg_in_ready still low %0d cycles after the core reset, after the status table is cleared",
+                     cycle - table_released));
     end
   end
 
@@ -626,10 +631,8 @@ module gjovik_srx_tb;
   endtask
 
   // RESETS
-  task automatic core_reset(input int low_cycles);
-    wait_until_drained("before the core reset");
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
+  // At a core reset every stream passes its reset marker, and what the checkers waited for is dropped
+  function automatic void next_epoch();
     for (int s = 0; s < STREAMS; s++) begin
       while (is_optional(expect_mem[stream_ptr[s]])) begin
         stream_ptr[s] = next_item(s, stream_ptr[s] + 1);
@@ -641,6 +644,13 @@ module gjovik_srx_tb;
     merge_open = 1'b0;
     hop_pending = 1'b0;
     hop_seen_any = 1'b0;
+  endfunction
+
+  task automatic core_reset(input int low_cycles);
+    wait_until_drained("before the core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    next_epoch();
     repeat (low_cycles) @(negedge core_clk);
     core_rst_n = 1'b1;
     quiet_edges = 3;
@@ -675,6 +685,31 @@ module gjovik_srx_tb;
     rf_rst_n = 1'b0;
     #(1.5);
     rf_rst_n = 1'b1;
+    repeat (hold_cycles) @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
+  // A core reset in test mode, where it reaches the registers straight from the port, as scan test applies
+  // it with the clocks stopped. The pulse lies in the low half of a core cycle, so no core_clk edge samples
+  // it and every register must clear on the pulse alone. test_mode stays high for hold_cycles, longer than
+  // three rf_clk cycles, so that both reset synchronizers have taken the release when it falls.
+  task automatic core_pulse_test_mode(input int hold_cycles);
+    wait_until_drained("before the test-mode core reset");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    #(0.5);
+    core_rst_n = 1'b0;
+    next_epoch();
+    #(1.5);
+    core_rst_n = 1'b1;
+    // No word or message is held over the pulse, and the first edges after it are judged as reset
+    dsp_hold = 1'b0;
+    out_hold = 1'b0;
+    quiet_edges = 3;
+    // The status table's clear starts at the pulse: counted from it, lc_msg_in_ready may rise two edges
+    // earlier than after a functional reset, whose release passes two synchronizer edges first
+    table_check = 1'b1;
+    table_released = cycle - 2;
     repeat (hold_cycles) @(negedge core_clk);
     test_mode = 1'b0;
   endtask
@@ -791,6 +826,9 @@ module gjovik_srx_tb;
         end
         8'h12: begin
           rf_pulse_test_mode(int'(word[31:0]));
+        end
+        8'h13: begin
+          core_pulse_test_mode(int'(word[31:0]));
         end
         8'h0D: begin
           out_mode = int'(word[2:0]);

@@ -1,6 +1,6 @@
-"""Runs the extra benches' reset_state case on copies of the RTL with a register's reset removed.
+"""Runs the sign-off bench's run reset_core on copies of the RTL with a register's reset or a bypass removed.
 
-Each case must fail the named bench's run with the failure named here; the unchanged copy must pass both.
+Each case must fail the run with the failure named here; the unchanged copy must pass it.
 """
 import shutil
 import subprocess
@@ -10,12 +10,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 OUT = ROOT / "build" / "reset_state_bad"
 
-# Each case: file, its edits (each text to replace matches exactly once), the bench whose run must fail, and a
-# text of the failure that the run must print.
+# Each case: file, its edits (each text to replace matches exactly once), and a text of the failure that the run
+# must print.
 CASES = {
     # The register keeps its value through a functional core reset
-    "relay_ack_no_reset": ("rtl/srx_trk_regs.sv", [("      relay_ack <= '0;\n", "")],
-                           "gjovik_srx_tb", "register 1c read"),
+    "relay_ack_no_reset": ("rtl/srx_trk_regs.sv", [("      relay_ack <= '0;\n", "")], "register 1c read"),
     # The register leaves the reset but keeps its clock, as the mutation check's lost reset does: a functional
     # reset clears it through its input, a test-mode pulse does not
     "read_out_no_reset": ("rtl/srx_trk_frame_arb.sv",
@@ -24,7 +23,12 @@ CASES = {
                            ("      capture_macro <= read_out_macro;\n    end\n  end\n",
                             "      capture_macro <= read_out_macro;\n    end\n  end\n\n"
                             "  always_ff @(posedge clk) begin\n    read_out <= read_issued;\n  end\n")],
-                          "gjovik_srx_test_reset_tb", "DSP word"),
+                          "DSP word"),
+    # The reset synchronizers ignore test_mode: a test-mode pulse still clears every register, but the release
+    # comes two edges later, and lc_msg_in_ready with it
+    "sync_no_bypass": ("rtl/srx_reset_sync.sv",
+                       [("  assign rst_out_n = test_mode ? rst_in_n : stage2;\n", "  assign rst_out_n = stage2;\n")],
+                       "lc_msg_in_ready still low"),
 }
 
 
@@ -43,18 +47,18 @@ def run(name, case):
         shutil.rmtree(copy)
     shutil.copytree(ROOT / "rtl", copy / "rtl")
     if case is not None:
-        path, edits, _, _ = case
+        path, edits, _ = case
         for old, new in edits:
             problem = edit(copy / path, old, new)
             if problem is not None:
                 print(f"{name}: {problem}")
-                return None, {}
+                return None, ""
     result = subprocess.run(
         ["make", "-s", "reset-state", f"STATE_ROOT={copy}", f"STATE_DIR={copy / 'sim'}"],
         cwd=ROOT, capture_output=True, text=True, timeout=1200)
     print(result.stdout.strip())
-    logs = {log.stem[4:]: log.read_text(errors="replace") for log in (copy / "sim").glob("run_*.log")}
-    return result.returncode == 0, logs
+    log = copy / "sim" / "run.log"
+    return result.returncode == 0, log.read_text(errors="replace") if log.exists() else ""
 
 
 def main():
@@ -64,12 +68,12 @@ def main():
     results.append(("good", verdict is True,
                     "passes, as it should" if verdict is True else "FAILED, the unchanged RTL must pass"))
     for name, case in CASES.items():
-        verdict, logs = run(name, case)
-        top, says = case[2], case[3]
-        failure = logs.get(top, "").partition("BENCH FAIL")[2]
+        verdict, log = run(name, case)
+        says = case[2]
+        failure = log.partition("BENCH FAIL")[2]
         caught = verdict is False and says in failure
-        results.append((name, caught, f"{top} fails, as it should ({says})" if caught
-                        else f"NOT caught by {top} as expected"))
+        results.append((name, caught, f"reset_core fails, as it should ({says})" if caught
+                        else "NOT caught by reset_core as expected"))
     for name, _, shown in results:
         print(f"{name}: {shown}")
     failed = sum(1 for _, caught, _ in results if not caught)
