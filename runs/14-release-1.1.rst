@@ -10,7 +10,7 @@ bank's (design review, finding L2). Commit f304701 declares the four signals
 as packed vectors and changes nothing else in the RTL. The plan's RTL
 conventions now state the rule, and the two rtl rows left the pending list.
 
-We ran ``make signoff JOBS=5 SIGNOFF_FLAGS=--record`` in a clean clone of
+``make signoff JOBS=5 SIGNOFF_FLAGS=--record`` ran in a clean clone of
 f304701. It rebuilt both revisions from synthesis, ran the sign-off command on
 each and ran the project's own checks on both layouts, in 120 minutes. After
 it, ``signoff run --release`` ran on both configurations in the same clone.

@@ -11,7 +11,7 @@ in most cycles behind a gate whose enable is the OR of its load conditions
 flow's own reset tree and a post-route buffer for slow drivers, and 3fadc94
 renews the ECO bound and lists the open mutation item.
 
-We ran ``make signoff JOBS=5 SIGNOFF_FLAGS=--record`` in a clean clone of
+``make signoff JOBS=5 SIGNOFF_FLAGS=--record`` ran in a clean clone of
 3fadc94 with the locked limits and bench beside it. It rebuilt both revisions
 from synthesis, ran the sign-off command on each and ran the project's own
 checks on both layouts.
@@ -191,7 +191,7 @@ The mutation check's draw moved with the gates' test pins and the new text
 (27 mutants set aside, against 3 in run 14). Of its survivors, 15, 17 and 25
 are release 1.1's survivors that no port shows, and 6, 21 and 37 are new: a
 read of ``RELAY_ACK`` after a core reset in operation, which no run of the
-locked bench makes, and two that we read as unobservable but whose proof the
+locked bench makes, and two read as unobservable but whose proof the
 check left undecided (Verification, Mutation check). The control draw lost
 the same three as in run 14.
 
