@@ -201,12 +201,22 @@ detailed routing. Area is standard-cell area without fill.
      - not run
      - 729,601
      - 18-release-1.2-candidate-bench.rst
+   * - 19
+     - 11b1076 (release 1.2, renewed sign-off bench), make signoff and signoff run --release there
+     - final, sign-off of both revisions, release runs
+     - +0.732 (sign-off +0.556)
+     - 0
+     - +0.136 (sign-off +0.133)
+     - 0
+     - 0
+     - 729,601
+     - 19-release-1.2.rst
 
 Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470,
 -3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09 and +0.597, -0.076,
--0.122, -0.122 and -0.122 ns in runs 10 to 14 and +0.377 ns in runs 15 and 16 (the same layout); the records give the paths. Overflow is that
+-0.122, -0.122 and -0.122 ns in runs 10 to 14 and +0.377 ns in runs 15, 16 and 19 (the same layout); the records give the paths. Overflow is that
 at the end of global routing, in tracks from run 08 on: runs 08 and 09 quote
-the router's last iteration line, runs 10, 12, 13, 14, 15 and 16 its final congestion report
+the router's last iteration line, runs 10, 12, 13, 14, 15, 16 and 19 its final congestion report
 (run 09 rebuilt read 93 there); up to run 09 the router reported the upper
 combiner junction at about 160% of what detailed routing fills, which detailed
 routing cleared in every run but run 08. Run 08 placed the same at 10 and at 3 threads; run 09 ran 3 threads
