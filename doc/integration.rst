@@ -107,9 +107,10 @@ Test
 Scan shift runs at up to 25 MHz on both clocks with ``scan_en`` and
 ``test_mode`` high; the resets are then taken straight from the ports and
 must stay released. With ``test_mode`` high, a pulse on ``core_rst_n`` that
-no clock edge samples resets the core: the second extra bench gives 1.5 ns
-pulses, then reads the register map at its reset values and checks the next
-frame's DSP words (Verification, Extra benches). There are eight chains:
+no clock edge samples resets the core: the bench's run ``reset_core`` gives
+two 1.5 ns pulses with frame reads in flight, then reads the register map at
+its reset values and checks the next frame's DSP words (Verification, Core
+reset state). There are eight chains:
 ``scan_in[0]`` to ``scan_in[6]`` on ``core_clk`` and ``scan_in[7]`` on
 ``rf_clk``. Each ``scan_out`` is 0 unless ``scan_en`` is high, and
 ``scan_en`` opens every clock gate, so shift clocks all registers. No SRAM is

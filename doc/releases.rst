@@ -43,37 +43,32 @@ command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
        ``make signoff`` 19 passed, 0 failed, and ``signoff run --release``
        ``SIGNOFF PASS`` on both revisions
    * - 1.2
-     - 77559a9 (1387901 holds the same sources)
-     - not signed off
+     - 11b1076
+     - signed off
      - Release 1.1 with clock gating: 34 gates for 6,154 registers, each
        enable the OR of its bank's load conditions (plan, Clock gating), so
        the workload draws 10.8 mW instead of 41.4 mW. No change of function:
-       the equivalence checker proves the RTL equal to release 1.1's
-       synthesized netlist. The flow builds the core reset's tree itself and
-       buffers slow drivers after routing, and the ECO bound is renewed. Two
-       extra benches run a case of core resets with frame reads in flight
-       (Verification, Extra benches). Both revisions end ``SIGNOFF PASS`` in
-       ``make signoff``, the power goal of 25 mW included, with the mutation
-       check at 26 of 30. ``signoff run --release`` ends ``SIGNOFF FAIL`` on
-       both on the mutation check alone: a release counts the locked bench
-       alone, which catches 24 of 30 against 85%. What remains: the
-       candidate bench of commit 3b0b6ad, which makes the extra benches'
-       runs itself (Verification, Candidate bench), needs its locked copies
-       renewed, since the lock check takes no pending row and CI fails while
-       the bench differs from them; then 1387901 reverted, and
-       ``make signoff`` and ``signoff run --release`` on both revisions from
-       a clean clone.
-     - run 16 (its record in runs/), clean clone of 77559a9:
-       ``make signoff`` 21 passed, 0 failed; ``signoff run --release``
-       ``SIGNOFF FAIL`` (mutants) on both revisions. Runs 17 and 18, clean
-       clones of the candidates b6c04f2 and 3b0b6ad: function checks on both
-       revisions, ``SIGNOFF FAIL`` on the lock check alone (design, bench,
-       coverage, gatesim and mutants pass, 26 of 30 by the bench alone). Run 15 (clean clone of
-       3fadc94, the same RTL and layout without the extra benches) ended
-       ``SIGNOFF OPEN`` on the mutation item in ``make signoff``.
+       the equivalence checker proves the RTL (commit ea65d9a's, unchanged
+       since) equal to release 1.1's synthesized netlist. The flow builds the
+       core reset's tree itself and buffers slow drivers after routing, and
+       the ECO bound is renewed. The sign-off bench's ``reset_core`` makes
+       core resets with frame reads in flight, two of them test-mode pulses,
+       and checks the side-link input's return after a core reset from above
+       (Verification, Core reset state); its locked copies are this bench's.
+       Both revisions end ``SIGNOFF PASS`` in ``make signoff`` and in
+       ``signoff run --release``, the power goal of 25 mW included, with the
+       mutation check at 26 of 30 and 17 of 20 by the sign-off bench alone.
+     - run 19 (its record in runs/), clean clone of 11b1076:
+       ``make signoff`` 21 passed, 0 failed, and ``signoff run --release``
+       ``SIGNOFF PASS`` on both revisions; DEF files, netlists, SPEF and
+       views byte for byte those of runs 15 and 16. Earlier runs of the same RTL: run 15 (3fadc94,
+       ``SIGNOFF OPEN`` on the mutation item), run 16 (77559a9, extra
+       benches: ``SIGNOFF PASS`` in ``make signoff``, ``SIGNOFF FAIL`` on the
+       mutation item at the release, 24 of 30 by the bench then locked), and
+       runs 17 and 18 (candidate benches, failing only the lock check until
+       the locked copies were renewed).
 
-Release 1.1 stays the signed-off release. It builds from its own commit,
-f304701, as run 14 did, and is judged by the limits of that commit; the
-commits after it change the RTL, the flow and the sign-off configuration. The
-locked limits now also hold the power goal of 25 mW, which release 1.1's
+Release 1.2 is the signed-off release. Release 1.1 builds from its own
+commit, f304701, as run 14 did, and is judged by the limits of that commit;
+the locked limits now also hold the power goal of 25 mW, which release 1.1's
 41.4 mW misses.

@@ -30,8 +30,8 @@ Bench
 
 The bench is a small command interpreter with monitors beside it. The commands
 drive the ports: register accesses, slot strobes, packets from the sample file,
-side-link messages, ready patterns for the DSP and the side link, resets, and a
-radio reset pulse in test mode. A
+side-link messages, ready patterns for the DSP and the side link, resets, and
+radio and core reset pulses in test mode. A
 command can also wait for an expected result, for example the n-th ``REQUEST``,
 so that the primary can answer a request the way the link controller would.
 
@@ -42,6 +42,18 @@ edge under Verilator, one cycle early. The test-mode pulse raises ``test_mode``
 for 34 cycles and pulls ``rf_rst_n`` low for 1.5 ns inside the low half of one
 ``core_clk`` cycle. It clears only the radio reset synchronizer, and no
 ``rf_clk`` edge falls within it, so the capture never stops and no gap counts.
+The core test-mode pulse raises ``test_mode`` at a falling edge of
+``core_clk`` and pulls ``core_rst_n`` low from 0.5 ns to 2.0 ns after it,
+inside the low half of the cycle, so no ``core_clk`` edge samples it. In test
+mode the core reset reaches the registers straight from the port, as scan
+test applies it with the clocks stopped (``test_mode`` bypasses the reset
+synchronizers: Gjovik-SRX plan, Clock gating), so every register must clear on
+the pulse alone. ``test_mode`` stays
+high for 16 cycles, longer than three ``rf_clk`` cycles, so both reset
+synchronizers have taken the release when it falls. The monitors take the
+pulse as a core reset: no word or message is held over it, the three edges
+after it are judged as reset, and the status table's clear is timed from the
+pulse.
 
 The monitors check on every rising edge:
 
@@ -59,7 +71,9 @@ The monitors check on every rising edge:
 - ``dsp_*`` and ``lc_msg_out_*``, which must hold valid and data until taken,
   and ``lc_msg_in_ready``, which must be high 200 cycles after the last message
   and low for the first 66 edges after a core reset is released (the status
-  table clear);
+  table clear), or the first 64 edges after a test-mode pulse, which skips the
+  synchronizer's two edges, and high at the edge after those, since the input
+  buffer is empty then;
 - ``scan_out``, which must stay zero with ``scan_en`` low;
 - the control outputs (``reg_ack``, ``reg_irq``, ``lc_msg_in_ready``,
   ``lc_msg_out_valid``, ``dsp_valid``, ``dsp_first``, ``dsp_last``,
@@ -127,34 +141,39 @@ run                 what it checks                                            co
                     fourth channel, two channels, one channel); a strobe
                     during a computation restarts it; addresses and map are
                     sampled with the strobe; ``HOP_LAST``
-``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,        567,718  3.7 s
+``frames``          phone copy good; basic-rate (DH3) copy; HEC failure;      packet unit,        567,718  4.6 s
                     unsupported type; empty payload; a late relay copy as     tracker rules,
                     ``DUPLICATE``; a strobe during reception                  C2
                     (``SLOT_MISSED``) and during a search; a merge under
                     uneven sample spacing; DSP ready raised only in the
                     cycle after valid, then every other cycle
-``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map        176,516  1.2 s
+``controls``        ``CTRL.merge_en`` off (five requests up to the retry      register map        176,516  1.6 s
                     limit, attempts 1 to 5, then an ``ANSWER`` without a
                     copy gives ``LOST``); ``CTRL.request_en`` off (no
                     request, the deadline gives ``LOST``); ``CTRL.rx_en``
                     off (strobes give channels only)
-``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4      250,376  1.5 s
-                    frame (three of its words taken), with frame 3 held
-                    behind the missing frame 2; a register write in the
+``reset_core``      core reset in the middle of a phone packet and of a DSP   R1, R7, S7, C4,     524,514  4.2 s
+                    frame (three of its words taken), with frame 3 held       reset state,
+                    behind the missing frame 2; a register write in the       test mode
                     first cycle after the synchronized reset, a message
                     taken as soon as the status table is cleared, and a
                     slot strobe; frames after the reset start with a header
                     word and reuse the numbers delivered or held before it
                     (3 relayed again, then 2, each delivered once and in
-                    order); ``SAMPLE_GAPS`` stays zero
-``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1              174,873  1.0 s
+                    order); ``SAMPLE_GAPS`` stays zero. Then the core reset
+                    state (below): ``RELAY_ACK`` loaded, and four core
+                    resets just after the DSP port stalls, two of them
+                    test-mode pulses that no clock edge samples, each
+                    followed by a read of every register before any write
+                    and a frame through the DSP port whole
+``reset_rf``        radio reset in the payload of a phone copy (the copy      R1, C1              174,873  1.8 s
                     fails, the relay copy serves); radio reset before a
                     packet whose first sample comes at the first ``rf_clk``
                     edge that the capture takes again; a third in an idle
                     gap; a pulse in test mode that no clock edge sees;
                     exactly one sample gap counted for each radio reset, and
                     the gap interrupt
-``lost_frame``      frame 1 missing on both links while frames 2 to 11        R2, S5, C6        1,164,731  7.4 s
+``lost_frame``      frame 1 missing on both links while frames 2 to 11        R2, S5, C6        1,164,731  9.2 s
                     arrive and the DSP stalls: three requests, then the
                     deadline releases frame 1 before the store fills, so
                     its marker waits at the stalled port and H is no longer
@@ -179,7 +198,7 @@ run                 what it checks                                            co
                     waiting copy (``STATUS``), H is not released at once,
                     and the requested relay copy of 29 finds no entry and
                     binds it, so 29 is delivered from its phone copy (C6)
-``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5, tracker     465,327  2.9 s
+``relay_header``    relay header CRC-8 failing over a failed payload while    R4, C5, tracker     465,327  3.8 s
                     the phone copy failed: ``HEADER_FAIL``, no merge, the     rules
                     frame requested once a later frame is named, then
                     delivered from a relayed copy; the same over a good
@@ -192,7 +211,7 @@ run                 what it checks                                            co
                     merge, since L is above the phone copy type's maximum,
                     the frame requested and delivered from a good relay
                     copy
-``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      447,126  2.9 s
+``rmw_collision``   side-link answers from 8 and 0 cycles before two merge    R5, S10 to S13      447,126  3.2 s
                     verdicts of their own frames; answers around a relay
                     verdict and a delivery of their frame; a failed merge
                     whose request is answered twice back to back; a relay
@@ -200,7 +219,7 @@ run                 what it checks                                            co
                     verdict, answers for the waiting frame, for the merged
                     frame and for the frame 64 numbers behind it (same
                     status row), and the start of a delivery, all together
-``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,     865,640  5.6 s
+``models``          the message model's scenarios at the ports: a relay       S1, S2, S4, S6,     865,640  6.3 s
                     copy again for a frame good and not delivered (S1); an    S8, S9, C3
                     ``ANSWER`` without a copy after the frame became good
                     (S2); SEQN after a phone slot with nothing heard (S8);
@@ -214,7 +233,7 @@ run                 what it checks                                            co
                     unnumbered while 0x09 and 0x0A are requested, answered
                     and relayed, then bound and delivered as 0x0B when a
                     failed relay copy names its clock (C3)
-``deadline_race``   phone copy A of 0x0B passed while the primary took the    tracker             681,979  4.4 s
+``deadline_race``   phone copy A of 0x0B passed while the primary took the    tracker             681,979  5.5 s
                     repeat that the secondary missed: the relay header names  deadline, C3
                     the repeat's clock, the SEQN of 0x0B and the clock at
                     which the primary took 0x0A, so A is bound and gives
@@ -229,7 +248,7 @@ run                 what it checks                                            co
                     into an entry whose stamp is older than ``DEADLINE``:
                     each stays held for ``DEADLINE`` ticks, two at a time
                     (the ``STATUS`` count of entries in use after each copy)
-``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,040,159  6.1 s
+``workload``        sustained traffic at 8 Msps: frame 0xFE of 679 bytes,     R8, S3, C5,       1,040,159  7.3 s
                     whose 2-DH5 phone copy reads LENGTH 167 and whose 3-DH5   workload
                     relay copy fails elsewhere, and frame 0xFF of 60
                     bytes, whose 2-DH3 phone copy reads 572 (above the
@@ -243,14 +262,21 @@ run                 what it checks                                            co
                     Prints ``FIGURE merge_cycles``
 ==================  ========================================================  ================  =========  =====
 
-The twelve runs take 5.9 million cycles. They took 36.9 s together in the
-sign-off bench check with three runs at a time (``--only lock,design,bench``
-on commit 8e26416), on this machine with other work running beside them,
-against 34.7 s before ``lost_frame`` gained its third one-slot phase. Almost all of it is packets on air. A relay copy takes at least about
+The twelve runs take 6.1 million cycles. With nothing else running on this
+machine (15 cores), the sign-off bench check on commit 11b1076 (run 19) gave
+their times together as 47.5 s four runs at a time (``--only lock,design,bench``,
+the times in the table), 46.8 s for the ECO revision's configuration, and
+35.5 s one run at a time. Four at a time, as the sign-off runs make them, this
+is over the 40 s after which the sign-off command warns that gatesim and
+mutants slow down; no check was dropped for it. On commit b6c04f2, the same
+runs without the check from above, it gave 35.0 s four at a time and 32.4 s
+one at a time. Before the core reset state joined ``reset_core``, its
+250,376 cycles took 1.5 s and the twelve runs 36.8 s in run 15. Almost all of
+it is packets on air. A relay copy takes at least about
 1,300 samples (19,000 cycles) for its access code, header and EDR sync
 sequence, and about 1,600 samples (24,000 cycles) with a short payload. A phone
 copy is received up to its type's maximum, about 3,000 samples (45,000 cycles)
-for a one-slot type and 23,000 for 2-DH5. The 103 relay copies take about 2.7
+for a one-slot type and 23,000 for 2-DH5. The 112 relay copies take about 3.0
 million cycles and the 47 one-slot phone copies about 2.0 million. The three
 long phone copies (2-DH5 and 2-DH3 in ``workload``, DH3 in ``frames``) take 0.7
 million, and idle gaps, settle times, searches that run out and register
@@ -414,104 +440,84 @@ Two hazards of gated registers are covered outside the bench:
   zero. The gates added for clock gating are therefore held open while the
   reset is asserted. ``make reset-xsim`` runs the reset in four states.
 
-Extra benches
--------------
+Core reset state
+----------------
 
-The bench and its twelve cases are locked with the limits, and the sign-off
-bench check takes twelve runs at most, so a run that the mutation check asked
-for goes to two extra benches (sign-off configuration, ``[[extra_bench]]``).
-The sign-off command counts them for coverage and mutants, but not at a
-release, which counts the locked bench alone.
+The second part of ``reset_core`` checks the state that a core reset leaves
+while the block is busy. It came with commit b6c04f2, and commit 3b0b6ad
+added the check from above (hunk 5 below); the locked copies of the bench
+and of ``reset_core``'s files are 3b0b6ad's, and the tree holds them again
+since commit 11b1076. After the first part's counters and ``STATUS`` have
+been read, a functional reset from idle starts it. It loads
+``RELAY_ACK`` from a relay header and reads it, then four times: a 40-byte
+frame of which the DSP takes 2, 3, 5 or 8 words and stalls, a core reset as
+soon as those words have come (the command is reached 40 samples before the
+copy ends and waits for them), a read of every mapped register at its reset
+value before any write, and a short frame through the DSP port whole. The
+resets after 2 and 5 words are test-mode pulses (command ``0x13``), and those
+after 3 and 8 words functional resets four cycles long. The run ends with a
+frame through the DSP port and a read of ``RELAY_ACK`` loaded again, then the
+counters, ``IRQ_STATUS``, ``reg_irq`` and ``STATUS``. The first part's
+commands and expected results and the first 16,288 radio samples are those of
+the earlier twelve-run set byte for byte; only the watchdog in the header
+word and the end command, which the second part takes the place of, differ.
+``model/gen_cases.py`` writes both parts, and the other eleven runs'
+files regenerate byte-identical.
 
-Both run one case of the project's own, ``reset_state`` (written by
-``model/gen_cases.py`` like the others). It loads ``RELAY_ACK`` from a relay
-header and reads it, then four times: a 40-byte frame of which the DSP takes
-2, 3, 5 or 8 words and stalls, a core reset as soon as those words have come
-(the command is reached 40 samples before the copy ends and waits for them),
-a read of every mapped register at its reset value before any write, and a
-short frame through the DSP port whole. At three of the four resets a read
-that refills the port's buffer is in flight from the frame store (the
-resets after 2, 3 and 5 words, seen in a traced run of the second bench).
+The bench gained one command for it. Its diff, hunk by hunk:
 
-- ``gjovik_srx_tb`` (the locked bench as it is) takes the resets as the
-  bench always does, several cycles long and released through the
-  synchronizer.
-- ``gjovik_srx_test_reset_tb`` (tb/gjovik_srx_test_reset_tb.sv) holds the
-  locked bench whole as a child and turns each of those resets into a
-  test-mode pulse: it raises ``test_mode`` at the falling edge where the bench
-  pulls ``core_rst_n`` low, releases the reset 1.5 ns later, before any
-  rising edge, and lowers ``test_mode`` after three ``rf_clk`` cycles. In test
-  mode the reset reaches the registers straight from the port, as scan test
-  applies it with the clocks stopped, so every register must clear on the
-  pulse alone. The child's port checks are told of the pulse (no word held
-  over it, three quiet edges, and the status table's clear timed from the
-  pulse, without the two synchronizer edges that test mode skips). It writes
-  to those bench variables and never looks inside ``dut``. It depends on
-  their names (``test_mode``, ``core_rst_n``, ``dsp_hold``, ``out_hold``,
-  ``quiet_edges``, ``table_released``): a locked bench that renamed one would
-  stop it from compiling, and one that added another port check tied to the
-  reset would need it told of the pulse as well.
+1. ``next_epoch()``: what ``core_reset`` did at the assertion of the reset,
+   moving each stream past its reset marker and dropping the merge and hop
+   strobes that the monitors waited for, moved unchanged into a function, so
+   that both kinds of reset use it.
+2. ``core_reset``: calls it at the same point as before, after pulling
+   ``core_rst_n`` low; a functional reset runs as it did.
+3. ``core_pulse_test_mode(hold_cycles)``: waits for every result expected
+   before the reset, as ``core_reset`` does; raises ``test_mode`` at a falling
+   edge; pulls ``core_rst_n`` low for 1.5 ns from 0.5 ns after it; calls
+   ``next_epoch()``; and arms the checks that a core reset arms: no DSP word
+   or side-link message held over the pulse (``dsp_hold``, ``out_hold``), the
+   three edges after it judged as reset (``quiet_edges``: control outputs low,
+   the acknowledge and message-input checks waiting), and ``lc_msg_in_ready``
+   low for 64 edges from the pulse (``table_check`` and ``table_released``:
+   the functional reset's 66 edges from its release, less the two
+   synchronizer edges that test mode skips). ``test_mode`` falls
+   ``hold_cycles`` later, at a falling edge.
+4. Command ``0x13`` calls it with the command's count.
+5. The side-link input check after a core reset (commit 3b0b6ad) gains an
+   ``else`` branch: ``lc_msg_in_ready`` still low later than the 66th edge
+   after the release fails the run. It must therefore rise at the 67th edge,
+   as the interface states (Gjovik-SRX interface, Resets), where before only a
+   rise at or before the 66th failed. The input buffer is empty after a reset,
+   so nothing else holds it low. After a test-mode pulse this holds the core
+   to a release at the pulse itself, which the synchronizers' bypass gives.
 
-``make reset-state`` runs both on the RTL in the four-state simulator, and
-``make reset-state-bad`` (in CI) on two copies of the RTL: with the reset of
-``relay_ack`` removed the first bench fails (``register 1c read 0000aae4,
+No monitor, command or check was removed or loosened; every check that a
+functional reset arms, the pulse arms too. The bench still has twelve runs,
+overrides no parameter, writes no file and never looks inside ``dut``.
+
+Before this, the same case ran as ``reset_state`` in two extra benches
+(commit 77559a9): the sign-off bench with functional resets, and a wrapper
+that turned each reset into a test-mode pulse by writing the bench's
+variables from outside. A release counts the sign-off bench alone, so they
+did not count there. Both are retired: the sign-off bench's ``reset_core``
+makes both kinds of reset, and neither caught a mutant that it does not.
+
+``make reset-state`` runs ``reset_core`` on the RTL in the four-state
+simulator, and ``make reset-state-bad`` (in CI) on three copies of the RTL: with
+the reset of ``relay_ack`` removed it fails (``register 1c read 00008ad9,
 expected 00000000``), and with ``read_out`` of the frame store's read
-pipeline taken out of the reset, still clocked, the second fails on the next
-frame's seventh DSP word; the unchanged RTL passes both.
-
-Candidate bench
----------------
-
-Commit 3b0b6ad holds the candidate for the locked bench and its cases. It
-puts the extra benches' runs into the bench itself, so that a release counts
-them, and retires the extra benches and ``reset_state``:
-
-- A core reset pulse in test mode of the bench's own (command ``0x13``). It
-  raises ``test_mode`` at a falling edge of ``core_clk``, pulls
-  ``core_rst_n`` low from 0.5 ns to 2.0 ns after it, so that no clock edge
-  samples it, and holds ``test_mode`` for the command's count of cycles. The
-  bench's checks are armed as for any core reset: no DSP word or side-link
-  message held over the pulse, the three edges after it judged as reset, and
-  the status table's clear timed from the pulse, two edges earlier than after
-  a functional release, since test mode skips the synchronizer.
-- ``lc_msg_in_ready`` after a core reset is checked from above as well: it
-  must rise at the 67th edge after the release, as the interface states
-  (Gjovik-SRX interface, Resets), and not later, where the locked bench
-  checks only that it does not rise earlier. The input buffer is empty then,
-  so nothing else holds it low. After a test-mode pulse this holds the core
-  to a release at the pulse, which the synchronizers' bypass gives.
-- ``reset_core`` gains a second part after its first, which is byte for byte
-  as locked but for the header word's watchdog and the end command: the
-  ``reset_state`` content, with the resets after 2 and 5 DSP words given as
-  test-mode pulses and those after 3 and 8 words as functional resets, and a
-  functional reset from idle ahead of it (``model/gen_cases.py`` writes both
-  parts; the other eleven runs regenerate byte-identical).
-
-No check of the locked bench is removed or loosened; it still has twelve
-runs, overrides no parameter, writes no file and never looks inside ``dut``.
-Run 17's record lists the diff hunk by hunk for commit b6c04f2, the same
-candidate without the check from above; that check is one more hunk, an
-``else`` branch of the side-link input check. ``make reset-state-bad``
-there runs ``reset_core`` on three RTL copies: without the reset of
-``relay_ack``, with ``read_out`` out of the reset, and with reset
-synchronizers that ignore ``test_mode``, which only the check from above
-catches (``lc_msg_in_ready still low 67 cycles after the core reset``).
-Run 18 judged the candidate from a clean clone on both revisions: design,
-bench, coverage (99.44% of lines, 98.15% of branches), gatesim and mutants
-passed, the mutation check at 26 of 30 and 17 of 20 by the bench alone,
-mutants 6 and 21 failing ``reset_core``; the bench passed on release 1.1's
-RTL as well, and took 42.9 s and 33.8 s in the two runs side by side.
-
-The lock check compares the project's bench and cases with their locked
-copies, and the sign-off command takes no pending row for it ("the lock can't
-be left open", in ``signoff/pending`` and in ``tb/pending`` alike), while the
-early sign-off run, which CI makes, always runs it. So the candidate's bench
-and ``reset_core`` files cannot stand in the tree until their locked copies
-are renewed from 3b0b6ad: ``tb/gjovik_srx_tb.sv``,
-``tests/cases/reset_core_cmd.hex``, ``reset_core_expect.hex`` and
-``reset_core_samples.hex``. Commit 1387901 set the candidate aside, with the
-locked copies, the extra benches and ``reset_state`` back in the tree;
-reverting it brings the candidate back.
+pipeline taken out of the reset, still clocked, it fails at the 24th DSP word
+(``6a187711``, expected ``7c569a90``), the first frame after the first
+test-mode pulse; and with reset synchronizers that ignore ``test_mode``
+(``rst_out_n`` always taken from the second stage) it fails only on the
+check from above (``lc_msg_in_ready still low 67 cycles after the core
+reset``), since the pulse still clears every register through the
+synchronizers' asynchronous reset and only the release comes two edges later.
+The unchanged RTL passes. A probe copy of the bench that
+printed the frame store's read pipeline at each reset (run once, not
+committed) saw ``read_out`` set at both test-mode pulses and at the
+functional reset after 3 words, and clear at the other three resets.
 
 Mutation check
 --------------
@@ -543,41 +549,44 @@ The control draw lost the same three as before (93, 99 and 102, listed as 93,
 ``signoff/pending``.
 
 With the extra benches (commit 77559a9; ``make function``, and run 16 on both
-revisions) the check catches 26 of 30 mutants, over its bar, and 17 of 20 in
-control logic, and the pending row is gone. Mutant 6 fails both extra
-benches' runs and 21 the test-mode one; 15, 17, 25 and 37 survive. By the
-locked bench alone, which is what the check counts at a release, the draw
-stays at 24 of 30 (80%), so ``signoff run --release`` fails the item until a
-core reset with frame reads in flight is among the locked runs (Candidate
-bench, above: with those runs in the bench itself, run 17 on commit b6c04f2
-gave 26 of 30 by the bench alone, and run 18 on commit 3b0b6ad the same).
+revisions) the check caught 26 of 30 mutants and 17 of 20 in control logic,
+but by the sign-off bench alone, which is what a release counts, 24 of 30
+(80%), and ``signoff run --release`` failed the item.
+
+With the core reset state in ``reset_core`` and no extra bench (commit
+b6c04f2 in run 17, 3b0b6ad in run 18, and 11b1076 in run 19, each on both
+revisions from a clean clone), the sign-off bench alone catches 26 of 30
+mutants (86.7%) and 17 of 20 in control logic (85%): mutant 6 and mutant 21
+both fail ``reset_core``. Run 19's ``signoff run --release`` counted the
+same on both revisions, so the item passes at a release. The survivors of
+the draw of all logic are 15, 17, 25 and 37, and of the control draw 93, 99
+and 102, each shown unobservable at the ports below or in the second table.
 
 ==========================================  ===================================================
-mutant                                      why it survived, or its verdict
+mutant                                      status
 ==========================================  ===================================================
 ``u_tracker.u_regs.relay_ack`` never        After a core reset in operation the register keeps
 reset (6)                                   the last relay acknowledgment, where the design
                                             reads 0, until the next relay copy loads it. Only
-                                            a read of ``RELAY_ACK`` in that time shows it, and
-                                            no run of the locked bench makes one. Both extra
-                                            benches now catch it (Extra benches).
+                                            a read of ``RELAY_ACK`` in that time shows it.
+                                            Caught by ``reset_core`` since commit b6c04f2.
 ``u_tracker.u_frame_arb.read_out`` never    The register takes ``read_issued``, which the reset
 reset (21)                                  holds at 0, at every core clock edge, so a reset
                                             that spans a clock edge clears it; it was first read
                                             as unobservable. A test-mode reset pulse, which
                                             no edge samples, leaves it set when a frame read
                                             is in flight, and the DSP port's buffer then takes
-                                            a stale word. ``gjovik_srx_test_reset_tb`` now
-                                            catches it (Extra benches).
-``u_tracker.u_head.request_age`` bit 9      Unobservable. ``request_age`` is read only through
-cleared when the wait for H ends (37)       ``request_load``, which needs ``miss_active``. The
-                                            mutated branch is the one that clears
-                                            ``miss_active``, and ``miss_active`` rises again
-                                            only in the branch that clears ``request_age``, so
-                                            the changed bit is overwritten before anything
-                                            reads it. The clock gate's enable does not read it
-                                            either. The check's proof did not decide it in its
-                                            time.
+                                            a stale word. Caught by ``reset_core`` since commit
+                                            b6c04f2.
+``u_tracker.u_head.request_age`` bit 9      Survives; unobservable. ``request_age`` is read
+cleared when the wait for H ends (37)       only through ``request_load``, which needs
+                                            ``miss_active``. The mutated branch is the one that
+                                            clears ``miss_active``, and ``miss_active`` rises
+                                            again only in the branch that clears
+                                            ``request_age``, so the changed bit is overwritten
+                                            before anything reads it. The clock gate's enable
+                                            does not read it either. The check's proof did not
+                                            decide it in its time.
 ``u_tracker.u_head.attempts``: the          Equivalent, so replaced in the draw when its proof
 condition ``miss_active & head_known``      ends. The mutant takes the branch that only clears
 stuck at 1 (4)                              ``miss_active`` whenever H's row is good. With
@@ -590,13 +599,15 @@ stuck at 1 (4)                              ``miss_active`` whenever H's row is 
 ==========================================  ===================================================
 
 The check's verdict on mutant 4 was not the same in every run on one RTL
-(commit 77559a9's): equivalent in run 16's ``make signoff`` on both
-revisions, set aside in run 16's release run of the base revision and
-survived in its release run of the ECO revision, and equivalent again in runs
-17 and 18 on both revisions (commits b6c04f2 and 3b0b6ad, whose RTL is
-77559a9's). When it is replaced, the draw takes mutant 37 in its place, a
+(commit ea65d9a's, the RTL of runs 15 to 19): equivalent in run 16's
+``make signoff`` on both revisions, set aside in run 16's release run of the
+base revision and survived in its release run of the ECO revision, and
+equivalent in runs 17 and 18 on both revisions and in all four sign-off runs
+of run 19 (``make signoff`` and ``signoff run --release``, both revisions)
+and its CI. When it is replaced, the draw takes mutant 37 in its place, a
 survivor; when it survives, 37 is not drawn. The count is the same either
-way.
+way (26 of 30 by the sign-off bench since commit b6c04f2, 24 of 30 by the
+earlier locked bench).
 
 The second table is from the runs before clock gating.
 
@@ -702,17 +713,8 @@ Not covered
   (``lost_frame``), not with a passed copy of another frame, where the release
   comes after the requested relay copy of H, nor with failed copies alone.
 - Scan shift, which the project's scan simulation covers, and test mode beyond
-  the radio reset pulse in ``reset_rf`` and the core reset pulses of the
-  second extra bench.
-- The test-mode bypass of the reset synchronizers itself, in the locked bench
-  and the extra benches. An RTL copy whose synchronizers ignore ``test_mode``
-  passes both extra benches (``make reset-state STATE_ROOT=...``, run once
-  on commit 558cb70): the pulse still clears every register through the
-  synchronizers' asynchronous reset, and only the release comes two edges
-  later, which the locked bench does not bound from above
-  (``lc_msg_in_ready`` must stay low for the table clear, and be high 200
-  cycles after the last message). The candidate bench catches it (Candidate
-  bench).
+  the radio reset pulse in ``reset_rf`` and the two core reset pulses in
+  ``reset_core``.
 - A status table holding random rows at power-up, which the bench cannot set
   from the ports. The four-state reset simulation (``make reset-xsim``) fills
   the SRAM model with rows that mark frames 0 to 3 delivered, good, merging and

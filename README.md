@@ -8,7 +8,7 @@ checks the CRC again, and it requests frames that are still missing over the
 side link. It is one flat block, `gjovik_srx`, in IHP SG13G2 at 118 MHz
 (8.474 ns at the slow corner), with 13 SRAM macros.
 
-![routed layout of runs 15 and 16, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
+![routed layout of runs 15, 16 and 19, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
 
 The specification is doc/plan.rst (units, packet formats, tracker rules,
 floorplan, clocks, budgets) and doc/interface.rst (ports, registers, events,
@@ -29,15 +29,15 @@ of the standard cells changed. Their views are in `build/flow/views` and
 
 ## Targets and results
 
-Figures from run 16: `make signoff` from a clean clone of commit 77559a9,
-release 1.2, the last commit that changes the design, the flow, the benches
-or the sign-off configuration, with the locked limits and bench beside it.
-The sign-off command's whole run on each revision, the flow's own reports and
-the project's checks; records in runs/. Run 16 rebuilt run 15's layouts byte
-for byte, so the layout figures are run 15's as well. The tree's RTL,
-benches, cases, constraints, flow and sign-off configuration are 77559a9's
-(commits 558cb70 and 1387901 restored them); only documents and run records
-differ.
+Figures from run 19: `make signoff` and `signoff run --release` from a clean
+clone of commit 11b1076, release 1.2, the last commit that changes the
+design, the flow, the bench or the sign-off configuration, with the locked
+limits, bench and cases beside it and an empty build folder. The RTL is that
+of commit ea65d9a, unchanged since. The sign-off command's whole run on each
+revision, the flow's own reports and the project's checks; records in runs/.
+Run 19 rebuilt the layouts of runs 15 and 16 byte for byte (DEF, netlists,
+SPEF, views; the GDS files differ only in their date stamps), so the layout
+figures are theirs as well; run 15's record gives the gate report.
 
 | target | limit | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ differ.
 | static IR drop | 3% a rail | 0.066% (0.79 mV), fed at the TopMetal1 block pins | 0.068% (0.82 mV) | sign-off ir |
 | power | at most 25 mW (locked goal) | 10.8 mW at the typical corner, bench workload (41.4 mW in release 1.1) | 10.8 mW | sign-off power, goals; `make power-report` |
 | clock gates | enables met at the slow corner, clock-pin slew 150 ps at typical | 34 gates, enable setup slack 0.809 ns or more, hold 0.874 ns or more (flow's timer); clock-pin slew 75 ps | 75 ps | `make gate-report`; sign-off clocks |
-| DRC, LVS | no marker, no difference | DRC clean (main and extra rules, density not checked), LVS clean | DRC clean, LVS clean | sign-off drc, lvs |
+| DRC, LVS | no marker, no difference | DRC clean (main and extra rules in `make signoff`, main rules at the release, which leaves the extra rules out above 10,000 cells; density not checked), LVS clean | DRC clean, LVS clean | sign-off drc, lvs |
 | equivalence | netlist equal to the RTL | equiv and rtl pass; `make equiv` proves it | equiv and rtl pass; `make equiv-eco` proves it | sign-off equiv, rtl; `make equiv`, `make equiv-eco` |
 | same function as release 1.1 | RTL equal to release 1.1's netlist | proved | | `make equiv-netlist NETLIST=...` |
 | ECO size | at most 5% of 41,795 cells (2,089) | | 1,131 by sign-off's count, 929 by the project's (281 added, 648 resized); clock tree, macros, pins, grid unchanged | sign-off goals, frozen; `make check-eco` |
@@ -58,74 +58,53 @@ differ.
 | global route, detailed route | | 0 tracks over on every layer, 0 violations | 0 violations | flow (run 15's record) |
 | merge cycles, 679-byte payload | at most 347 | 347 | | bench, `FIGURE merge_cycles` |
 | cell count | about 31,000 | 31,481 at synthesis (FILTER_TAPS 38) | | synthesis count by unit |
-| bench run time | under 40 s | 45 s for the twelve locked runs (run 16, with two release runs beside it; 36.8 s in run 15); 47 s in CI, 41 s in CI of 558cb70 (run 18) | 49 s | sign-off bench |
-| coverage | 90% of lines and branches | 99.39% of lines, 98.03% of branches | | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) with the extra benches, 24 of 30 (80%) by the locked bench alone, which is what a release counts; 17 of 20 | the same | sign-off mutants |
+| bench run time | under 40 s | 47.5 s for the twelve runs four at a time with nothing beside them, 35.5 s one at a time; 49 s in `make signoff` and 43 s in the release run, with other runs beside them; 50 s in CI | 46.8 s alone; 37 s and 47 s | sign-off bench |
+| coverage | 90% of lines and branches | 99.44% of lines (1,953 of 1,964), 98.15% of branches (847 of 863) | | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) by the sign-off bench alone, at the release too | the same | sign-off mutants |
 | scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes with every gate open, no SRAM access in shift | shift passes | `make scan-sim`, `scan-sim-eco` |
 | four-state reset | no unknown control output | passes | | `make reset-xsim` |
 | radio reset reach | only its own synchronizer | 2 flops, both in it | | `make check-resets` |
 
 ## Status
 
-Release 1.1 (commit f304701) is the last signed-off release (run 14).
-
-Release 1.2, clock gating, is **not signed off** (Releases lists every
-release). Its RTL, constraints, layouts and benches are those of commit
-77559a9, which the tree has again (commits 558cb70 and 1387901). Run 16's `make signoff` in a
-clean clone of 77559a9, with the locked limits and bench beside it, ended
-`21 passed, 0 failed`:
+Release 1.2, clock gating, is **signed off**: commit 11b1076, whose RTL is
+commit ea65d9a's (Releases lists every release). Run 19, from a clean clone
+of 11b1076 with the locked limits, bench and cases beside it and an empty
+build folder: `make signoff SIGNOFF_FLAGS=--record` ended `21 passed, 0
+failed` in 122 minutes,
 
     SIGNOFF PASS gjovik_srx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS gjovik_srx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-`signoff run --release` in the same clone ended `SIGNOFF FAIL` on both
-revisions on the mutation check alone: a release counts the locked bench
-alone, which catches 24 of 30 mutants against 85%. The extra benches, which
-catch 26 of 30, do not count there (Verification, Extra benches and Mutation
-check). The power goal passes on both revisions (10.8 mW against 25 mW), at
-the release bars too.
+and `signoff run --release` on both configurations, beside it,
 
-The candidate for the locked bench is commit 3b0b6ad: the extra benches'
-runs in the bench itself, with a test-mode core reset of its own, and the
-side-link input's rise after a core reset checked from above too
-(Verification, Candidate bench). Run 18's function checks of it from a clean
-clone, on both revisions, passed design, bench, coverage, gatesim and
-mutants, the mutation check at 26 of 30 and 17 of 20 by the bench alone, and
-ended `SIGNOFF FAIL` on the lock check alone. Its bench and `reset_core` files
-differ from their locked copies, the sign-off command takes no pending row
-for the lock, and the early sign-off run in CI always makes it, so no commit
-with that bench passes CI until those locked copies are renewed from
-3b0b6ad. Commit 1387901 therefore sets the candidate aside, with the locked
-bench, its cases and the extra benches back in the tree (the sources equal
-77559a9's); reverting it brings the candidate back. `make signoff
-SIGNOFF_FLAGS=--record` and `signoff run --release` on both revisions then
-remain.
+    SIGNOFF PASS gjovik_srx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gjovik_srx_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-`.ci/run` from a clean clone of commit 558cb70 (the sources of 1387901),
-with the locked limits and bench beside it and an empty HOME, ended `14 passed, 0 failed` in 1,151 s
-of steps (19 min 15 s in all, run 18 beside it), its lock check passing in
-the function step and in the early run; its bench took 41 s.
+The mutation check catches 26 of 30 and 17 of 20 by the sign-off bench
+alone, which is what a release counts: its `reset_core` run makes core
+resets with frame reads in flight, two of them test-mode pulses, and checks
+the side-link input's return after a core reset from above (Verification,
+Core reset state). The power goal passes on both revisions (10.8 mW against
+25 mW).
+
+`.ci/run` from a clean clone of 11b1076, with the locked files beside it and
+an empty HOME, ended `14 passed, 0 failed` in 1,247 s of steps (20 min 52 s
+in all, beside the start of run 19); its lock check passed in the function
+step and in the early run, and its bench took 50 s. The commits after 11b1076
+change only documents, run records and ignore rules.
 
 Open points:
 
-- At a release the mutation check's draw of all logic catches 24 of 30
-  mutants against 85%, since only the locked bench counts there: survivor 6
-  needs a read of `RELAY_ACK` after a core reset in operation, and 21 a core
-  reset in test mode while a frame read is in flight. The candidate bench
-  makes both and catches 26 of 30 alone (run 18); it waits for the locked
-  copies' renewal (above).
-- Survivors with the extra benches: 15, 17, 25 and 37 of the draw of all
+- Survivors of the mutation check: 15, 17, 25 and 37 of the draw of all
   logic and 93, 99 and 102 of the control draw, each shown unobservable at
   the ports by reasoning in the verification notes; the check's own proof
   left 37 undecided.
 - The mutation check's proof gave one mutant (4) different verdicts on the
-  same RTL: equivalent in run 16's `make signoff` and in runs 17 and 18 on
-  both revisions, set aside and survived in run 16's two release runs. Replaced,
-  its place goes to 37, a survivor; the count is the same either way.
-- The locked bench and the extra benches do not check the test-mode bypass
-  of the reset synchronizers: an RTL copy whose synchronizers ignore
-  `test_mode` passes them (Verification, Not covered). The candidate bench
-  fails it.
+  same RTL: equivalent in run 16's `make signoff`, in runs 17 and 18 and in
+  all four sign-off runs of run 19, set aside and survived in run 16's two
+  release runs. Replaced, its place goes to 37, a survivor; the count is the
+  same either way.
 - The rtl check proves 6,604 of 6,656 registers; the next states of 52
   filter product registers rest on its random runs. `make equiv` proves the
   whole placed netlist.
@@ -134,11 +113,12 @@ Open points:
   The case `store_newest` fails on the design and stays as a listed miss
   (`make listed-misses`; Verification, Listed misses); lending the entry would take
   it from the requested relay copy of the missing frame.
-- The clock gates slow the register-level simulation: the twelve locked runs
-  took 45 s and 49 s in run 16's two sign-off runs and 47 s and 41 s in CI
-  (runs 16 and 18), each with other runs beside it (36.8 s in run 15),
-  against the 40 s after which the sign-off command warns that gatesim and
-  mutants slow down. The candidate bench's took 42.9 s and 33.8 s in run 18.
+- The bench is over the 40 s after which the sign-off command warns that
+  gatesim and mutants slow down: its twelve runs took 47.5 s four at a time
+  with nothing else on the machine (35.5 s one at a time), and 37 s to 50 s
+  in run 19's sign-off runs and CI with other runs beside them (36.8 s in run
+  15, before the core reset state). No check was dropped
+  for it.
 - The receive path's gate is open in 99.4% of the workload, so the filter's
   multiply-accumulate pipeline (1.8 mW) is now the largest register load.
 - The global router's iteration lines read up to 10 tracks over before its
@@ -172,8 +152,9 @@ coverage, mutants), the radio-reset reach check on the synthesized netlist,
 the flow through placement with its checks, the equivalence proof of the
 placed netlist against the RTL, the early sign-off run on the placed design,
 the floorplan check, the ECO comparison's bad inputs, the four-state reset
-simulation, the listed miss, the extra benches' case on RTL copies with a
-reset removed and the power report's bad inputs, each check with its bad
+simulation, the listed miss, the bench's `reset_core` on three RTL copies
+with a reset or the synchronizers' test-mode bypass removed, and the power
+report's bad inputs, each check with its bad
 inputs. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make layout` (synthesis to GDS, the post-route repair, the
@@ -186,7 +167,7 @@ as an earlier release's), `make power-report` (power by unit and group from
 sign-off power runs), `make gate-report` (each clock gate's tree and enable
 slack on the routed base layout), `make model` (protocol models, outside CI),
 `make cases` (test inputs from the reference model), `make reset-state` (the
-extra benches' case in the four-state simulator).
+bench's `reset_core` in the four-state simulator).
 
 ## Tools
 
