@@ -92,7 +92,8 @@ Core reset state). The power goal passes on both revisions (10.8 mW against
 an empty HOME, ended `14 passed, 0 failed` in 1,247 s of steps (20 min 52 s
 in all, beside the start of run 19); its lock check passed in the function
 step and in the early run, and its bench took 50 s. The commits after 11b1076
-change only documents, run records and ignore rules.
+change only documents, run records, ignore rules and the removal of
+compiled Python caches from the tree.
 
 Open points:
 
