@@ -7,7 +7,7 @@ reverts 1387901, so the tree holds that bench and those cases again; the two
 extra benches, the case ``reset_state`` and their configuration entries are
 retired, and ``make reset-state-bad`` runs ``reset_core`` on its three bad
 RTL copies. RTL, constraints and flow are unchanged: the RTL is that of
-commit ea65d9a, as in releases 1.2's earlier runs 15 and 16.
+commit ea65d9a, as in release 1.2's earlier runs 15 to 18.
 
 What was run
 ------------
@@ -31,16 +31,16 @@ Layouts
 -------
 
 Synthesis, placement, routing, the post-route repair and the ECO script
-rebuilt the layouts from the same inputs, and every file compared is byte for
-byte equal to run 16's (kept from run 16's clone): the synthesized netlist,
-the floorplan, routed and final DEF and database, the final netlist and
-SPEF, the ECO revision's DEF, netlist and SPEF, and both revisions' LEF,
-Liberty and netlist views. Run 16's record states the same of run 15's
-layouts, so the layout figures are run 15's. The two GDS files differ only in
-the date stamps of the library and of each cell (the GDS writer takes them
-from the clock): record by record they are equal otherwise (6,955,263
-records base, 6,989,234 ECO). The layout picture is byte for byte the one in
-runs/. The flow took about 7 minutes from synthesis to the base revision's views.
+rebuilt the layouts from the same inputs. All 53 netlists, DEF files,
+databases, SPEF files and hand-off views (LEF, netlist, Liberty and SPEF of
+each corner, SDC of each mode) of both revisions, from synthesis on, are
+byte for byte equal to run 16's, kept from run 16's clone. Run 16's record states the same
+of run 15's layouts, so the layout figures are run 15's. The GDS files (two
+a revision, the merged layout and its copy among the views) differ only in
+the date stamps of the library and of each cell, which the GDS writer takes
+from the clock: record by record they are equal otherwise (6,955,263 records
+base, 6,989,234 ECO). The layout picture is byte for byte the one in runs/.
+The flow took about 7 minutes from synthesis to the base revision's views.
 
 make signoff
 ------------
