@@ -147,6 +147,12 @@ the same survivors; ``reset-state-bad`` passed in 39 s:
    reset_core: BENCH FAIL at 2837583.5 ns, cycle 334857 (reset_core): DSP word 24: 6a187711 first 0 last 0, expected 7c569a90 first 0 last 0
    reset_core: BENCH FAIL at 2623767.5 ns, cycle 309625 (reset_core): lc_msg_in_ready still low 67 cycles after the core reset, after the status table is cleared
 
+After the record's first commits, ``.ci/run`` in a clean clone of 5d57038
+(documents, ignore rules and no compiled Python caches changed since
+11b1076), with the locked files beside it, an empty HOME and nothing else on
+the machine, ended ``14 passed, 0 failed`` in 1,178 s of steps (19 min 45 s
+in all); its bench's runs took 52 s in all, eight at a time.
+
 Not run or not judged
 ---------------------
 

@@ -93,7 +93,10 @@ an empty HOME, ended `14 passed, 0 failed` in 1,247 s of steps (20 min 52 s
 in all, beside the start of run 19); its lock check passed in the function
 step and in the early run, and its bench took 50 s. The commits after 11b1076
 change only documents, run records, ignore rules and the removal of
-compiled Python caches from the tree.
+compiled Python caches from the tree; `.ci/run` from a clean clone of
+5d57038, with nothing else on the machine, ended `14 passed, 0 failed` in
+1,178 s of steps (19 min 45 s), its bench's runs taking 52 s at CI's eight
+at a time.
 
 Open points:
 
