@@ -9,7 +9,7 @@ ECO_ENV      := $(FLOW_ENV) THREADS=$(ECO_THREADS) ECO_DIR=$(ECO)
 .PHONY: eco equiv-eco
 
 $(ECO)/inputs.sha256: $(FLOW)/final/$(TOP).odb FORCE
-	@$(STAMP) $@ $< $(FLOW)/final/$(TOP).spef $(wildcard constraints/*.sdc) $(FLOW_LIB) $(BLOCK)/setup.tcl \
+	@$(STAMP) $@ $< $(FLOW)/final/$(TOP).spef $(filter-out constraints/$(TOP)_133_%,$(wildcard constraints/*.sdc)) $(FLOW_LIB) $(BLOCK)/setup.tcl \
 	  $(BLOCK)/reroute.tcl $(BLOCK)/eco.tcl $(PNR_HOOKS) THREADS=$(ECO_THREADS)
 
 $(ECO)/$(TOP).odb: $(ECO)/inputs.sha256
@@ -27,7 +27,7 @@ eco: $(ECO)/$(TOP).gds $(ECO)/views/$(TOP)_slow.lib
 
 # HAND-OFF VIEWS OF THE ECO REVISION
 $(ECO)/views/inputs.sha256: $(ECO)/$(TOP).gds FORCE
-	@$(STAMP) $@ $(ECO)/$(TOP).def $(ECO)/$(TOP).spef $(ECO)/$(TOP).gds $(wildcard constraints/*.sdc) \
+	@$(STAMP) $@ $(ECO)/$(TOP).def $(ECO)/$(TOP).spef $(ECO)/$(TOP).gds $(filter-out constraints/$(TOP)_133_%,$(wildcard constraints/*.sdc)) \
 	  $(FLOW_LIB) $(BLOCK)/setup.tcl $(BLOCK)/views.tcl scripts/spef_corner.py VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  SPEF_SCALES="$(SPEF_SCALES)"
 

@@ -12,9 +12,10 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]
 
 # SAMPLE FIFO CROSSINGS
-# The clocks are asynchronous. Each crossing below is bounded to one core
-# period of data delay, without clock latency, and has no hold check.
-set crossing_bound 8.474
+# The clocks are asynchronous. Each crossing below is bounded to one
+# functional core period of data delay (the grade's core_period, in both
+# modes), without clock latency, and has no hold check.
+set crossing_bound $core_period
 set pointer_first_stages [get_pins {u_rx_cdc*stage1*/D}]
 
 # Gray write pointer into the core-side synchronizer.

@@ -1,5 +1,7 @@
+source constraints/gjovik_srx_grade.sdc
+
 # CLOCKS
-create_clock -name core_clk -period 8.474 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rf_clk -period 31.25 [get_ports rf_clk]
 
 # TEST CONTROLS

@@ -1,3 +1,5 @@
+source constraints/gjovik_srx_grade.sdc
+
 # CLOCKS
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name rf_clk -period 40.0 [get_ports rf_clk]

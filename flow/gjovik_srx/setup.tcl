@@ -168,3 +168,10 @@ set scan_cells {
 }
 set scan_output_gate sg13g2_and2_1
 set scan_region_order {control slot_channel1 slot_select slot_lower_select combiner slot_channel0 slot_channel2 slot_channel3 packet receive free}
+
+# SPEED GRADE
+# A derivative grade's own settings, named by GRADE_SETUP, are read last and
+# replace the values above that its layout changes.
+if {[info exists ::env(GRADE_SETUP)] && $::env(GRADE_SETUP) ne ""} {
+  source $::env(GRADE_SETUP)
+}
