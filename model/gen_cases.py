@@ -9,7 +9,6 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import srx_model as m  # noqa: E402
 
-CYCLES_PER_SAMPLE = m.SAMPLE_PERIOD_NS / m.CORE_PERIOD_NS
 NOISE_SAMPLES = 1024
 FILTER_DELAY = 16
 
@@ -91,6 +90,9 @@ ADDRESS = {name: address for address, (name, _, _, _) in REGISTERS.items()}
 COUNTER_NAMES = ("PKT_OK", "PKT_FAIL", "MERGE_PASS", "MERGE_FAIL", "FRAMES_LOST", "REQUESTS", "EVENTS_DROPPED",
                  "SAMPLE_GAPS", "SLOT_MISSED", "MSG_ERRORS")
 
+# Another grade's bench runs the base's hop case, which counts core cycles alone, and has no store_newest
+BASE_CASES_ONLY = ("hop", "store_newest")
+
 PHONE = m.Link(0x9E8B33B1C5A16F27, 0x9E8B33, 0x5A)
 RELAY = m.Link(0x4C1D2E3F5A6B7C8D, 0x2D4B71, 0xC3)
 
@@ -102,8 +104,10 @@ def message_answer(frame, available):
 class Run:
     """One bench run: commands, radio samples and expected results, with the model kept in step."""
 
-    def __init__(self, name, seed, watchdog_cycles):
-        self.name = name
+    def __init__(self, name, seed, watchdog_cycles, grade):
+        self.name = grade.prefix + name
+        self.grade = grade
+        self.cycles_per_sample = grade.cycles_per_sample
         self.watchdog = watchdog_cycles
         self.commands = []
         self.expected = []
@@ -125,6 +129,11 @@ class Run:
 
     def setting(self, name):
         return self.registers[ADDRESS[name]]
+
+    def standing_value(self, address):
+        """A register's value once configured: its reset value, or the grade's for the tracker's timers."""
+        name, _, reset, _ = REGISTERS[address]
+        return {"DEADLINE": self.grade.deadline, "REQ_INTERVAL": self.grade.req_interval}.get(name, reset)
 
     # COMMAND WORDS
     def command(self, op, value=0):
@@ -204,7 +213,7 @@ class Run:
         self.command(OP_RF_PATTERN, 2)
         self.wait(cycles)
         self.command(OP_RF_PATTERN, 0)
-        self.gap_range = (1, int(cycles * m.CORE_PERIOD_NS / 31.25) + 1)
+        self.gap_range = (1, int(cycles * self.grade.core_period_ns / 31.25) + 1)
         self.tracker.irq |= 8
 
     def irq_level(self):
@@ -246,14 +255,14 @@ class Run:
     def wait_played(self, count=0):
         self.command(OP_WAIT_PLAYED, count)
         done = count if count else self.play_count
-        self.time = max(self.time, self.play_start + (done + 1) * CYCLES_PER_SAMPLE + 6)
+        self.time = max(self.time, self.play_start + (done + 1) * self.cycles_per_sample + 6)
 
     def wait_count(self, what, target):
         self.command(OP_WAIT_COUNT, (what << 40) | target)
 
     # RECEPTION IN THE MODEL
     def sample_time(self, start, index):
-        return start + (index + 1) * CYCLES_PER_SAMPLE + FILTER_DELAY * CYCLES_PER_SAMPLE + 20
+        return start + (index + 1) * self.cycles_per_sample + FILTER_DELAY * self.cycles_per_sample + 20
 
     def receive(self, copy, clk, kind, lead=m.LEAD_SAMPLES, wait=True, miss_at=None, cut=None, model=True):
         """Slot strobe, samples and the model's reading of the copy."""
@@ -284,7 +293,7 @@ class Run:
     def wait_received(self, copy, start, lead=m.LEAD_SAMPLES, lost=0):
         """The next slot strobe comes no earlier than the packet's slots allow: 40 samples after the last
         symbol that the copy's reception takes, later by any samples lost on the way."""
-        end = start + (self.reception_samples(copy, lead) + lost + 40) * CYCLES_PER_SAMPLE
+        end = start + (self.reception_samples(copy, lead) + lost + 40) * self.cycles_per_sample
         self.wait(end - self.time)
 
     def model_copy(self, copy, clk, kind, start, lead=m.LEAD_SAMPLES, cut=None, rf_gap=0):
@@ -338,7 +347,7 @@ class Run:
         """A slot with no packet: the search window runs out."""
         self.slot(kind, clk)
         window = (self.setting("SYNC_CFG") >> 16) & 0xFFF
-        end = self.time + window * 8 * CYCLES_PER_SAMPLE + 200
+        end = self.time + window * 8 * self.cycles_per_sample + 200
         self.tracker.no_sync(end - 150, kind)
         self.wait(end - self.time)
 
@@ -450,7 +459,7 @@ class Run:
 
     def reset_rf(self, cycles):
         self.command(OP_RESET_RF, cycles)
-        self.time += (cycles + 5) * 31.25 / m.CORE_PERIOD_NS
+        self.time += (cycles + 5) * 31.25 / self.grade.core_period_ns
         # The first sample written after a radio reset carries the gap flag
         low, high = self.gap_range or (0, 0)
         self.gap_range = (low + 1, high + 1)
@@ -648,8 +657,8 @@ def strong(positions):
 
 
 # RUNS
-def run_regs():
-    run = Run("regs", 11, 200_000)
+def run_regs(grade):
+    run = Run("regs", 11, 200_000, grade)
     for address in sorted(REGISTERS):
         if REGISTERS[address][0] not in ("HOP_LAST", "RELAY_ACK"):
             run.read(address)
@@ -666,7 +675,7 @@ def run_regs():
         for value in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A, 1 << (address % 29)):
             run.write(address, value)
             run.read(address)
-        run.write(address, reset)
+        run.write(address, run.standing_value(address))
         run.read(address)
 
     # Read-only, write-one-to-clear and unmapped addresses ignore writes
@@ -735,8 +744,8 @@ def run_regs():
     return run
 
 
-def run_hop():
-    run = Run("hop", 12, 200_000)
+def run_hop(grade):
+    run = Run("hop", 12, 200_000, grade)
     rng = run.rng
     run.write("CTRL", 0x1A)
     addresses = [PHONE.register, RELAY.register, 0x00000000, 0xFFFFFFFF, 0x6B9E8B33, 0x01000001]
@@ -782,8 +791,8 @@ def run_hop():
     return run
 
 
-def run_frames():
-    run = Run("frames", 13, 200_000)
+def run_frames(grade):
+    run = Run("frames", 13, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_PATTERN)
@@ -835,8 +844,8 @@ def run_frames():
     run.finish()
     return run
 
-def run_controls():
-    run = Run("controls", 14, 200_000)
+def run_controls(grade):
+    run = Run("controls", 14, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=4, deadline=25, retry=5, frame_base=0x40)
     run.dsp(DSP_READY)
@@ -868,8 +877,8 @@ def run_controls():
     run.finish()
     return run
 
-def run_reset_core():
-    run = Run("reset_core", 15, 200_000)
+def run_reset_core(grade):
+    run = Run("reset_core", 15, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_PATTERN)
@@ -939,7 +948,8 @@ def reset_state(run, fr):
         copy = fr.relay(0x01, None, user=fr.user(40))
         fr.send(copy, wait=False)
         run.wait_played(run.segment(copy.samples)[1] - 40)
-        run.reset_core(16 if test_mode else 4, results_by=run.time + 100 * CYCLES_PER_SAMPLE, test_mode=test_mode)
+        run.reset_core(16 if test_mode else 4, results_by=run.time + 100 * run.cycles_per_sample,
+                       test_mode=test_mode)
         for address in sorted(REGISTERS):
             run.read(address)
     run.configure(interval=50, deadline=160)
@@ -947,8 +957,8 @@ def reset_state(run, fr):
     fr.send(fr.relay(0x00, None, user=fr.user(12)))
     run.read("RELAY_ACK")
 
-def run_reset_rf():
-    run = Run("reset_rf", 16, 200_000)
+def run_reset_rf(grade):
+    run = Run("reset_rf", 16, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_PATTERN)
@@ -990,8 +1000,8 @@ def run_reset_rf():
     run.finish()
     return run
 
-def run_lost_frame():
-    run = Run("lost_frame", 17, 200_000)
+def run_lost_frame(grade):
+    run = Run("lost_frame", 17, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=60, deadline=150, retry=3)
     run.dsp(DSP_READY)
@@ -1041,11 +1051,15 @@ def run_lost_frame():
         fr.send(fr.relay(number, None, user=late[number].user, phone_clk=late[number].phone_clk))
 
     # One-slot frames with the design's deadline: more frames than entries arrive while H is missing
-    run.write("DEADLINE", 2592)
+    run.write("DEADLINE", grade.deadline)
     run.write("REQ_INTERVAL", 4000)
     store_blocked_by_head(run, fr, 12, recover=False)
     store_blocked_by_head(run, fr, 21, recover=True, request=requests + 2)
     store_held_by_passed_copy(run, fr, 29, request=requests + 3)
+    # Waiting out the deadline adds 22.5 ms to the run, so only a grade whose DEADLINE is not the reset value
+    # takes it
+    if grade.deadline != REGISTERS[ADDRESS["DEADLINE"]][2]:
+        head_past_deadline(run, fr, 37, request=requests + 4)
     run.finish()
     return run
 
@@ -1086,12 +1100,23 @@ def store_held_by_passed_copy(run, fr, missing, request):
     fr.send(fr.relay(missing, held))
 
 
-def run_store_newest():
+def head_past_deadline(run, fr, missing, request):
+    """Frame `missing` lost on both links and made missing by the relay copy of the next. It is requested at
+    the grade's interval up to the retry limit, no answer comes, and the grade's DEADLINE releases it as lost;
+    the next frame follows it to the DSP."""
+    run.write("REQ_INTERVAL", run.grade.req_interval)
+    run.phone_clk += 4
+    fr.send(relay_only(run, fr, missing + 1))
+    run.wait_requests(request + run.setting("TRK_CFG") - 1)
+    run.wait_code(m.EV_LOST, run.code_total(m.EV_LOST) + 1)
+
+
+def run_store_newest(grade):
     # Not among the bench's runs: its expected results assume that a phone copy may take the last free entry
     # while H is missing, which the tracker does not do. Frame 0 is lost on both links, relay copies of 1 to 7
     # take seven entries, and the phone copy of 8 passes. Kept, it would give frame 8 when its relay copy
     # fails; the tracker keeps that entry for a relay copy and raises STORE_FULL.
-    run = Run("store_newest", 23, 200_000)
+    run = Run("store_newest", 23, 200_000, grade)
     fr = Frames(run)
     run.tracker.reserve_last = False
     run.configure(interval=4000, deadline=2592)
@@ -1106,8 +1131,8 @@ def run_store_newest():
     return run
 
 
-def run_relay_header():
-    run = Run("relay_header", 18, 200_000)
+def run_relay_header(grade):
+    run = Run("relay_header", 18, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=50, deadline=160)
     run.dsp(DSP_PATTERN)
@@ -1145,8 +1170,8 @@ def run_relay_header():
     run.finish()
     return run
 
-def run_rmw_collision():
-    run = Run("rmw_collision", 19, 200_000)
+def run_rmw_collision(grade):
+    run = Run("rmw_collision", 19, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=50, deadline=160, frame_base=0x40)
     run.dsp(DSP_PATTERN)
@@ -1205,8 +1230,8 @@ def run_rmw_collision():
     return run
 
 
-def run_workload():
-    run = Run("workload", 20, 200_000)
+def run_workload(grade):
+    run = Run("workload", 20, 200_000, grade)
     fr = Frames(run)
     # One request a frame, soon after it is missing, so that no retry falls in the long 3-DH5 relay copy
     run.configure(interval=20, deadline=1000, frame_base=0xFE, retry=1)
@@ -1246,8 +1271,8 @@ def run_workload():
     run.finish()
     return run
 
-def run_models():
-    run = Run("models", 21, 200_000)
+def run_models(grade):
+    run = Run("models", 21, 200_000, grade)
     fr = Frames(run)
     # Long request interval: a frame waiting at a stalled DSP port may let the block request the next one early
     run.configure(interval=200, deadline=400, frame_base=0x02)
@@ -1363,10 +1388,10 @@ def run_models():
     return run
 
 
-def run_deadline_race():
+def run_deadline_race(grade):
     # Phone copies stored while the deadline sweep takes their entry's age:
     # each must be held for DEADLINE ticks, not freed on its entry's old stamp.
-    run = Run("deadline_race", 31, 200_000)
+    run = Run("deadline_race", 31, 200_000, grade)
     fr = Frames(run)
     run.configure(interval=50, deadline=200, frame_base=0x0B)
     run.dsp(DSP_READY)
@@ -1403,8 +1428,9 @@ def run_deadline_race():
     run.wait_code(m.EV_DELIVERED, 3)
     run.read("STATUS", mask=0xFF)
 
-    # A phone copy takes about 44 ticks to its type's maximum, so with a deadline of 60 two are held at a
-    # time, and every later copy goes into an entry whose stamp is older than the deadline
+    # A phone copy takes 378 us to its type's maximum, about 44 ticks at 8.474 ns and 49 at 7.5 ns, so with a
+    # deadline of 60 two are held at a time, and every later copy goes into an entry whose stamp is older than
+    # the deadline
     run.write("DEADLINE", 60)
     for length in range(1, 9):
         fr.send(fr.phone(fr.user(length)))
@@ -1418,12 +1444,16 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the bench's cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--grade", choices=sorted(m.GRADES), default=m.BASE_GRADE.name,
+                        help="speed grade by its core clock in MHz; cases of another grade than the base carry "
+                             "its prefix")
     args = parser.parse_args()
+    grade = m.GRADES[args.grade]
     os.makedirs(args.out, exist_ok=True)
     builders = {name[4:]: fn for name, fn in globals().items() if name.startswith("run_") and callable(fn)}
-    names = args.only or list(builders)
+    names = args.only or [name for name in builders if grade is m.BASE_GRADE or name not in BASE_CASES_ONLY]
     for name in names:
-        run = builders[name]()
+        run = builders[name](grade)
         run.write_files(args.out)
         print(run.summary())
 

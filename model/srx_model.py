@@ -14,12 +14,31 @@ except ImportError:
 FILTER_TAPS = 38
 SAMPLES_PER_SYMBOL = 8
 PHASE_UNITS = 1024
-CORE_PERIOD_NS = 8.474
 SAMPLE_PERIOD_NS = 125.0
 TICK_CYCLES = 1024
 LEAD_SAMPLES = 8          # noise before a packet
 TAIL_SAMPLES = 16         # noise after it
 RAMP_SYMBOLS = 2          # carrier before the preamble
+
+
+# SPEED GRADES
+class Grade:
+    """A speed grade of the one RTL: its core clock period, and the DEADLINE and REQ_INTERVAL values that give
+    the plan's 22.5 ms deadline and two-slot (1.25 ms) request interval in ticks of TICK_CYCLES at that clock.
+    The RTL resets both registers to the base grade's values. `prefix` starts the names of the grade's cases."""
+
+    def __init__(self, name, core_period_ns, deadline, req_interval, prefix):
+        self.name = name
+        self.core_period_ns = core_period_ns
+        self.deadline = deadline
+        self.req_interval = req_interval
+        self.prefix = prefix
+        self.cycles_per_sample = SAMPLE_PERIOD_NS / core_period_ns
+
+
+BASE_GRADE = Grade("118", 8.474, 2592, 144, "")
+GRADES = {grade.name: grade for grade in (BASE_GRADE, Grade("133", 7.5, 2930, 163, "g133_"))}
+
 
 # PACKET TYPES
 TYPE_2DH1 = 0b0100
