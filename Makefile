@@ -23,7 +23,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 -include Makefile.scan
 -include Makefile.eco
 
-.PHONY: all ci cases model function signoff eco-signoff-bad early reset-xsim reset-xsim-bad listed-misses reset-state reset-state-bad \
+.PHONY: all ci cases model function function-133 early-133 signoff eco-signoff-bad early reset-xsim reset-xsim-bad listed-misses reset-state reset-state-bad \
   power-report power-report-bad gate-report gate-report-bad clean
 
 all: ci
@@ -90,8 +90,22 @@ model:
 function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(JOBS)
 
-# WHOLE SIGN-OFF OF BOTH REVISIONS, THEN THE PROJECT'S OWN CHECKS
-signoff: layout
+# 133 MHZ GRADE
+# Any target of the layout or its checks, for the 133 MHz grade's own layout
+# in build/flow_133: place-133, layout-133, check-layout-133 and so on.
+%-133:
+	$(MAKE) $* GRADE=133
+
+function-133:
+	signoff run signoff/$(TOP)_133.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_133 \
+	  -j $(JOBS)
+
+early-133: place-133
+	signoff run signoff/$(TOP)_133.toml --early $(BUILD)/flow_133/place/$(TOP).def --out $(BUILD)/signoff/early_133 \
+	  -j $(JOBS)
+
+# WHOLE SIGN-OFF OF ALL THREE LAYOUTS, THEN THE PROJECT'S OWN CHECKS
+signoff: layout layout-133
 	bash scripts/signoff_steps.sh $(BUILD)/signoff $(JOBS) "$(SIGNOFF_FLAGS)"
 
 # ECO CONFIGURATION ON BAD INPUTS

@@ -36,6 +36,14 @@ step listed-misses make listed-misses
 step reset-state-bad make reset-state-bad
 step power-by-unit-bad make power-report-bad
 
+# 133 MHZ GRADE
+step grade-function make function-133
+step grade-resets make check-resets-133
+step grade-place make place-ci-133
+step grade-equiv make equiv-133
+step grade-early make early-133
+step grade-floorplan make check-floorplan-133
+
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

@@ -1,6 +1,7 @@
 # Worst setup slack of each class of path in one stage's database, at the
 # slow corner in functional mode: ODB, SDC, OUT and, after the clock tree,
-# PROPAGATED=1 from the environment; SPEF optional. Each endpoint's
+# PROPAGATED=1 from the environment; SPEF optional, and SRAM_LEAD, the SRAM
+# clock pins' lead that placement counts. Each endpoint's
 # worst path is put in one class by its start and end: SRAM read, SRAM write,
 # each port interface, dsp_ready into a clock gate enable, other clock gate
 # enables, reset recovery, crossings, scan data, and register to register by
@@ -38,6 +39,8 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 source $platform_dir/setRC.tcl
 if {$propagated} {
   set_propagated_clock [all_clocks]
+} elseif {[info exists ::env(SRAM_LEAD)] && $::env(SRAM_LEAD) ne ""} {
+  set_clock_latency -$::env(SRAM_LEAD) [get_pins */A_CLK]
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)

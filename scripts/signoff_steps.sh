@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Runs the sign-off command on the base and ECO revisions, then the project's
-# own checks on both layouts, and prints each verdict.
+# Runs the sign-off command on the base and ECO revisions and on the 133 MHz
+# grade, then the project's own checks on the three layouts, and prints each
+# verdict.
 set -u
 
 out="$1"
@@ -83,9 +84,22 @@ step eco-compare-bad make check-eco-bad
 step eco-layout-checks make check-layout-eco
 step eco-scan-shift make scan-sim-eco
 
+# 133 MHZ GRADE
+# Its own synthesis, layout and scan chains from the same RTL, so the checks
+# of the RTL above serve it too.
+start_signoff signoff/gjovik_srx_133.toml "${out}/grade133"
+grade_pid=$!
+step grade-layout-checks make check-layout GRADE=133
+step grade-path-classes make path-classes GRADE=133 STAGE=final
+step grade-scan-shift make scan-sim GRADE=133
+step grade-resets make check-resets GRADE=133
+step grade-floorplan make check-floorplan GRADE=133
+step grade-equivalence make equiv GRADE=133
+
 finish_signoff signoff-base "${base_pid}" "${out}/base"
 finish_signoff signoff-eco "${eco_pid}" "${out}/eco"
-step power-by-unit make power-report POWER_RUNS="${out}/base/power ${out}/eco/power"
+finish_signoff signoff-133 "${grade_pid}" "${out}/grade133"
+step power-by-unit make power-report POWER_RUNS="${out}/base/power ${out}/eco/power ${out}/grade133/power"
 step power-by-unit-bad make power-report-bad
 
 echo

@@ -6,6 +6,16 @@ read_db $flow_dir/floorplan/gjovik_srx.odb
 read_constraints
 set_routing_layers -signal $signal_layers
 
+# SRAM CLOCK LEAD
+# Placement times ideal clocks, but the clock stage gives the SRAM clock pins
+# a branch of their own that leads the registers by a nanosecond or more. A
+# grade that sets placed_sram_lead has the SRAM clock pins timed that much
+# early here, so that the repair spends no area on read paths that the branch
+# closes.
+if {[info exists placed_sram_lead]} {
+  set_clock_latency -$placed_sram_lead [get_pins */A_CLK]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 

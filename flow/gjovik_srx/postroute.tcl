@@ -50,7 +50,19 @@ foreach net $slow_nets {
   insert_buffer -net $net -buffer_cell $channel_buffer_cell -buffer_name slow_driver -net_name slow_driver
 }
 puts "postroute: [llength $slow_nets] slow drivers buffered"
+
+# REGISTERS IN PLACE
+# A register that the repair resizes is legalized again, and where its rows
+# are full it can land hundreds of microns from its clock leaf. A grade that
+# sets postroute_keep_registers keeps the registers from the repair, which
+# then buffers their nets instead. They are free again after it.
+if {[info exists postroute_keep_registers] && $postroute_keep_registers} {
+  set_dont_touch [all_registers]
+}
 with_test_nets {repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_cap_margin}
+if {[info exists postroute_keep_registers] && $postroute_keep_registers} {
+  unset_dont_touch [all_registers]
+}
 detailed_placement
 check_placement -verbose
 

@@ -3,7 +3,17 @@
 # base's; what differs is listed here with its reason.
 set func_sdc constraints/gjovik_srx_133_func.sdc
 
+# PLACEMENT
+# The SRAM read paths missed by up to 0.795 ns at placement with ideal clocks
+# (run 20), where the clock stage's SRAM branch leads the registers by 1.25 ns
+# or more; placement counts the plan's lead of 1 ns.
+set placed_sram_lead 1.0
+
 # POST-ROUTE REPAIR
 # The production stepping's core-net transition limit is 0.8 ns.
 set postroute_slew_margin 30          ;# percent below the 0.8 ns limit
 set postroute_driver_slew 0.6         ;# three quarters of the limit, as 0.9 is of 1.2
+# Resized against the lower limit, two to three registers of the tracker's
+# table moved 440 to 500 um from their clock leaves in legalization, and
+# one broke the 150 ps clock-pin slew at typical (run 20).
+set postroute_keep_registers 1
