@@ -24,20 +24,24 @@ report_stage postroute_before
 # cells read far more slew once extracted (1.13 ns here, 1.24 ns at
 # sign-off). Each driver whose extracted slew is over postroute_driver_slew
 # gets a buffer beside it.
-set_max_transition $postroute_driver_slew [current_design]
-with_test_nets {write_report $flow_dir/postroute/slow_drivers.txt report_check_types -max_slew -violators}
-set slow_nets {}
-set handle [open $flow_dir/postroute/slow_drivers.txt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] && [get_property $pin direction] eq "output"} {
-      lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+proc slow_driver_nets {path} {
+  set_max_transition $::postroute_driver_slew [current_design]
+  with_test_nets {write_report $path report_check_types -max_slew -violators}
+  set nets {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [get_property $pin direction] eq "output"} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
     }
   }
+  close $handle
+  return [lsort -unique $nets]
 }
-close $handle
-set slow_nets [lsort -unique $slow_nets]
+
+set slow_nets [slow_driver_nets $flow_dir/postroute/slow_drivers.txt]
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -73,6 +77,29 @@ detailed_route -output_drc $flow_dir/postroute/drc.rpt -droute_time_limit $route
 # RESULT
 read_extracted $rc_rules $flow_dir/postroute/repaired.spef
 set after_count [slew_violations $flow_dir/postroute/electrical_after.txt]
+
+# SECOND ROUND
+# The repair's own buffers and the nets routed again can leave a driver over
+# postroute_driver_slew. A grade that sets postroute_rounds to 2 buffers those
+# drivers too and routes their nets again.
+if {[info exists postroute_rounds] && $postroute_rounds > 1} {
+  set slow_nets [slow_driver_nets $flow_dir/postroute/slow_drivers_2.txt]
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set before [net_signatures]
+  global_route -start_incremental
+  foreach net $slow_nets {
+    insert_buffer -net $net -buffer_cell $channel_buffer_cell -buffer_name slow_driver -net_name slow_driver
+  }
+  puts "postroute: [llength $slow_nets] slow drivers buffered in the second round"
+  detailed_placement
+  check_placement -verbose
+  incr rerouted [clear_changed_wires $before]
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/postroute/drc_2.rpt -droute_time_limit $route_time_limit
+  read_extracted $rc_rules $flow_dir/postroute/repaired_2.spef
+  set after_count [slew_violations $flow_dir/postroute/electrical_after.txt]
+}
 report_stage postroute
 puts "postroute: slew and load violations $before_count before, $after_count after; $rerouted nets routed again"
 save_stage postroute

@@ -17,3 +17,6 @@ set postroute_driver_slew 0.6         ;# three quarters of the limit, as 0.9 is 
 # table moved 440 to 500 um from their clock leaves in legalization, and
 # one broke the 150 ps clock-pin slew at typical (run 20).
 set postroute_keep_registers 1
+# A one-drive buffer on an 800 um net read 0.72 ns after the repair and
+# 0.81 ns at sign-off (run 20): a second round buffers such drivers.
+set postroute_rounds 2
