@@ -150,7 +150,7 @@ if {![llength $dsp_gate_ends]} {
 
 # REPORT
 set handle [open $::env(OUT) w]
-puts $handle [format "%-34s %8s %6s %6s  %s" class slack paths failing "worst start -> end"]
+puts $handle [format "%-34s %8s %6s %6s  %s" class slack ends failing "worst start -> end"]
 set order [lsort -real -index 1 [lmap {class entry} $worst { list $class [lindex $entry 0] }]]
 foreach item $order {
   set class [lindex $item 0]
