@@ -5,7 +5,9 @@ Findings R1 to R9 come from a review of the plan against the requirements
 before design work. Findings C1 to C6 come from a second reading of the plan,
 after the design was built; each was run as a directed test on the design as it
 stood, and the design was changed only where the test failed. Findings L1 to
-L3 come from the layout and sign-off runs after the freeze. Each finding was
+L3 come from the layout and sign-off runs after the freeze. Findings S1 to S4
+come from a reading of the 133 MHz grade's plan (plan, 133 MHz grade) against
+the constraints, the flow and the layouts of runs 15 and 19. Each finding was
 worked through a concrete case. The last column names the bench run or flow run
 that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
 
@@ -235,3 +237,47 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
      - the power check of run 15's sign-off (both revisions, goal 25 mW);
        ``make equiv-netlist`` against release 1.1's netlist; bench; ``make
        scan-sim``
+   * - S1
+     - ``dsp_ready`` has no port register and drives the enable of the DSP
+       stream's clock gate, whose clock arrives about 0.8 ns before the port
+       registers. At 8.474 ns the enable had +0.809 ns (gate report, run 15), so
+       at 7.5 ns it would miss by about 0.17 ns if the layout stayed as it
+       is.
+     - serious
+     - The grade's own placement and repair at 7.5 ns, with no RTL change.
+       The path report by class names this endpoint at every stage.
+     - ``make path-classes-133``: +1.771 ns placed in the trial with ideal
+       clocks, +0.375 ns after the tree, +0.594 ns routed with the flow's
+       extraction (run 20); sign-off slack of the grade (runs 20 and 21)
+   * - S2
+     - The tracker's timers count ticks of 1,024 core cycles. At 7.5 ns the
+       reset values give ``DEADLINE`` 19.9 ms and ``REQ_INTERVAL`` 1.11 ms,
+       so a requested copy of a frame that arrives 21 ms after the frame went
+       missing is delivered at 118 MHz but dropped at 133 MHz.
+     - serious
+     - The grade's values, 2,930 and 163 ticks (22.50 ms and 1.25 ms), are
+       stated in the interface and integration notes, and the grade's bench
+       runs at 7.5 ns with them.
+     - bench run ``g133_lost_frame`` at 7.5 ns: a frame missing at 10.06 ms
+       is released as lost at 32.56 ms, 2,930 ticks later, after three
+       requests 163 ticks apart; ``g133_regs`` reads the values back
+   * - S3
+     - Closing the base revision itself at 7.5 ns would rebuild its clock tree
+       and far more than 5% of its 41,795 cells, so the ECO revision would
+       start from a base on which no sample is made.
+     - serious
+     - The base and ECO revisions stay release 1.2's. The grade is a layout
+       of its own with its own configuration, and its locked limits carry
+       the production stepping's margins (60 ps, 0.8 ns).
+     - release run 21: base and ECO layouts compared with run 19's; the grade
+       signed off on its own
+   * - S4
+     - The common constraints held the crossing bound as its own copy of the
+       period (8.474 ns). With only the clock changed, the grade's FIFO pointer,
+       FIFO word and reset bounds would stay at 8.474 ns, above the locked
+       7.5 ns; tied to each mode's own period, shift would get 40 ns.
+     - moderate
+     - One variable, ``core_period``, clocks ``core_clk`` in ``func`` and sets
+       the bounds in both modes (plan, 133 MHz grade).
+     - sdc, constrained and exceptions checks of the grade in both modes
+       (runs 20 and 21)

@@ -8,8 +8,9 @@ doc/plan.rst.
 Revisions
 ---------
 
-Two revisions of the block are delivered. They have the same RTL, ports, pins,
-outline, clock tree, macros and power grid.
+Two revisions of the block are delivered at 118 MHz, and a 133 MHz grade
+(below). The two revisions have the same RTL, ports, pins, outline, clock
+tree, macros and power grid.
 
 =============  ===========================  ======================================
 item           base revision                ECO revision (production stepping)
@@ -30,10 +31,29 @@ The ECO revision's own netlist is proven equal to the RTL by ``make
 equiv-eco``, as the base's placed netlist is by ``make equiv``. The plan's
 section "ECO revision" gives its limits and margins.
 
+133 MHz grade
+-------------
+
+``gjovik_srx_133`` is a faster speed grade of the same RTL for a new tape-out:
+7.5 ns at the slow corner, with the production stepping's margins (60 ps hold
+uncertainty, 0.8 ns on core nets). It is a drop-in for the block: the outline,
+the pin names and places, the TopMetal1 supply pins and the power grid are the
+base revision's, and so are the port budgets in nanoseconds. Its own
+synthesis, placement, clock tree and routing are built by ``make layout-133``
+into ``build/flow_133``, and its views are in ``build/flow_133/views`` with the
+file names listed below. The constraints are ``gjovik_srx_133_func.sdc`` and
+``gjovik_srx_133_shift.sdc``. The clock port is ``core_clk`` at 133 MHz, and
+every crossing and asynchronous input is bounded to 7.5 ns in both modes.
+
+The tracker's timers count ticks of 1,024 core cycles, 7.68 us at 7.5 ns.
+Their reset values are the 118 MHz grade's, so software writes the grade's
+values after reset: ``REQ_INTERVAL`` 163 ticks (1.25 ms) and ``DEADLINE``
+2,930 ticks (22.50 ms) (Gjovik-SRX interface, Register port).
+
 Views
 -----
 
-Both view folders hold the same files, each of its own revision:
+Every view folder holds the same files, each of its own layout:
 
 ==========================  ===================================================
 file                        content

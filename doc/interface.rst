@@ -288,6 +288,19 @@ Counters are 16 bits, saturate at 0xFFFF and clear on core reset. A tick is
 1,024 core cycles (8.68 us). ``reg_irq`` is high while
 ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
+The timers count ticks, so their time follows the core clock. The reset values
+are those of the 118 MHz grade. On the 133 MHz grade a tick is 7.68 us, and
+software writes the grade's values for the same times:
+
+==================  =======================  =======================
+register            118 MHz (8.474 ns)       133 MHz (7.5 ns)
+==================  =======================  =======================
+``REQ_INTERVAL``    144 ticks, 1.25 ms       163 ticks, 1.25 ms
+                    (reset value)            (reset value: 1.11 ms)
+``DEADLINE``        2,592 ticks, 22.5 ms     2,930 ticks, 22.50 ms
+                    (reset value)            (reset value: 19.9 ms)
+==================  =======================  =======================
+
 Where requests meet
 -------------------
 

@@ -608,6 +608,58 @@ Placed timing at the slow corner, with scan flops, clock gates, derates and
 uncertainty, must be within about 5% of the period (WNS no worse than -0.42 ns)
 before routing starts.
 
+133 MHz grade
+~~~~~~~~~~~~~
+
+The 133 MHz grade, ``gjovik_srx_133``, runs the same RTL with a 7.5 ns core
+clock at the slow corner. It has a layout of its own on the base's outline,
+pins and power grid, and it carries the production stepping's margins from
+the start: 60 ps of hold uncertainty and a 0.8 ns core-net transition limit.
+One variable, ``core_period`` (``gjovik_srx_grade.sdc``), clocks ``core_clk``
+in ``func`` and bounds every crossing and asynchronous input in both modes, so
+the grade's bounds are 7.5 ns in scan shift as well. Its constraints,
+``gjovik_srx_133_func.sdc`` and ``gjovik_srx_133_shift.sdc``, set it to 7.5 ns,
+read the mode's file and then the production stepping's values.
+
+With 0.25 ns of setup uncertainty and the 5% derate, 7.5 ns leaves about
+0.9 ns less than the base grade on every register-to-register path:
+
+========================  ======================  ======================
+budget                    118 MHz (8.474 ns)      133 MHz (7.5 ns)
+========================  ======================  ======================
+register to register      about 7.8 ns            about 6.9 ns
+SRAM read, wire and       about 2 ns              about 1 ns
+capture after the macro
+SRAM write (about 1.5 ns  8.2 ns                  7.25 ns
+used)
+link-controller port      3.8 ns, 4.42 ns left    3.8 ns, 3.45 ns left
+DSP port                  4.2 ns, 4.02 ns left    4.2 ns, 3.05 ns left
+register port             4.7 ns, 3.52 ns left    4.7 ns, 2.55 ns left
+crossings, asynchronous   8.474 ns                7.5 ns, both modes
+inputs
+placed WNS before         -0.42 ns                -0.375 ns
+routing, at least
+========================  ======================  ======================
+
+A port's row gives its budget outside the block and what the period leaves
+inside it, less the uncertainty and before the derate.
+
+The SRAM read path gains from the SRAM clock branch's lead (SRAM clock), which
+the clock stage builds. Placement times ideal clocks, so the grade's placement
+times the SRAM clock pins 1 ns early, the lead that this plan asks for.
+``dsp_ready`` has no port register and also feeds the enable of the DSP
+stream's clock gate, whose clock arrives ahead of the port registers; the
+layout records that endpoint's slack by name.
+
+Counts in cycles are the base grade's: the merge verdict 6 cycles after the
+last slot read (``merge_cycles`` at most 347), the one-cycle CRC and
+dewhitening updates, and 14 cycles a sample against 16.7 available at
+7.5 ns. Times counted in cycles shrink. A tracker tick of 1,024 core cycles
+is 7.68 us at 7.5 ns, so the reset values of ``DEADLINE`` (2,592) and
+``REQ_INTERVAL`` (144) give 19.9 ms and 1.11 ms. The grade is run with 2,930
+and 163 ticks (22.50 ms and 1.25 ms), as the interface and integration notes
+state. Power scales with the clock to about 12 mW, against the 25 mW goal.
+
 Floorplan
 ---------
 

@@ -519,6 +519,62 @@ printed the frame store's read pipeline at each reset (run once, not
 committed) saw ``read_out`` set at both test-mode pulses and at the
 functional reset after 3 words, and clear at the other three resets.
 
+133 MHz grade
+-------------
+
+The 133 MHz grade runs the same bench, unchanged, from its own design file,
+``design_133.json``, whose ``core_clk`` is 7.5 ns; the sign-off command adds
+``+period_ns=7.5`` to each run. The locked cases count core cycles at
+8.474 ns, 14.75 cycles to a 125 ns sample. At 7.5 ns a sample is 16.67
+cycles, so every wait that the model computed from samples ends 11.5% early in
+real time. The waits that matter follow a phone copy, whose reception runs to
+its type's maximum length past its samples, and the search windows. The next
+slot strobe then falls inside a reception that is still running (counted as
+``SLOT_MISSED`` and ignored) or restarts a search that has not run out, so
+the copy behind it is never received. Only ``hop``, which counts nothing but
+core cycles, passes at 7.5 ns:
+
+- ``regs``: watchdog. The 2,560-cycle search wait is 19.2 us, shorter than
+  the 20 us window, so the phone ``NO_SYNC`` never comes.
+- ``frames``: ``HEADER_FAIL`` where ``RELAY_OK`` of frame 1 is expected. The
+  DH3 phone copy's wait of 169,910 cycles needs 191,977.
+- ``controls``, ``rmw_collision``, ``models``, ``deadline_race`` and
+  ``workload``: watchdog. The first phone copy's wait (23,698, 21,810, 24,878,
+  24,878 and 145,011 cycles) ends inside its reception, and the result that
+  the case waits for never comes. The bench names no pending result at a
+  watchdog, so which one is inferred from the wait counts.
+- ``reset_core``: a request for frame 0 where one for frame 2 is expected,
+  because the relay copy of frame 0 is lost behind a short wait.
+- ``reset_rf``, ``lost_frame`` and ``relay_header``: ``PHONE_OK`` where a
+  relay event is expected, because the relay copy falls behind the phone
+  copy's short wait.
+
+The grade's runs are ``hop`` and eleven cases from the reference model at
+7.5 ns, ``python3 model/gen_cases.py --grade 133``, which writes
+``tests/cases/g133_*.hex``. They keep the base cases' seeds, packets and
+commands. The waits computed from samples and the watchdog differ, and in ten
+of them the radio samples and the expected DSP words, events and messages are
+the base case's word for word (all but the comment line that names the
+case, compared with ``cmp``). Timer values that the base cases choose to
+keep runs short (for example ``REQ_INTERVAL`` 50 and ``DEADLINE`` 160 ticks)
+are kept in ticks. The grade's own values appear where the base case uses the
+design's:
+
+- ``g133_regs`` reads the reset values 2,592 and 144, as the RTL resets
+  them, and leaves and reads back 2,930 and 163. The FIFO overflow's
+  ``SAMPLE_GAPS`` bound is 1 to 97 (1 to 109 at 8.474 ns).
+- ``g133_lost_frame`` writes ``DEADLINE`` 2,930 in its one-slot section, and
+  has a last section of its own with ``REQ_INTERVAL`` 163: frame 0x25 is lost
+  on both links, made missing by the relay copy of 0x26 at 10.06 ms,
+  requested three times 1.25 ms apart with no answer, and released as lost at
+  32.56 ms, 22.50 ms later. The lost marker and frame 0x26 then reach the DSP.
+  The run ends at cycle 4,342,025, about 33 ms.
+
+``python3 model/gen_cases.py`` without ``--grade`` still writes the locked
+files byte for byte. The grade's twelve runs take 85 to 87 s together, four
+at a time, against the 40 s after which the sign-off command warns; most of
+it is ``g133_lost_frame``'s 22.5 ms deadline, which the grade's value sets.
+
 Mutation check
 --------------
 
