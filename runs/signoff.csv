@@ -13,6 +13,20 @@ gjovik_srx,setup_slack_ns,0.556219
 gjovik_srx,synth_cells,30448
 gjovik_srx,timed_endpoints,34398
 gjovik_srx,wire_length_um,3.75565e+06
+gjovik_srx_133,bench_merge_cycles,347
+gjovik_srx_133,cell_area_um2,752016
+gjovik_srx_133,core_area_um2,4.7303e+06
+gjovik_srx_133,die_area_um2,4.80496e+06
+gjovik_srx_133,excepted_endpoints,128
+gjovik_srx_133,exceptions,14
+gjovik_srx_133,hold_slack_ns,0.129622
+gjovik_srx_133,max_delays_ns,7.5
+gjovik_srx_133,period_ns,7.5
+gjovik_srx_133,power_mw,11.6304
+gjovik_srx_133,setup_slack_ns,0.49279
+gjovik_srx_133,synth_cells,31274
+gjovik_srx_133,timed_endpoints,34398
+gjovik_srx_133,wire_length_um,3.77013e+06
 gjovik_srx_eco,bench_merge_cycles,347
 gjovik_srx_eco,cell_area_um2,733344
 gjovik_srx_eco,core_area_um2,4.7303e+06
