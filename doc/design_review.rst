@@ -246,9 +246,9 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
      - serious
      - The grade's own placement and repair at 7.5 ns, with no RTL change.
        The path report by class names this endpoint at every stage.
-     - ``make path-classes-133``: +1.771 ns placed in the trial with ideal
-       clocks, +0.375 ns after the tree, +0.594 ns routed with the flow's
-       extraction (run 20); sign-off slack of the grade (runs 20 and 21)
+     - ``make path-classes-133``: +0.375 ns after the tree and +0.448 ns
+       routed in the trial, +0.584 ns and +0.594 ns in the release layout
+       (run 20); sign-off slack of the grade (runs 20 and 21)
    * - S2
      - The tracker's timers count ticks of 1,024 core cycles. At 7.5 ns the
        reset values give ``DEADLINE`` 19.9 ms and ``REQ_INTERVAL`` 1.11 ms,
@@ -269,8 +269,9 @@ that covers it (bench runs are listed in doc/verification.rst, runs in runs/).
      - The base and ECO revisions stay release 1.2's. The grade is a layout
        of its own with its own configuration, and its locked limits carry
        the production stepping's margins (60 ps, 0.8 ns).
-     - release run 21: base and ECO layouts compared with run 19's; the grade
-       signed off on its own
+     - run 21: the base and ECO layouts of release 1.3 byte for byte those of
+       a rebuild of run 19's commit (GDS date stamps aside); the grade signed
+       off with its own configuration
    * - S4
      - The common constraints held the crossing bound as its own copy of the
        period (8.474 ns). With only the clock changed, the grade's FIFO pointer,

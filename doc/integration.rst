@@ -48,7 +48,7 @@ every crossing and asynchronous input is bounded to 7.5 ns in both modes.
 The tracker's timers count ticks of 1,024 core cycles, 7.68 us at 7.5 ns.
 Their reset values are the 118 MHz grade's, so software writes the grade's
 values after reset: ``REQ_INTERVAL`` 163 ticks (1.25 ms) and ``DEADLINE``
-2,930 ticks (22.50 ms) (Gjovik-SRX interface, Register port).
+2,930 ticks (22.50 ms) (Gjovik-SRX interface, Register map).
 
 Views
 -----

@@ -3,7 +3,8 @@ Releases
 
 Each release is named by its commit on main; a tag, where there is one, only
 points at that commit. A release is signed off only when the sign-off
-command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
+command ends ``SIGNOFF PASS`` on every configuration (both revisions, and
+from release 1.3 on the 133 MHz grade too), in ``make signoff`` and in
 ``signoff run --release``, from a clean checkout of its commit.
 
 .. list-table::
@@ -67,8 +68,29 @@ command ends ``SIGNOFF PASS`` on both revisions, in ``make signoff`` and in
        mutation item at the release, 24 of 30 by the bench then locked), and
        runs 17 and 18 (candidate benches, failing only the lock check until
        the locked copies were renewed).
+   * - 1.3
+     - 1021f74
+     - signed off
+     - Release 1.2's RTL (commit ea65d9a's) and its base and ECO revisions,
+       whose layouts are rebuilt byte for byte, and the 133 MHz grade
+       ``gjovik_srx_133``: its own layout at 7.5 ns on the base revision's
+       outline, pins, macro places and power grid, with the production
+       stepping's margins (60 ps hold uncertainty, 0.8 ns core-net
+       transitions). One core period sets the clock and every crossing and
+       reset bound in both modes. The grade's placement times the SRAM clock
+       pins with the branch's 1 ns lead, and its post-route repair keeps
+       registers in place and runs a second round on slow drivers (run 20).
+       Software writes the grade's timer values, ``DEADLINE`` 2,930 and
+       ``REQ_INTERVAL`` 163 ticks. The grade's bench runs the locked bench at
+       7.5 ns with eleven cases from the reference model and ``hop``.
+     - run 21 (its record in runs/), clean clone of 1021f74: ``make signoff`` with ``SIGNOFF PASS``
+       on the base revision and the grade, and on the ECO revision when its
+       run, stopped by the out-of-memory killer, was repeated; and
+       ``signoff run --release`` ``SIGNOFF PASS`` on all three. Base and ECO
+       layouts byte for byte those of a rebuild of release 1.2 (GDS date
+       stamps aside)
 
-Release 1.2 is the signed-off release. Release 1.1 builds from its own
+Release 1.3 is the signed-off release, and holds release 1.2's two revisions unchanged. Release 1.1 builds from its own
 commit, f304701, as run 14 did, and is judged by the limits of that commit;
 the locked limits now also hold the power goal of 25 mW, which release 1.1's
 41.4 mW misses.

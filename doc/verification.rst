@@ -571,9 +571,21 @@ design's:
   The run ends at cycle 4,342,025, about 33 ms.
 
 ``python3 model/gen_cases.py`` without ``--grade`` still writes the locked
-files byte for byte. The grade's twelve runs take 85 to 87 s together, four
-at a time, against the 40 s after which the sign-off command warns; most of
-it is ``g133_lost_frame``'s 22.5 ms deadline, which the grade's value sets.
+files byte for byte. The grade's twelve runs took 43 s in all, four at a
+time with layout runs beside them (commit 98859dd), 50 s in run 20's sign-off
+subset and 56 s in CI's function step beside the base's (commit ad9041e), so
+the grade's bench is over the 40 s after which the sign-off command warns, as
+the base's is. ``g133_lost_frame`` takes 18.4 s of the 43 s, for 33 ms of
+simulated time, most of it the 22.5 ms deadline that the grade's value sets.
+
+The grade's mutation check catches 26 of 30 and 17 of 20, as the base's
+does, with the same RTL and draw. In run 21's ``make signoff`` and release
+run its survivors are the base's, 15, 17, 25 and 37 of the draw of all logic
+and 93, 99 and 102 of the control draw, with mutant 4 proved equivalent. In
+CI's function step of commit ad9041e the grade's proof did not decide 4 in
+its time, so 4 survived and 37 was not drawn, while the base configuration's
+run beside it proved 4 equivalent. The table below gives the reason for each
+survivor.
 
 Mutation check
 --------------
@@ -660,8 +672,10 @@ The check's verdict on mutant 4 was not the same in every run on one RTL
 base revision and survived in its release run of the ECO revision, and
 equivalent in runs 17 and 18 on both revisions and in all four sign-off runs
 of run 19 (``make signoff`` and ``signoff run --release``, both revisions)
-and its CI. When it is replaced, the draw takes mutant 37 in its place, a
-survivor; when it survives, 37 is not drawn. The count is the same either
+and its CI. In run 21 (release 1.3) it was equivalent in the base and grade
+runs of ``make signoff`` and in the three release runs, and it survived in
+CI's grade function step of ad9041e. When it is replaced, the draw takes
+mutant 37 in its place, a survivor; when it survives, 37 is not drawn. The count is the same either
 way (26 of 30 by the sign-off bench since commit b6c04f2, 24 of 30 by the
 earlier locked bench).
 

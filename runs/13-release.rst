@@ -56,7 +56,7 @@ reason starting 'tool:' (review finding L2):
      fail macros: 24 of 3174 macro inputs differ from the RTL:
        u_slots.u_bank7.u_macro/A_MEN, ... [open: tool: ...]
 
-The lock check had no ../shared/lock beside the clone to compare and says so;
+The lock check had no locked files beside the clone to compare and says so;
 record had nothing to judge with ``--record``, which wrote runs/signoff.csv.
 Every other check passed on both revisions:
 

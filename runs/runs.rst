@@ -211,12 +211,34 @@ detailed routing. Area is standard-cell area without fill.
      - 0
      - 729,601
      - 19-release-1.2.rst
+   * - 20
+     - 238e6f6 (trial), be43cb3 and 8c4ec87 (133 MHz grade, at 7.5 ns)
+     - final for the trial and each attempt; sign-off checks of the trial and of attempts 2 and 3
+     - trial +0.123 (sign-off +0.212); attempt 3 +0.397 (sign-off +0.493)
+     - 0
+     - trial +0.094; attempt 3 +0.110 (sign-off +0.130)
+     - 0
+     - 0
+     - trial 756,409; attempt 3 752,016
+     - 20-grade-133.rst
+   * - 21
+     - 1021f74 (release 1.3), make signoff and signoff run --release there
+     - final, sign-off of the base and ECO revisions and of the 133 MHz grade, release runs
+     - base and ECO as run 19; grade +0.397 (sign-off +0.493)
+     - 0
+     - grade +0.110 (sign-off +0.130)
+     - 0
+     - 0
+     - base 729,601; grade 752,016
+     - 21-release-1.3.rst
 
 Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470,
 -3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09 and +0.597, -0.076,
--0.122, -0.122 and -0.122 ns in runs 10 to 14 and +0.377 ns in runs 15, 16 and 19 (the same layout); the records give the paths. Overflow is that
+-0.122, -0.122 and -0.122 ns in runs 10 to 14 and +0.377 ns in runs 15, 16, 19 and 21 (the same layout); the records give the paths. The 133 MHz grade's
+layouts (runs 20 and 21) are timed at 7.5 ns: placed -0.795 ns in the trial and
++0.429 ns with the SRAM clock lead. Overflow is that
 at the end of global routing, in tracks from run 08 on: runs 08 and 09 quote
-the router's last iteration line, runs 10, 12, 13, 14, 15, 16 and 19 its final congestion report
+the router's last iteration line, runs 10, 12, 13, 14, 15, 16, 19, 20 and 21 its final congestion report
 (run 09 rebuilt read 93 there); up to run 09 the router reported the upper
 combiner junction at about 160% of what detailed routing fills, which detailed
 routing cleared in every run but run 08. Run 08 placed the same at 10 and at 3 threads; run 09 ran 3 threads
