@@ -104,8 +104,9 @@ TYPE    edr = 1     edr = 0     payload         maximum user bytes
 Any other type raises ``HEADER_FAIL`` with the unsupported flag, and its payload is
 not received.
 
-Whitening uses the register ``w[6:0]`` with ``w[0] = 1`` and ``w[6:1] = CLK[6:1]``
-of the slot's clock, before the first header bit. Each bit is XORed with ``w[6]``,
+Whitening uses the register ``w[6:0]`` with ``w[6] = 1`` and ``w[5:0] = CLK[6:1]``
+of the slot's clock (Core Specification, Vol 2, Part B, 7.2), before the first
+header bit. Each bit is XORed with ``w[6]``,
 and the register then steps: ``w = {w[5], w[4], w[3] ^ w[6], w[2], w[1], w[0], w[6]}``.
 The header and the payload use one continuous sequence.
 
@@ -416,8 +417,12 @@ and the slot's clock. The PERM5 butterfly's control word has P8 to P0 from D8
 to D0 and P13 to P9 from C4 to C0 XOR Y1, and its stages run from P13 to P0.
 With ``CTRL.afh_en`` clear, or when the kernel's channel is used, that channel
 is given. Otherwise F' = 16 CLK[27:7] mod N replaces F, with N the number of
-used channels, and the sum modulo N is an index into the used channels listed in
-ascending channel order. With no used channel the kernel's channel is given. The
+used channels, and the sum modulo N is an index into the used channels in the
+order of the basic register bank (even channels ascending, then odd). With
+``CTRL.afh_en`` set a slot with CLK1 = 1 takes the channel of the slot before it
+(the same channel mechanism), so the kernel runs with Y1 = Y2 = 0. The
+specification asks for at least 20 used channels. With fewer the same rule
+applies, and with none the kernel's channel is given. The
 unit answers 53 cycles after the strobe, working a few bits a cycle.
 
 Clocks, resets and test

@@ -98,7 +98,8 @@ def bytes_bits(data):
 
 # CHECKS AND WHITENING
 def whitening_seed(clk):
-    return (clk & 0x7E) | 1
+    """w[6] = 1 and w[5:0] = CLK[6:1] (Core Specification, Vol 2, Part B, 7.2)."""
+    return 0x40 | ((clk >> 1) & 0x3F)
 
 
 def whitening_step(w):
@@ -670,7 +671,8 @@ def hop_channel(address, clk, afh_enabled=False, channel_map=(1 << 79) - 1):
     """Connection-state channel from A[27:0] = {UAP[3:0], LAP} and CLK[27:0]."""
     a = address & 0x0FFFFFFF
     x = (clk >> 2) & 0x1F
-    y1 = (clk >> 1) & 1
+    # An adapted piconet keeps the channel of the slot before a CLK1 = 1 slot.
+    y1 = 0 if afh_enabled else (clk >> 1) & 1
     y2 = 32 * y1
     big_a = ((a >> 23) & 0x1F) ^ ((clk >> 21) & 0x1F)
     big_b = (a >> 19) & 0x0F
@@ -687,7 +689,7 @@ def hop_channel(address, clk, afh_enabled=False, channel_map=(1 << 79) - 1):
     channel = bank[(permuted + big_e + big_f + y2) % 79]
     if not afh_enabled or (channel_map >> channel) & 1:
         return channel
-    used = [c for c in range(79) if (channel_map >> c) & 1]
+    used = [c for c in bank if (channel_map >> c) & 1]
     if not used:
         return channel
     f_prime = (16 * ((clk >> 7) & 0x1FFFFF)) % len(used)

@@ -14,7 +14,9 @@ module srx_hop_kernel (
 
   // PERM5 BUTTERFLIES
   // Control bit Pi swaps Z[LOW[i]] and Z[HIGH[i]]. P8..P0 are D8..D0 and
-  // P13..P9 are C4..C0 xor Y1. The stages act in this order:
+  // P13..P9 are C4..C0 xor Y1. With AFH a slot with CLK1 = 1 takes the
+  // channel of the slot before it, so Y1 and Y2 are 0. The stages act in
+  // this order:
   //   stage 1   P13 Z1,Z2   P12 Z0,Z3
   //   stage 2   P11 Z1,Z3   P10 Z2,Z4
   //   stage 3   P9  Z0,Z3   P8  Z1,Z4
@@ -29,7 +31,8 @@ module srx_hop_kernel (
 
   // SCHEDULE
   // Passes 0 and 1 reduce 16*CLK[27:7] + PERM + E + Y2 modulo 79 and modulo
-  // the used-channel count. Pass 2 finds the used channel of that index.
+  // the used-channel count. Pass 2 finds the used channel of that index, in
+  // the order of the register bank.
   logic [1:0] pass;
   logic [4:0] step;
   logic       horner_pass;
@@ -69,6 +72,7 @@ module srx_hop_kernel (
   logic [6:0] e;
   logic [4:0] z;
   logic [13:0] p;
+  logic        y1;
 
   assign x = slot_clk[6:2];
   assign a = address[27:23] ^ slot_clk[25:21];
@@ -76,8 +80,9 @@ module srx_hop_kernel (
   assign c = {address[8], address[6], address[4], address[2], address[0]} ^ slot_clk[20:16];
   assign d = address[18:10] ^ slot_clk[15:7];
   assign e = {address[13], address[11], address[9], address[7], address[5], address[3], address[1]};
+  assign y1 = slot_clk[1] & ~afh_en;
   assign z = (x + a) ^ {1'b0, b};
-  assign p = {c ^ {5{slot_clk[1]}}, d};
+  assign p = {c ^ {5{y1}}, d};
 
   // PERM5
   logic [4:0] permuted;
@@ -110,7 +115,7 @@ module srx_hop_kernel (
     end else if (start) begin
       perm <= permuted;
       offset <= e;
-      odd_slot <= slot_clk[1];
+      odd_slot <= y1;
       remap_enable <= afh_en;
     end
   end
@@ -190,8 +195,11 @@ module srx_hop_kernel (
   end
 
   // CHANNEL MAP
-  // The copy turns a byte a cycle, so it is back in place every ten cycles
-  // and each pass sees byte g in step g.
+  // The copy holds the map in the order of the register bank: bank index k
+  // holds channel 2k for k < 40 and 2k - 79 above. It turns a byte a cycle,
+  // so it is back in place every ten cycles and each pass sees byte g in
+  // step g.
+  logic [78:0] bank_map;
   logic [79:0] map_ring;
   logic [7:0]  group;
   logic [3:0]  group_count;
@@ -200,11 +208,17 @@ module srx_hop_kernel (
 
   assign group = map_ring[7:0];
 
+  always_comb begin
+    for (int k = 0; k < 79; k++) begin
+      bank_map[k] = k < 40 ? afh_map[2 * k] : afh_map[2 * k - 79];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_ring <= '0;
     end else if (start) begin
-      map_ring <= {1'b0, afh_map};
+      map_ring <= {1'b0, bank_map};
     end else begin
       map_ring <= {map_ring[7:0], map_ring[79:8]};
     end
@@ -254,24 +268,18 @@ module srx_hop_kernel (
     end
   end
 
-  // KERNEL CHANNEL
-  // Bank position k holds channel 2k for k < 40 and 2k - 79 above.
-  logic [6:0] doubled_index;
-  logic [6:0] wrapped_index;
-  logic [6:0] kernel_channel;
-
-  assign doubled_index = {residue[5:0], 1'b0};
-  assign wrapped_index = doubled_index - CHANNELS;
+  // KERNEL INDEX
+  logic [6:0] kernel_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kernel_channel <= '0;
+      kernel_index <= '0;
     end else if (pass == 2'd0 && step == 5'd19) begin
-      kernel_channel <= residue >= 7'd40 ? wrapped_index : doubled_index;
+      kernel_index <= residue;
     end
   end
 
-  // REMAPPED CHANNEL
+  // REMAPPED INDEX
   logic       found;
   logic       kernel_used;
   logic [6:0] remapped;
@@ -291,11 +299,20 @@ module srx_hop_kernel (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kernel_used <= 1'b0;
-    end else if (pass == 2'd2 && step == {1'b0, kernel_channel[6:3]}) begin
-      kernel_used <= group[kernel_channel[2:0]];
+    end else if (pass == 2'd2 && step == {1'b0, kernel_index[6:3]}) begin
+      kernel_used <= group[kernel_index[2:0]];
     end
   end
 
-  assign channel = remap_enable && used_count != '0 && !kernel_used ? remapped : kernel_channel;
+  // CHANNEL
+  // Bank index k is channel 2k for k < 40 and 2k - 79 above.
+  logic [6:0] bank_index;
+  logic [6:0] doubled_index;
+  logic [6:0] wrapped_index;
+
+  assign bank_index    = remap_enable && used_count != '0 && !kernel_used ? remapped : kernel_index;
+  assign doubled_index = {bank_index[5:0], 1'b0};
+  assign wrapped_index = doubled_index - CHANNELS;
+  assign channel       = bank_index >= 7'd40 ? wrapped_index : doubled_index;
 
 endmodule

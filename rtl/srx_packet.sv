@@ -368,7 +368,7 @@ module srx_packet (
     if (!rst_n) begin
       whitening <= '0;
     end else if (start) begin
-      whitening <= {rx_slot_clk[6:1], 1'b1};
+      whitening <= {1'b1, rx_slot_clk[6:1]};
     end else if (header_decide || bit_step) begin
       whitening <= whitening_next;
     end
