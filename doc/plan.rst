@@ -405,7 +405,8 @@ is 5 bits, and the bit is one when the sum is positive. A zero sum takes the pho
 copy's bit (one when its dewhitened soft bit is positive). The first decided word
 is the payload header and is not written. Decided user bytes go to the phone
 entry's buffer, two bytes a cycle. The verdict comes 6 cycles after the last read,
-so ``merge_cycles`` for L = 679 is 341 + 6 = 347 at most.
+so ``merge_cycles`` for L = 679 is 341 + 6 = 347 at most. The merge checks the
+CRC under the phone UAP sampled at the phone copy's slot.
 
 Hop selection
 -------------
@@ -777,10 +778,10 @@ slot strobe, kind and clock to ``u_sync``      30
 UAPs and control bits to the receive path      18
 entry offer and claim                          5
 frame-store writes from ``u_packet``           45
-packet verdict record                          95
+packet verdict record                          103
 receive status and kind                        4
-merge command, writes and verdict (combiner)   104
-total                                          375
+merge command, writes and verdict (combiner)   112
+total                                          391
 =============================================  =======
 
 The corridor's horizontal tracks are on Metal3 and Metal5 at a 0.42 um pitch,

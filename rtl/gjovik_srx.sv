@@ -228,6 +228,8 @@ module gjovik_srx #(
   logic        rx_kind;          // slot kind latched at the slot strobe
   logic [27:0] rx_slot_clk;      // slot clock latched at the slot strobe
   logic        rx_edr;
+  logic [7:0]  rx_phone_uap;     // UAPs latched at the slot strobe
+  logic [7:0]  rx_relay_uap;
   logic        no_sync;
   logic        receiving;
 
@@ -241,6 +243,8 @@ module gjovik_srx #(
     .slot_clk     (slot_clk),
     .ctrl_rx_en   (ctrl_rx_en),
     .ctrl_edr     (ctrl_edr),
+    .phone_uap    (phone_uap),
+    .relay_uap    (relay_uap),
     .smp_valid    (smp_valid),
     .smp_gap      (smp_gap),
     .dm_valid     (dm_valid),
@@ -251,6 +255,8 @@ module gjovik_srx #(
     .rx_kind      (rx_kind),
     .rx_slot_clk  (rx_slot_clk),
     .rx_edr       (rx_edr),
+    .rx_phone_uap (rx_phone_uap),
+    .rx_relay_uap (rx_relay_uap),
     .no_sync      (no_sync),
     .receiving    (receiving),
     .rx_clk_en    (rx_clk_en),
@@ -289,6 +295,7 @@ module gjovik_srx #(
   logic [9:0]  pv_length;
   logic [9:0]  pv_max_length;
   logic [6:0]  pv_seed;
+  logic [7:0]  pv_uap;
   logic        pv_merge_fit;
 
   srx_packet u_packet (
@@ -299,8 +306,8 @@ module gjovik_srx #(
     .rx_kind        (rx_kind),
     .rx_slot_clk    (rx_slot_clk),
     .rx_edr         (rx_edr),
-    .phone_uap      (phone_uap),
-    .relay_uap      (relay_uap),
+    .phone_uap      (rx_phone_uap),
+    .relay_uap      (rx_relay_uap),
     .sym_valid      (sym_valid),
     .sym_gfsk       (sym_gfsk),
     .sym_dqpsk      (sym_dqpsk),
@@ -332,6 +339,7 @@ module gjovik_srx #(
     .pv_length      (pv_length),
     .pv_max_length  (pv_max_length),
     .pv_seed        (pv_seed),
+    .pv_uap         (pv_uap),
     .pv_merge_fit   (pv_merge_fit)
   );
 
@@ -371,6 +379,7 @@ module gjovik_srx #(
   logic [2:0]  mc_relay;
   logic [6:0]  mc_phone_seed;
   logic [6:0]  mc_relay_seed;
+  logic [7:0]  mc_phone_uap;
   logic [9:0]  mc_length;
   logic        cw_en;
   logic [2:0]  cw_buf;
@@ -385,7 +394,7 @@ module gjovik_srx #(
     .clk           (comb_clk),
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
-    .phone_uap     (phone_uap),
+    .phone_uap     (mc_phone_uap),
     .mc_valid      (mc_valid),
     .mc_ready      (mc_ready),
     .mc_frame      (mc_frame),
@@ -444,6 +453,7 @@ module gjovik_srx #(
     .pv_length        (pv_length),
     .pv_max_length    (pv_max_length),
     .pv_seed          (pv_seed),
+    .pv_uap           (pv_uap),
     .pv_merge_fit     (pv_merge_fit),
     .mc_valid         (mc_valid),
     .mc_ready         (mc_ready),
@@ -452,6 +462,7 @@ module gjovik_srx #(
     .mc_relay         (mc_relay),
     .mc_phone_seed    (mc_phone_seed),
     .mc_relay_seed    (mc_relay_seed),
+    .mc_phone_uap     (mc_phone_uap),
     .mc_length        (mc_length),
     .comb_clk_en      (comb_clk_en),
     .cw_en            (cw_en),

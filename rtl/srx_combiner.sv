@@ -3,7 +3,7 @@ module srx_combiner (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [7:0]  phone_uap,
+  input  logic [7:0]  phone_uap,     // UAP of the phone copy's slot
   input  logic        mc_valid,
   output logic        mc_ready,
   input  logic [7:0]  mc_frame,

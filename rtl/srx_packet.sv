@@ -7,7 +7,7 @@ module srx_packet (
   input  logic        rx_kind,
   input  logic [27:0] rx_slot_clk,
   input  logic        rx_edr,
-  input  logic [7:0]  phone_uap,
+  input  logic [7:0]  phone_uap,     // UAPs sampled at the slot's accepted strobe
   input  logic [7:0]  relay_uap,
   input  logic        sym_valid,
   input  logic [3:0]  sym_gfsk,
@@ -40,6 +40,7 @@ module srx_packet (
   output logic [9:0]  pv_length,
   output logic [9:0]  pv_max_length,
   output logic [6:0]  pv_seed,
+  output logic [7:0]  pv_uap,        // phone UAP of the copy's CRC
   output logic        pv_merge_fit
 );
 
@@ -702,6 +703,7 @@ module srx_packet (
   assign pv_length     = length;
   assign pv_max_length = maximum;
   assign pv_seed       = seed;
+  assign pv_uap        = phone_uap;
   assign pv_merge_fit  = kept && !(kind && over) && !((length[9:2] == 8'hFF) && (length[1:0] != 2'd0));
 
 endmodule

@@ -9,6 +9,8 @@ module srx_sync (
   input  logic [27:0] slot_clk,
   input  logic        ctrl_rx_en,
   input  logic        ctrl_edr,
+  input  logic [7:0]  phone_uap,
+  input  logic [7:0]  relay_uap,
   input  logic        smp_valid,
   input  logic        smp_gap,
   input  logic        dm_valid,
@@ -19,6 +21,8 @@ module srx_sync (
   output logic        rx_kind,
   output logic [27:0] rx_slot_clk,
   output logic        rx_edr,
+  output logic [7:0]  rx_phone_uap,
+  output logic [7:0]  rx_relay_uap,
   output logic        no_sync,
   output logic        receiving,
   output logic        rx_clk_en,
@@ -164,6 +168,8 @@ module srx_sync (
       rx_kind        <= 1'b0;
       rx_slot_clk    <= '0;
       rx_edr         <= 1'b0;
+      rx_phone_uap   <= '0;
+      rx_relay_uap   <= '0;
       sync_word      <= '0;
       distance_limit <= '0;
       window_symbols <= '0;
@@ -171,6 +177,8 @@ module srx_sync (
       rx_kind        <= slot_kind;
       rx_slot_clk    <= slot_clk;
       rx_edr         <= ctrl_edr;
+      rx_phone_uap   <= phone_uap;
+      rx_relay_uap   <= relay_uap;
       sync_word      <= slot_kind ? sync_relay : sync_phone;
       distance_limit <= cfg_distance;
       window_symbols <= cfg_window;

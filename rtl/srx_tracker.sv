@@ -34,6 +34,7 @@ module srx_tracker (
   input  logic [9:0]  pv_length,
   input  logic [9:0]  pv_max_length,
   input  logic [6:0]  pv_seed,
+  input  logic [7:0]  pv_uap,
   input  logic        pv_merge_fit,
 
   output logic        mc_valid,
@@ -42,6 +43,7 @@ module srx_tracker (
   output logic [2:0]  mc_phone,
   output logic [2:0]  mc_relay,
   output logic [6:0]  mc_phone_seed,
+  output logic [7:0]  mc_phone_uap,
   output logic [6:0]  mc_relay_seed,
   output logic [9:0]  mc_length,
   output logic        comb_clk_en,
@@ -182,6 +184,7 @@ module srx_tracker (
   logic [7:0][9:0]  entry_length;
   logic [7:0][9:0]  entry_max_length;
   logic [7:0][6:0]  entry_seed;
+  logic [7:0][7:0]  entry_uap;
   logic             merge_issue;
   logic [2:0]       merge_phone;
   logic [9:0]       merge_length;
@@ -211,6 +214,7 @@ module srx_tracker (
     .pv_length         (pv_length),
     .pv_max_length     (pv_max_length),
     .pv_seed           (pv_seed),
+    .pv_uap            (pv_uap),
     .pv_merge_fit      (pv_merge_fit),
     .packet_raise      (packet_raise),
     .packet_code       (packet_code),
@@ -240,6 +244,7 @@ module srx_tracker (
     .entry_length      (entry_length),
     .entry_max_length  (entry_max_length),
     .entry_seed        (entry_seed),
+    .entry_uap         (entry_uap),
     .entries_used      (entries_used),
     .store_exhausted   (store_exhausted),
     .passed_waiting    (passed_waiting)
@@ -283,6 +288,7 @@ module srx_tracker (
   logic [7:0] merge_frame;
   logic [2:0] merge_relay;
   logic [6:0] merge_phone_seed;
+  logic [7:0] merge_phone_uap;
   logic [6:0] merge_relay_seed;
   logic       merge_free;
 
@@ -295,6 +301,7 @@ module srx_tracker (
     .issue_phone      (merge_phone),
     .issue_relay      (merge_relay),
     .issue_phone_seed (merge_phone_seed),
+    .issue_phone_uap  (merge_phone_uap),
     .issue_relay_seed (merge_relay_seed),
     .issue_length     (merge_length),
     .free             (merge_free),
@@ -305,6 +312,7 @@ module srx_tracker (
     .mc_phone         (mc_phone),
     .mc_relay         (mc_relay),
     .mc_phone_seed    (mc_phone_seed),
+    .mc_phone_uap     (mc_phone_uap),
     .mc_relay_seed    (mc_relay_seed),
     .mc_length        (mc_length),
     .mg_done          (mg_done),
@@ -367,6 +375,7 @@ module srx_tracker (
     .entry_length       (entry_length),
     .entry_max_length   (entry_max_length),
     .entry_seed         (entry_seed),
+    .entry_uap          (entry_uap),
     .set_a_valid        (set_a_valid),
     .set_a_entry        (set_a_entry),
     .set_a_state        (set_a_state),
@@ -382,6 +391,7 @@ module srx_tracker (
     .merge_phone        (merge_phone),
     .merge_relay        (merge_relay),
     .merge_phone_seed   (merge_phone_seed),
+    .merge_phone_uap    (merge_phone_uap),
     .merge_relay_seed   (merge_relay_seed),
     .merge_length       (merge_length),
     .dsp_idle           (dsp_idle),

@@ -24,6 +24,7 @@ module srx_trk_entries (
   input  logic [9:0]      pv_length,
   input  logic [9:0]      pv_max_length,
   input  logic [6:0]      pv_seed,
+  input  logic [7:0]      pv_uap,
   input  logic            pv_merge_fit,
 
   output logic            packet_raise,
@@ -56,6 +57,7 @@ module srx_trk_entries (
   output logic [7:0][9:0]  entry_length,
   output logic [7:0][9:0]  entry_max_length,
   output logic [7:0][6:0]  entry_seed,
+  output logic [7:0][7:0]  entry_uap,
   output logic [3:0]       entries_used,
   output logic             store_exhausted,
   output logic             passed_waiting
@@ -225,6 +227,7 @@ module srx_trk_entries (
       entry_length <= '0;
       entry_max_length <= '0;
       entry_seed <= '0;
+      entry_uap <= '0;
       entry_stamp <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
@@ -236,6 +239,7 @@ module srx_trk_entries (
           entry_length[e] <= pv_length;
           entry_max_length[e] <= pv_max_length;
           entry_seed[e] <= pv_seed;
+          entry_uap[e] <= pv_uap;
           entry_stamp[e] <= now;
         end else if (merge_issue & (merge_phone == 3'(e))) begin
           entry_length[e] <= merge_length;

@@ -9,6 +9,7 @@ module srx_trk_merge_port (
   input  logic [2:0] issue_phone,
   input  logic [2:0] issue_relay,
   input  logic [6:0] issue_phone_seed,
+  input  logic [7:0] issue_phone_uap,
   input  logic [6:0] issue_relay_seed,
   input  logic [9:0] issue_length,
   output logic       free,
@@ -20,6 +21,7 @@ module srx_trk_merge_port (
   output logic [2:0] mc_phone,
   output logic [2:0] mc_relay,
   output logic [6:0] mc_phone_seed,
+  output logic [7:0] mc_phone_uap,
   output logic [6:0] mc_relay_seed,
   output logic [9:0] mc_length,
   input  logic       mg_done,
@@ -56,6 +58,7 @@ module srx_trk_merge_port (
       mc_phone <= '0;
       mc_relay <= '0;
       mc_phone_seed <= '0;
+      mc_phone_uap <= '0;
       mc_relay_seed <= '0;
       mc_length <= '0;
     end else if (issue & free) begin
@@ -64,6 +67,7 @@ module srx_trk_merge_port (
       mc_phone <= issue_phone;
       mc_relay <= issue_relay;
       mc_phone_seed <= issue_phone_seed;
+      mc_phone_uap <= issue_phone_uap;
       mc_relay_seed <= issue_relay_seed;
       mc_length <= issue_length;
     end else if (mc_ready) begin

@@ -36,6 +36,7 @@ module srx_trk_table (
   input  logic [7:0][9:0]  entry_length,
   input  logic [7:0][9:0]  entry_max_length,
   input  logic [7:0][6:0]  entry_seed,
+  input  logic [7:0][7:0]  entry_uap,
   output logic             set_a_valid,
   output logic [2:0]       set_a_entry,
   output logic [2:0]       set_a_state,
@@ -52,6 +53,7 @@ module srx_trk_table (
   output logic [2:0]       merge_phone,
   output logic [2:0]       merge_relay,
   output logic [6:0]       merge_phone_seed,
+  output logic [7:0]       merge_phone_uap,
   output logic [6:0]       merge_relay_seed,
   output logic [9:0]       merge_length,
 
@@ -450,6 +452,7 @@ module srx_trk_table (
   logic       phone_pass;
   logic [9:0] phone_max_length;
   logic [6:0] phone_seed;
+  logic [7:0] phone_uap;         // the merge's CRC is checked under the phone copy's UAP
   logic [6:0] relay_seed;
   logic       phone_fit;
   logic       relay_fit;
@@ -473,6 +476,7 @@ module srx_trk_table (
       phone_pass <= 1'b0;
       phone_max_length <= '0;
       phone_seed <= '0;
+      phone_uap <= '0;
       relay_seed <= '0;
       phone_fit <= 1'b0;
       relay_fit <= 1'b0;
@@ -484,6 +488,7 @@ module srx_trk_table (
       phone_pass <= chosen_found & entry_pass[chosen_entry];
       phone_max_length <= entry_max_length[chosen_entry];
       phone_seed <= entry_seed[chosen_entry];
+      phone_uap <= entry_uap[chosen_entry];
       relay_seed <= entry_seed[packet_entry];
       phone_fit <= entry_fit[chosen_entry];
       relay_fit <= entry_fit[packet_entry];
@@ -690,6 +695,7 @@ module srx_trk_table (
   assign merge_phone = phone_entry;
   assign merge_relay = packet_entry;
   assign merge_phone_seed = phone_seed;
+  assign merge_phone_uap = phone_uap;
   assign merge_relay_seed = relay_seed;
   assign merge_length = relay_length;
 
