@@ -171,6 +171,7 @@ window of its timing phase, ``n mod 8`` counted from the start of the search. It
 compares each new window of 64 bits with the sync word of the slot's kind (the
 first bit on air at bit 0) and counts the differing bits. When a phase comes
 within ``SYNC_CFG`` distance, the search looks at the next seven samples as well.
+A phase is compared only once its window holds 64 bits taken in the search.
 Of the phases within distance in those eight samples, the middle one is chosen
 (first plus half the span, rounded down). The sample of the chosen phase that
 held the last sync bit is symbol 0.

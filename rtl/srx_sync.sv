@@ -329,8 +329,16 @@ module srx_sync (
   end
 
   // SEARCH (clk)
-  // A first match opens a look over the next seven samples. The chosen sample
-  // is the first plus half the offset of the last match, rounded down.
+  // A phase is compared only once its window holds 64 bits taken in the
+  // search: the sample evaluated after 504 others of the search is the first
+  // whose window (it and every eighth before it) holds no older bit. A first
+  // match opens a look over the next seven samples. The chosen sample is the
+  // first plus half the offset of the last match, rounded down.
+  localparam logic [8:0] FILL_SAMPLES = 9'(TAPS - 1);
+
+  logic [8:0]  filled;              // samples evaluated in the search, up to FILL_SAMPLES
+  logic        window_full;
+  logic        hit;
   logic        looking;
   logic [2:0]  phase;               // samples evaluated, modulo 8
   logic [2:0]  first_phase;
@@ -340,8 +348,10 @@ module srx_sync (
   logic [2:0]  next_last;
   logic [14:0] remaining;           // samples left in the search window
 
+  assign window_full = filled == FILL_SAMPLES;
+  assign hit         = match & window_full;
   assign next_offset = look_offset + 3'd1;
-  assign next_last   = match ? next_offset : last_offset;
+  assign next_last   = hit ? next_offset : last_offset;
   assign found_now   = searching & looking & match_valid & ~search_start & (next_offset == 3'd7);
 
   logic search_change;
@@ -365,6 +375,7 @@ module srx_sync (
     if (!rst_n) begin
       searching   <= 1'b0;
       looking     <= 1'b0;
+      filled      <= '0;
       phase       <= '0;
       first_phase <= '0;
       look_offset <= '0;
@@ -388,10 +399,14 @@ module srx_sync (
       if (search_start) begin
         searching <= 1'b1;
         looking   <= 1'b0;
+        filled    <= '0;
         remaining <= {window_symbols, 3'd0};
       end else if (searching && match_valid) begin
+        if (!window_full) begin
+          filled <= filled + 9'd1;
+        end
         if (!looking) begin
-          if (match) begin
+          if (hit) begin
             looking     <= 1'b1;
             first_phase <= phase;
             look_offset <= '0;
