@@ -80,6 +80,8 @@ high the synchronizers are bypassed.
   falls and takes samples again from the fifth rising edge after it rises. The
   first sample written after a radio reset carries the gap flag, so it counts
   in ``SAMPLE_GAPS`` and sets the interrupt flag ``gap``.
+- No sample is taken while ``rf_rst_n`` is low, also in the cycles after a core
+  reset is released.
 - After a core reset is released, the first sample written to the FIFO is the
   first one that the core reads. No stale sample is read.
 - After a core reset the status table is cleared, one row a cycle, and

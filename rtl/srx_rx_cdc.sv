@@ -20,17 +20,23 @@ module srx_rx_cdc (
   localparam int SPACING = 14;
 
   // RADIO CAPTURE
+  // radio_stop leaves the write side's reset at 0 and takes a radio reset
+  // that is held across a core reset two edges later, so the capture waits
+  // those two edges: no sample is taken while rf_rst_n is low.
+  logic [1:0] capture_wait;
   logic       capture_valid;
   logic [7:0] capture_i;
   logic [7:0] capture_q;
 
   always_ff @(posedge rf_clk or negedge fifo_wr_rst_n) begin
     if (!fifo_wr_rst_n) begin
+      capture_wait  <= '0;
       capture_valid <= 1'b0;
       capture_i     <= '0;
       capture_q     <= '0;
     end else begin
-      capture_valid <= rf_valid & ~radio_stop;
+      capture_wait  <= {capture_wait[0], 1'b1};
+      capture_valid <= rf_valid & ~radio_stop & capture_wait[1];
       if (rf_valid) begin
         capture_i <= rf_i;
         capture_q <= rf_q;
