@@ -82,6 +82,8 @@ high the synchronizers are bypassed.
   in ``SAMPLE_GAPS`` and sets the interrupt flag ``gap``.
 - No sample is taken while ``rf_rst_n`` is low, also in the cycles after a core
   reset is released.
+- A core reset clears a pending gap flag. After power-up ``SAMPLE_GAPS`` reads 1
+  only when ``rf_rst_n`` is released after ``core_rst_n``.
 - After a core reset is released, the first sample written to the FIFO is the
   first one that the core reads. No stale sample is read.
 - After a core reset the status table is cleared, one row a cycle, and
@@ -121,7 +123,8 @@ Slot start
   searches the access code of the slot's kind for ``SYNC_CFG.window`` symbol
   times of samples. If a packet is being received, the strobe does not affect
   reception, and ``SLOT_MISSED`` counts it. A strobe during a search restarts the
-  search with the new kind and clock.
+  search with the new kind and clock. ``CTRL.rx_en`` is read at the strobe, and
+  clearing it ends no search or reception under way.
 - A phone packet is received up to its type's maximum payload, whatever its
   LENGTH says, which ends within the slots that the type occupies. A relay
   packet is received up to the end of the phone payload that its relay header
@@ -158,7 +161,8 @@ code  name             detail (``lc_status_info``)
 0x8   ``MERGE_FAIL``   [7:0] frame; merged copy failed the CRC
 0x9   ``STORE_FULL``   [0] kind; no free entry, or for a phone copy only the
                        last one while the delivery point is missing; copy
-                       checked but not kept
+                       checked but not kept, also when the copy is a
+                       duplicate or far ahead; the tracker rules still apply
 0xA   ``REQUEST``      [7:0] frame, [11:8] attempt; a request was sent
 0xB   ``DELIVERED``    [7:0] frame; last word of a frame taken by the DSP
 0xC   ``LOST``         [7:0] frame; lost-frame marker taken by the DSP
@@ -166,8 +170,8 @@ code  name             detail (``lc_status_info``)
 0xE   ``NO_SYNC``      [0] kind; search window ended without an access code
 ====  ===============  ==========================================================
 
-The packet events (0x1 to 0x5, 0x9, 0xD for a copy) come once for each packet
-whose access code was found, when its reception ends.
+Each packet whose access code was found gives exactly one of the packet events
+(0x1 to 0x5, 0x9, 0xD), when its reception ends.
 
 Side link
 ~~~~~~~~~
@@ -212,7 +216,8 @@ header itself for a lost frame or an empty payload.
 A missing frame (Gjovik-SRX plan, Tracker rules) goes as a lost-frame marker
 when ``DEADLINE`` ticks have passed, when an ``ANSWER`` says the primary holds no
 copy, or at once when all eight entries hold copies and none of them is still
-receiving or being merged. A held phone copy that passed delays that release
+receiving or being merged. An entry whose frame is being streamed to the DSP
+does not count as holding a copy. A held phone copy that passed delays that release
 until a relay header has named the missing frame. A frame being merged is
 never released before its verdict.
 
@@ -251,8 +256,8 @@ address  name                access  fields (reset value)
 0x00     ``ID``              RO      0x4A535258
 0x01     ``CTRL``            RW      [0] rx_en, [1] edr, [2] afh_en, [3] merge_en,
                                      [4] request_en (0x1F)
-0x02     ``STATUS``          RO      [7:0] entries in use, [15:8] next frame to deliver,
-                                     [16] receiving, [17] merging
+0x02     ``STATUS``          RO      [7:0] number of entries in use, [15:8] next frame
+                                     to deliver, [16] receiving, [17] merging
 0x03     ``IRQ_STATUS``      W1C     [0] lost, [1] store_full, [2] evt_ovf, [3] gap,
                                      [4] merge_fail (0)
 0x04     ``IRQ_ENABLE``      RW      same bits (0)
@@ -329,3 +334,5 @@ Where requests meet
 - An interrupt flag set by an event in the same cycle as a write that clears
   it stays set.
 - Side-link messages in and out in one cycle are independent.
+- A ``REQUEST`` for a frame may still be sent until an ``ANSWER`` for it has
+  reached the status table. Their order is free.

@@ -317,7 +317,10 @@ within ``DEADLINE`` ticks is freed.
 
 Delivery. H starts at ``FRAME_BASE``. When H is good, its header word and user
 bytes go to the DSP, and the entry is freed. Delivery of H, as data or as a
-lost-frame marker, writes H's row as delivered and moves H on. H is missing when
+lost-frame marker, writes H's row as delivered and moves H on. H moves on when
+the frame's header word is first offered to the DSP, and the entry is freed
+when its last word is taken, which sets when the next frame becomes missing and
+is requested. H is missing when
 a relay header has named H or a later frame and H is neither good, being merged
 nor lost; frames after the last one named wait until a later frame is named.
 While H is missing and ``CTRL.request_en`` is set, a ``REQUEST`` for H is sent at
@@ -325,7 +328,9 @@ once and then every ``REQ_INTERVAL`` ticks, up to ``TRK_CFG.retry`` attempts. H
 is released as a lost-frame marker when ``DEADLINE`` ticks have passed since it
 became missing, when an ``ANSWER`` says that the primary holds no copy, or when
 every entry holds a copy (below). H is not released while it is being merged;
-if that merge fails and the deadline has passed, H is released at once.
+if that merge fails and the deadline has passed, H is released at once. Whether
+a frame released in the step that makes it missing gets one ``REQUEST``
+(attempt 1) first is free.
 
 Store held behind a missing H. While H is missing, the last free entry is kept
 for a relay copy, which may be the requested copy of H: a phone copy whose header
@@ -336,7 +341,8 @@ is released at once as a lost-frame marker, as at its deadline, and the frames
 held behind it are delivered. If the next H is missing as well and still no entry
 is free, it goes the same way.
 
-Every entry holds a copy when none is free, receiving or being merged. A phone
+Every entry holds a copy when none is free, receiving or being merged. An entry
+whose frame is being streamed to the DSP does not count as holding a copy. A phone
 copy waiting for its number counts as held, because only a relay header or its
 own age frees it. If one of those copies passed, it may be H's own, and the
 release waits until a relay header has named H since H was reached. The
