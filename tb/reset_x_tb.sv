@@ -113,6 +113,73 @@ module reset_x_tb;
     checked++;
   endtask
 
+  // RADIO SAMPLES
+  // rf_valid is high one rf_clk cycle in four, at the step's phase
+  logic       pattern_on = 1'b0;
+  logic [1:0] pattern_phase = '0;
+  int         rf_count = 0;
+
+  always @(posedge rf_clk) begin
+    rf_count <= rf_count + 1;
+    rf_valid <= pattern_on && rf_count[1:0] == pattern_phase;
+    if (pattern_on) begin
+      rf_i <= rf_count[7:0];
+      rf_q <= ~rf_count[7:0];
+    end
+  end
+
+  // Nothing is written or read from a core reset taken in radio reset until
+  // rf_rst_n rises
+  logic       radio_held = 1'b0;
+  int         samples = 0;
+  logic       first_gap;
+
+  always @(posedge core_clk) begin
+    if (dut.u_rx_cdc.smp_valid === 1'b1) begin
+      if (radio_held) begin
+        errors++;
+        $display("XCHECK FAIL at %0t: sample read while rf_rst_n is low (rf_valid phase %0d)",
+                 $time, pattern_phase);
+      end
+      if (samples == 0) begin
+        first_gap = dut.u_rx_cdc.smp_gap;
+      end
+      samples++;
+    end
+  end
+
+  always @(dut.u_rx_cdc.write_gray) begin
+    if (radio_held) begin
+      errors++;
+      $display("XCHECK FAIL at %0t: FIFO write pointer moved to %b while rf_rst_n is low (rf_valid phase %0d)",
+               $time, dut.u_rx_cdc.write_gray, pattern_phase);
+    end
+  end
+
+  localparam int FLOW_CYCLES = 40;     // rf_clk cycles of samples after a release
+  localparam int FLOW_SAMPLES = 6;     // fewest samples read in them
+
+  // The core reset is released 4.6 ns after a falling rf_clk edge, at the same
+  // count modulo four every time, so the four phases see every alignment.
+  task automatic release_core_reset();
+    repeat (6) @(posedge rf_clk);
+    do @(negedge rf_clk); while (rf_count[1:0] != 2'd0);
+    #4.6;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic check_flow(input string step, input logic gap);
+    repeat (FLOW_CYCLES) @(posedge rf_clk);
+    if (samples < FLOW_SAMPLES) begin
+      errors++;
+      $display("XCHECK FAIL: %s, %0d samples read in %0d rf_clk cycles, at least %0d expected",
+               step, samples, FLOW_CYCLES, FLOW_SAMPLES);
+    end else if (first_gap !== gap) begin
+      errors++;
+      $display("XCHECK FAIL: %s, first sample read with gap flag %b, %b expected", step, first_gap, gap);
+    end
+  endtask
+
   // RESET, THEN IDLE TRAFFIC
   initial begin
     core_rst_n = 1'b1;
@@ -175,6 +242,38 @@ module reset_x_tb;
       @(negedge core_clk);
       check_known("after radio reset");
     end
+
+    // The radio reset held across a core reset, at each phase of rf_valid
+    pattern_on = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      pattern_phase = phase;
+      @(posedge rf_clk);
+      #3.1;
+      rf_rst_n = 1'b0;
+      repeat (8) @(posedge rf_clk);
+      #2.3;
+      core_rst_n = 1'b0;
+      #1;
+      radio_held = 1'b1;
+      release_core_reset();
+      repeat (FLOW_CYCLES) @(posedge rf_clk);
+      #5.3;
+      rf_rst_n = 1'b1;
+      radio_held = 1'b0;
+      samples = 0;
+      first_gap = 1'bx;
+      check_flow($sformatf("rf_valid phase %0d, radio reset released after the core reset", phase), 1'b1);
+    end
+
+    // A core reset alone, with samples flowing
+    #2.3;
+    core_rst_n = 1'b0;
+    #1;
+    samples = 0;
+    first_gap = 1'bx;
+    release_core_reset();
+    check_flow("core reset alone", 1'b0);
+    pattern_on = 1'b0;
 
     if (errors == 0) begin
       $display("XCHECK PASS: %0d cycles checked", checked);
