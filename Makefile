@@ -24,7 +24,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_std
 -include Makefile.eco
 
 .PHONY: all ci cases model function function-133 early-133 signoff eco-signoff-bad early reset-xsim reset-xsim-bad listed-misses reset-state reset-state-bad \
-  power-report power-report-bad gate-report gate-report-bad clean
+  receive-cases receive-cases-bad power-report power-report-bad gate-report gate-report-bad clean
 
 all: ci
 
@@ -77,6 +77,29 @@ reset-state:
 
 reset-state-bad:
 	$(PYTHON) tests/cases/reset_state_bad/run_cases.py
+
+# RECEIVE CASES
+# The sign-off bench's runs uap_hold and search_fill in the four-state
+# simulator, on the RTL under RECEIVE_ROOT. In uap_hold an address written
+# during a slot leaves the slot's copy checked under the UAP of its strobe, and
+# a merge under the phone copy's; in search_fill no search compares a window
+# that holds bits from before its strobe. The bad inputs are copies of the RTL
+# with one of the two mends undone.
+RECEIVE_ROOT ?= $(CURDIR)
+RECEIVE_DIR  ?= $(BUILD)/receive_cases
+
+receive-cases:
+	@mkdir -p $(RECEIVE_DIR)
+	ln -sfn $(CURDIR)/tests $(RECEIVE_DIR)/tests
+	@cd $(RECEIVE_DIR) && status=0; for run in uap_hold search_fill; do \
+	  $(XSIM) --top gjovik_srx_tb $(addprefix $(RECEIVE_ROOT)/,$(RTL)) $(KIT_MODELS) \
+	    $(CURDIR)/tb/gjovik_srx_tb.sv +test=$$run +period_ns=8.474 > $$run.log 2>&1 || status=1; \
+	  echo "$$run: $$(grep -E 'BENCH (PASS|FAIL)' $$run.log | tail -1)"; \
+	  grep -q "BENCH PASS" $$run.log || status=1; \
+	done; [ $$status -eq 0 ]
+
+receive-cases-bad:
+	$(PYTHON) tests/cases/receive_cases_bad/run_cases.py
 
 # TEST INPUTS
 cases:

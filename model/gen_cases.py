@@ -90,8 +90,9 @@ ADDRESS = {name: address for address, (name, _, _, _) in REGISTERS.items()}
 COUNTER_NAMES = ("PKT_OK", "PKT_FAIL", "MERGE_PASS", "MERGE_FAIL", "FRAMES_LOST", "REQUESTS", "EVENTS_DROPPED",
                  "SAMPLE_GAPS", "SLOT_MISSED", "MSG_ERRORS")
 
-# Another grade's bench runs the base's hop case, which counts core cycles alone, and has no store_newest
-BASE_CASES_ONLY = ("hop", "store_newest")
+# Another grade's bench runs the base's hop case, which counts core cycles alone, and has no store_newest; the
+# receive cases of the held UAPs and the filled search windows are written for the base grade alone
+BASE_CASES_ONLY = ("hop", "store_newest", "uap_hold", "search_fill")
 
 PHONE = m.Link(0x9E8B33B1C5A16F27, 0x9E8B33, 0x5A)
 RELAY = m.Link(0x4C1D2E3F5A6B7C8D, 0x2D4B71, 0xC3)
@@ -1437,6 +1438,125 @@ def run_deadline_race(grade):
         run.wait(300)
         run.read("STATUS", mask=0xFF)
     run.finish(settle_entries=True)
+    return run
+
+
+def run_uap_hold(grade):
+    # Slot settings, the addresses among them, are sampled at lc_slot_start and hold for that slot (Interface,
+    # Where requests meet). Each address is written during a slot with its LAP kept and its UAP changed, and
+    # written back before the next strobe; every copy is expected as it was sent, under the link's own UAP.
+    run = Run("uap_hold", 32, 200_000, grade)
+    fr = Frames(run)
+    run.configure(interval=50, deadline=160)
+    run.dsp(DSP_READY)
+    phone_other = PHONE.register ^ (0x5A << 24)
+    relay_other = RELAY.register ^ (0x5A << 24)
+
+    # PHONE_ADDR written 20 cycles after the strobe, before the copy's first sample has passed the filter
+    p = fr.phone(fr.user(40), ptype=m.TYPE_2DH1)
+    strobe = run.time
+    run.receive(p, p.clk, 0, wait=False)
+    write_in_slot(run, p, "PHONE_ADDR", phone_other, strobe + 20, before=run.sample_time(run.play_start, 0))
+    fr.send(fr.relay(0, p))
+
+    # PHONE_ADDR written in the middle of the header, after the access code was found and before the payload's
+    # CRC register is loaded
+    p = fr.phone(fr.user(40), ptype=m.TYPE_2DH1)
+    run.receive(p, p.clk, 0, wait=False)
+    header = run.sample_time(run.play_start, header_sample(p) - 27 * 8)
+    write_in_slot(run, p, "PHONE_ADDR", phone_other, header)
+    fr.send(fr.relay(1, p))
+
+    # RELAY_ADDR written 20 cycles after the strobe of a relay copy of a new frame in 2-DH5
+    relay = fr.relay(2, None, user=fr.user(100), ptype=m.TYPE_2DH5)
+    strobe = run.time
+    run.receive(relay, relay.clk, 1, wait=False)
+    write_in_slot(run, relay, "RELAY_ADDR", relay_other, strobe + 20,
+                  before=run.sample_time(run.play_start, 0))
+
+    # A phone copy that fails its CRC, PHONE_ADDR written before the relay slot, and a relay copy that fails:
+    # the relay copy is checked under its own slot's UAP, the merge under the phone copy's, and passes
+    p = fr.phone(fr.user(8), errors=weak([90]))
+    fr.send(p)
+    run.write("PHONE_ADDR", phone_other)
+    relay = fr.relay(3, p, errors=weak([30]))
+    if relay.merge_with is None or not m.check_merge(p, relay, len(p.user)):
+        raise ValueError("the copies of frame 3 must merge and pass")
+    fr.send(relay)
+    run.wait_code(m.EV_MERGE_PASS, 1)
+    run.write("PHONE_ADDR", PHONE.register)
+    run.read("PHONE_ADDR")
+    run.read("RELAY_ADDR")
+    run.finish()
+    return run
+
+
+def header_sample(copy, lead=m.LEAD_SAMPLES):
+    """Sample of a copy's last header symbol, where the model takes its header verdict."""
+    return lead + (67 + m.RAMP_SYMBOLS) * 8 + 8 + 58 * 8
+
+
+def write_in_slot(run, copy, name, value, at, before=None):
+    """Writes register `name` at model time `at` during the reception of `copy`, whose strobe and samples were
+    just given, and writes back its value once the reception is over, before the next strobe. The write must
+    fall after the strobe and before the copy's verdict, and before `before` when that is given."""
+    start = run.play_start
+    end = run.sample_time(start, run.reception_samples(copy))
+    latest = end if before is None else min(end, before)
+    if not run.time <= at or at + 7 >= latest:
+        raise ValueError(f"a write of {name} at {at:.0f} does not fall within {run.time:.0f} to {latest:.0f}")
+    standing = run.setting(name)
+    run.wait(at - run.time)
+    run.write(name, value)
+    run.wait_played()
+    run.wait_received(copy, start)
+    run.write(name, standing)
+
+
+def run_search_fill(grade):
+    # A phase is compared only once its window holds 64 bits taken in the search (Plan, Receive path, Access
+    # code). The phone sync word lies seven bits from all zeros, its ones in the newest seven symbols, and each
+    # search runs over a steady signal whose hard bits are all zero once its first samples have passed the
+    # filter. Those first samples meet the filter's samples from before the strobe and give a few ones: a
+    # window that holds 64 bits of the search has them at its oldest end and is at least seven bits from the
+    # word, while a window compared earlier holds them at its newest end, under the word's ones, within six.
+    run = Run("search_fill", 33, 200_000, grade)
+    word = sum(1 << j for j in range(57, 64))
+    window = 300
+    run.write("SYNC_PHONE_LO", word & 0xFFFFFFFF)
+    run.write("SYNC_PHONE_HI", word >> 32)
+    run.write("SYNC_CFG", (window << 16) | 6)
+    samples, first = m.steady_samples(window * 8 + 200)
+    # A bit taken at sample s of the search lies in symbol s // 8 of the first windows compared, at the oldest
+    # end, and only moves out from there
+    if min(j for j in range(64) if word >> j & 1) <= (first + 16) // 8:
+        raise ValueError("a one of the sync word meets the bits of the steady signal's first samples")
+    clk = run.phone_clk
+    for _ in range(24):
+        # A find would read a header of zeros on air, which must fail its HEC
+        while m.hec_register(m.whitening_bits(clk, 18), run.setting("PHONE_ADDR") >> 24) == 0:
+            clk += 4
+        run.slot(0, clk)
+        start = run.play(samples)
+        end = start + window * 8 * run.cycles_per_sample + 200
+        if end + 32 >= start + len(samples) * run.cycles_per_sample:
+            raise ValueError("the steady samples end before the search")
+        run.tracker.no_sync(end - 150, 0)
+        # The next strobe comes a few thousand cycles after the search has ended
+        run.wait(end - run.time + int(run.rng.integers(2000, 6000)))
+        clk += 4
+    run.wait_played()
+
+    # After a core reset the sync word is zero and the hard-bit windows are cleared: a strobe on the idle noise
+    # must run its window of 1250 symbols out. Every window of the noise, which the bench plays in a loop, holds
+    # ones enough.
+    d = m.differences(m.phases(run.samples[:NOISE_SAMPLES] * 3))
+    fewest = min(int(np.sum(d[n - 504:n + 1:8] > 0)) for n in range(2 * NOISE_SAMPLES, 3 * NOISE_SAMPLES))
+    if fewest < 16:
+        raise ValueError(f"a window of the idle noise holds only {fewest} ones")
+    run.reset_core(40)
+    run.nothing(0, clk)
+    run.finish()
     return run
 
 

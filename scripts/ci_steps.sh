@@ -54,6 +54,8 @@ step reset-xsim make reset-xsim
 step reset-xsim-bad make reset-xsim-bad
 step listed-misses make listed-misses
 step reset-state-bad make reset-state-bad
+step receive-cases make receive-cases
+step receive-cases-bad make receive-cases-bad
 step power-by-unit-bad make power-report-bad
 
 # GRADE'S VERDICTS

@@ -68,6 +68,8 @@ step resets make check-resets
 step resets-bad make check-resets-bad
 step reset-xsim make reset-xsim
 step reset-xsim-bad make reset-xsim-bad
+step receive-cases make receive-cases
+step receive-cases-bad make receive-cases-bad
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
 
