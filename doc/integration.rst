@@ -83,7 +83,9 @@ input arcs start at the pin and the chip's own drivers apply at every
 corner.
 
 The extraction rules (the platform's ``IHP_rcx_patterns.rules``) hold a single
-RC model, nominal in resistance and capacitance. Each corner's parasitics file
+RC model, nominal in resistance and capacitance. Vias take the resistance that
+the technology LEF gives each cut layer (20 ohms from Via1 to Via4), as in
+sign-off, not the tenth of it that the platform's RC settings give. Each corner's parasitics file
 is that extraction with every capacitance scaled as the sign-off corners scale
 it: by 1.12 at the slow corner, 1.00 at the typical and 0.88 at the fast, with
 the resistances kept. Each timing model is written with its own corner's file.

@@ -664,6 +664,13 @@ times the SRAM clock pins 1 ns early, the lead that this plan asks for.
 stream's clock gate, whose clock arrives ahead of the port registers; the
 layout records that endpoint's slack by name.
 
+After the post-route slew repair the grade repairs setup and hold once more on
+the extracted wires, aiming at 0.3 ns of setup slack by the flow's timer.
+Sign-off's slow corner reads wires with 12% more capacitance than the flow's
+extraction, which made the grade's late paths 0.23 to 0.25 ns slower there
+(run 22). The base grade leaves that round out, since its sign-off setup slack
+is above 0.5 ns.
+
 Counts in cycles are the base grade's: the merge verdict 6 cycles after the
 last slot read (``merge_cycles`` at most 347), the one-cycle CRC and
 dewhitening updates, and 14 cycles a sample against 16.7 available at

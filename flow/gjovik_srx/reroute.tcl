@@ -50,3 +50,26 @@ proc read_extracted {rules path} {
   write_spef $path
   read_spef $path
 }
+
+# CLEAN ROUTE
+# After a repair the router can stop with shorts left in a pin channel's
+# mouth beside the frame store (46 in run 22). A further call goes on from
+# its wires, so it is called again up to twice before the stage fails.
+proc route_violations {path} {
+  set handle [open $path]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc detailed_route_clean {path} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $path -droute_time_limit $::route_time_limit
+    set count [route_violations $path]
+    puts "postroute: detailed route call $call, $count violations"
+    if {$count == 0} {
+      return
+    }
+  }
+  error "detailed_route_clean: $count violations left in $path"
+}

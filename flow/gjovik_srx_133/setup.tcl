@@ -20,3 +20,6 @@ set postroute_keep_registers 1
 # A one-drive buffer on an 800 um net read 0.72 ns after the repair and
 # 0.81 ns at sign-off (run 20): a second round buffers such drivers.
 set postroute_rounds 2
+# Sign-off's slow corner has 12% more wire capacitance than the flow's
+# extraction, and read the grade's late paths 0.23 to 0.25 ns slower (run 22).
+set postroute_setup_margin 0.3

@@ -21,6 +21,37 @@ proc read_libraries {{corners {}}} {
 proc read_constraints {} {
   read_sdc $::func_sdc
   source $::platform_dir/setRC.tcl
+  set_cut_resistance $::tech_lef
+}
+
+# CUT RESISTANCE
+# The platform's RC settings give Via1 to TopVia2 a tenth of the resistance
+# that the technology LEF states, which sign-off extracts with. A late net
+# with many vias read 0.25 ns faster here than at sign-off (run 22), so each
+# cut layer takes the LEF's value.
+proc set_cut_resistance {lef} {
+  set handle [open $lef]
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+      set layer ""
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      incr count
+    }
+  }
+  close $handle
+  if {$count < 7} {
+    error "set_cut_resistance: $count cut layers with a resistance in $lef, 7 expected"
+  }
 }
 
 # The functional constraints hold scan_en, test_mode and the scan inputs at
