@@ -39,4 +39,4 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2089                       # 5% of 41,795 cells, base layout of a30fe32 (run 15)
+max = 2157                       # 5% of 43,151 cells, base layout of run 22
