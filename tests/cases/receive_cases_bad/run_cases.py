@@ -2,12 +2,14 @@
 
 Each case must fail its run with the failure named here; the unchanged copy must pass both runs.
 """
-import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "scripts"))
+from rtl_copy import edited_copy  # noqa: E402
+
 OUT = ROOT / "build" / "receive_cases_bad"
 RUNS = ("uap_hold", "search_fill")
 
@@ -29,27 +31,13 @@ CASES = {
 }
 
 
-def edit(path, old, new):
-    text = path.read_text()
-    count = text.count(old)
-    if count != 1:
-        return f"the text to replace matches {count} times in {path.name}; write the case again"
-    path.write_text(text.replace(old, new))
-    return None
-
-
 def run(name, case):
     copy = OUT / name
-    if copy.exists():
-        shutil.rmtree(copy)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
-    if case is not None:
-        path, edits, _, _ = case
-        for old, new in edits:
-            problem = edit(copy / path, old, new)
-            if problem is not None:
-                print(f"{name}: {problem}")
-                return None, {}
+    path, edits = (case[0], case[1]) if case is not None else (None, ())
+    problem = edited_copy(ROOT, copy, path, edits)
+    if problem is not None:
+        print(f"{name}: {problem}")
+        return None, {}
     result = subprocess.run(
         ["make", "-s", "receive-cases", f"RECEIVE_ROOT={copy}", f"RECEIVE_DIR={copy / 'sim'}"],
         cwd=ROOT, capture_output=True, text=True, timeout=1200)
