@@ -1,2 +1,2 @@
 # One scan input is tied low, so the chain is cut there.
-/ \\u_clk_rst\.u_rf_rst\.stage2\$_DFF_PN0_ /,/;/s/\.SCD([^)]*)/.SCD(1'b0)/
+/ \\u_clk_rst\.u_fifo_wr_rst\.stage2\$_DFF_PN0_ /,/;/s/\.SCD([^)]*)/.SCD(1'b0)/
