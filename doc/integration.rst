@@ -31,6 +31,13 @@ The ECO revision's own netlist is proven equal to the RTL by ``make
 equiv-eco``, as the base's placed netlist is by ``make equiv``. The plan's
 section "ECO revision" gives its limits and margins.
 
+Release 1.4 changes the function at the ports of all three layouts: whitening
+and the adapted hop selection follow the Core Specification (Vol 2, Part B,
+7.2 and 2.6), each slot keeps the UAPs sampled at its strobe, a search
+compares only windows filled during it, and no sample is taken while
+``rf_rst_n`` is low after a core reset (Gjovik-SRX releases). Views and
+netlists of earlier releases do not match it.
+
 133 MHz grade
 -------------
 

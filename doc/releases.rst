@@ -90,7 +90,28 @@ from release 1.3 on the 133 MHz grade too), in ``make signoff`` and in
        layouts byte for byte those of a rebuild of release 1.2 (GDS date
        stamps aside)
 
-Release 1.3 is the signed-off release, and holds release 1.2's two revisions unchanged. Release 1.1 builds from its own
+   * - 1.4
+     - 6bfd664
+     - signed off
+     - The receive path and hop mends, on all three configurations: the
+       whitening register loaded with w[6] = 1 and w[5:0] = CLK[6:1], the
+       adapted hop selection over the used channels in the register bank's
+       order with Y1 = Y2 = 0, both UAPs sampled at an accepted slot strobe
+       and the phone copy's kept for its merge, a timing phase compared only
+       once its window holds 64 bits of the search, and the radio capture
+       waiting after a core reset until it sees a held ``rf_rst_n``. The
+       locked cases are the renewed ones. The flow extracts with the
+       technology LEF's cut resistance, calls the router again while
+       violations are left after a post-route repair, and on the 133 MHz
+       grade repairs setup once more on the extracted wires (run 22). All
+       three layouts are new, and the ECO revision is rebuilt by its script
+       on the new base.
+     - run 23 (its record in runs/), clean clone of 6bfd664: ``make signoff``
+       ended 30 passed, 0 failed, with ``SIGNOFF PASS`` on all three
+       configurations, and ``signoff run --release`` ``SIGNOFF PASS`` on all
+       three. The layouts are run 22's
+
+Release 1.4 is the signed-off release. Release 1.1 builds from its own
 commit, f304701, as run 14 did, and is judged by the limits of that commit;
 the locked limits now also hold the power goal of 25 mW, which release 1.1's
 41.4 mW misses.

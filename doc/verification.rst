@@ -266,9 +266,14 @@ The twelve runs take 6.1 million cycles. With nothing else running on this
 machine (15 cores), the sign-off bench check on commit 11b1076 (run 19) gave
 their times together as 47.5 s four runs at a time (``--only lock,design,bench``,
 the times in the table), 46.8 s for the ECO revision's configuration, and
-35.5 s one run at a time. Four at a time, as the sign-off runs make them, this
-is over the 40 s after which the sign-off command warns that gatesim and
-mutants slow down; no check was dropped for it. On commit b6c04f2, the same
+35.5 s one run at a time. On the RTL of release 1.4 the check gave 34.4 s
+for the base, 29.5 s for the ECO revision and 34.9 s for the 133 MHz grade,
+beside layout runs (run 22, ``--only`` runs at three and four jobs), under
+the 40 s after which the sign-off command warns that gatesim and mutants slow
+down. In run 23's release runs (three jobs, six sign-off runs on the
+machine) it gave 22.7 s for the base, 29.5 s for the ECO revision and 45.0 s
+for the grade, which is over those 40 s, and in ``make signoff`` (four jobs)
+22.6 s, 26.9 s and 37.1 s. On commit b6c04f2, the same
 runs without the check from above, it gave 35.0 s four at a time and 32.4 s
 one at a time. Before the core reset state joined ``reset_core``, its
 250,376 cycles took 1.5 s and the twelve runs 36.8 s in run 15. Almost all of
@@ -377,18 +382,17 @@ is released once every entry holds a copy, after a relay header has named H
 when a waiting phone copy passed (D14). The interface is also read as
 follows:
 
-- The packet events come once for each packet: a copy with no free entry
-  raises ``STORE_FULL`` in place of its CRC event, a retransmission raises
-  ``DUPLICATE`` (with the clock tag) in place of ``PHONE_OK``, and both are
-  still counted in ``PKT_OK`` or ``PKT_FAIL``.
+- A copy with no free entry raises ``STORE_FULL`` in place of its CRC event,
+  and a retransmission raises ``DUPLICATE`` (with the clock tag) in place of
+  ``PHONE_OK``. Both are still counted in ``PKT_OK`` or ``PKT_FAIL``.
 - When a relay copy far ahead names its frame, H is missing and released in
-  the same step, so a ``REQUEST`` for H may or may not go out first. That
+  the same step, and whether a ``REQUEST`` for H goes out first is free. That
   request is optional, and ``REQUESTS`` is read as a range.
-- The interface does not say whether H passes a frame when its first word is
-  offered or when its last word is taken. ``STATUS[15:8]`` is therefore not
-  compared while a frame waits at a stalled DSP port, and the runs that stall
-  the DSP keep requests for the next frame far from any stimulus. The RTL moves
-  H when the frame is offered.
+- H moves on when a frame's header word is first offered to the DSP. The
+  model's time line is not exact enough to place that step, so
+  ``STATUS[15:8]`` is not compared while a frame waits at a stalled DSP port,
+  and the runs that stall the DSP keep requests for the next frame far from
+  any stimulus.
 - The SEQN record and the clock tags follow the present rules (S8, S9): a
   phone slot with nothing heard leaves the previous SEQN in place, and a copy
   dropped as a retransmission lends its tag to nothing.
@@ -630,6 +634,12 @@ same on both revisions, so the item passes at a release. The survivors of
 the draw of all logic are 15, 17, 25 and 37, and of the control draw 93, 99
 and 102, each shown unobservable at the ports below or in the second table.
 
+With the receive path and hop mends (RTL of commit 7221fa6; ``make
+function`` on it, and run 22) the draw and its survivors are the same: 26 of
+30 and 17 of 20 by the sign-off bench alone. Mutant 99's condition now loads
+the phone copy's UAP for the merge beside its seed, and the reason in the
+second table holds for both.
+
 ==========================================  ===================================================
 mutant                                      status
 ==========================================  ===================================================
@@ -704,8 +714,8 @@ at 1 (15)                                   last access: a write stores the same
 (20)                                        filter line, phase history and hard-bit windows
                                             follow the idle samples. A search meets them only
                                             in its first 45 samples and in windows that still
-                                            hold bits from before it, which the interface
-                                            does not count and where no access code lies.
+                                            hold bits from before it, which it does not
+                                            compare.
 ``u_tracker.u_dsp.length`` taken in every   Only the last-word mask reads ``length`` after the
 cycle (93)                                  header word has gone out, and the packet unit and
                                             the combiner both write zeros past the length, so
@@ -713,8 +723,8 @@ cycle (93)                                  header word has gone out, and the pa
 ``u_tracker.u_table.phone_seed`` taken      The seed then comes from the entry that the
 outside the packet step (98)                binding scan chose, in an earlier cycle. That
                                             choice holds from the end of the scan to the next
-                                            relay verdict, and a held copy's seed never
-                                            changes.
+                                            relay verdict, and a held copy's seed and UAP
+                                            never change.
 ``u_tracker.u_entries.entry_max_length``     The entry then holds the type maximum of whichever
 update condition inverted (96)              packet came last, which matters only when a relay
                                             header's L is above the phone copy type's maximum.
@@ -730,6 +740,35 @@ lane check (100)                            frame-buffer flush ended first. That
                                             when L equals that maximum and the phone copy's
                                             ``LENGTH`` was read wrong.
 ==========================================  ===================================================
+
+Receive cases
+-------------
+
+Two more cases from the reference model check rules of the receive path that
+the twelve runs do not reach, since the sign-off bench check takes no more
+runs. ``make receive-cases`` (in CI and ``make signoff``) runs them on the
+sign-off bench, and ``make receive-cases-bad`` runs each on a copy of the RTL
+with its rule undone, where it must fail with the failure given below.
+
+===============  ======================================================  ==========================================
+run              what it checks                                          copy it fails on, and how
+===============  ======================================================  ==========================================
+``uap_hold``     ``PHONE_ADDR`` written with its UAP changed 20 cycles   UAPs taken from the registers: the first
+                 after a phone strobe and in the middle of a phone       copy gives ``HEADER_FAIL`` where
+                 copy's header, ``RELAY_ADDR`` likewise during a 2-DH5   ``PHONE_OK`` is expected, the second
+                 relay copy, and ``PHONE_ADDR`` between a failed phone   ``PHONE_FAIL``
+                 copy and the relay copy that it is merged with; every
+                 copy passes under the UAP of its strobe, and the merge
+                 under the phone copy's
+``search_fill``  24 searches of 300 symbols over a steady signal whose   windows compared from the first sample of
+                 hard bits are zero, with a sync word seven bits from    the search: each search finds a code 1 to
+                 zeros, then a core reset and a search on noise with     2 us after its strobe, and ``HEADER_FAIL``
+                 the reset values; each ends ``NO_SYNC``                 follows
+===============  ======================================================  ==========================================
+
+The second copy of ``uap_hold`` fails only on a block that loads the CRC
+register from the register as it stands. A write after the header would not
+show that fault, because the CRC register is loaded as the header ends.
 
 Listed misses
 -------------
@@ -791,7 +830,12 @@ Not covered
   lost, and checks that no message is taken before every row is cleared and
   that two ``ANSWER`` messages waiting from the release give the lost-frame
   markers of frames 0 and 1, in order. It also holds ``rf_rst_n`` low alone
-  while the core answers a register read.
+  while the core answers a register read. Then, at each of the four phases of
+  ``rf_valid`` high one ``rf_clk`` cycle in four, it holds ``rf_rst_n`` low
+  across a core reset and fails on any FIFO write or sample read before
+  ``rf_rst_n`` rises; the first sample after it must carry the gap flag, and
+  the first after a core reset alone must not. On a copy of the RTL whose
+  capture does not wait after the core reset it fails at two of the phases.
 - The radio reset's timing inside the block. Which flops ``rf_rst_n`` reaches is
   checked on the synthesized netlist instead (``make check-resets``, with its
   bad case in ``make check-resets-bad``).

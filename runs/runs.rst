@@ -231,14 +231,34 @@ detailed routing. Area is standard-cell area without fill.
      - 0
      - base 729,601; grade 752,016
      - 21-release-1.3.rst
+   * - 22
+     - 7221fa6 (RTL), f4f68c6 (flow), eea52e0 (release 1.4), make signoff and signoff run --release there
+     - final, all three configurations laid out again; the grade's first layout missed setup at sign-off (-0.49 ns)
+     - base +1.049 (sign-off +1.002); grade +0.177 (sign-off +0.085)
+     - 0
+     - base +0.106 (sign-off +0.157); grade +0.099 (sign-off +0.120)
+     - base 0; grade 31
+     - 0
+     - base 748,251; grade 774,852
+     - 22-release-1.4.rst
+   * - 23
+     - 6bfd664 (release 1.4), make signoff and signoff run --release there
+     - final, all three configurations rebuilt from an empty build folder; figures equal to run 22's
+     - base +1.049 (sign-off +1.002); grade +0.177 (sign-off +0.085)
+     - 0
+     - base +0.106 (sign-off +0.157); grade +0.099 (sign-off +0.120)
+     - base 0; grade 31
+     - 0
+     - base 748,251; grade 774,852
+     - 23-release-1.4-signoff.rst
 
 Placed timing (before the clock tree) was -1.376, -0.641, -0.570, -0.470,
 -3.307, +0.928, -0.116 and +0.876 ns in runs 02 to 09 and +0.597, -0.076,
--0.122, -0.122 and -0.122 ns in runs 10 to 14 and +0.377 ns in runs 15, 16, 19 and 21 (the same layout); the records give the paths. The 133 MHz grade's
+-0.122, -0.122 and -0.122 ns in runs 10 to 14, +0.377 ns in runs 15, 16, 19 and 21 (the same layout) and +0.867 ns in run 22; the records give the paths. The 133 MHz grade's
 layouts (runs 20 and 21) are timed at 7.5 ns: placed -0.795 ns in the trial and
-+0.429 ns with the SRAM clock lead. Overflow is that
++0.429 ns with the SRAM clock lead, and +0.015 ns in run 22. Overflow is that
 at the end of global routing, in tracks from run 08 on: runs 08 and 09 quote
-the router's last iteration line, runs 10, 12, 13, 14, 15, 16, 19, 20 and 21 its final congestion report
+the router's last iteration line, runs 10, 12, 13, 14, 15, 16, 19, 20, 21 and 22 its final congestion report
 (run 09 rebuilt read 93 there); up to run 09 the router reported the upper
 combiner junction at about 160% of what detailed routing fills, which detailed
 routing cleared in every run but run 08. Run 08 placed the same at 10 and at 3 threads; run 09 ran 3 threads

@@ -9,9 +9,9 @@ side link. It is one flat block, `gjovik_srx`, in IHP SG13G2 with 13 SRAM
 macros, in two speed grades of one RTL: 118 MHz (8.474 ns at the slow corner)
 and 133 MHz (7.5 ns), `gjovik_srx_133`.
 
-![routed layout at 118 MHz, runs 15, 16, 19 and 21, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
+![routed layout at 118 MHz, run 22, Metal3 red, Metal4 green, SRAM outlines](runs/layout.png)
 
-![routed layout of the 133 MHz grade, runs 20 and 21](runs/layout_133.png)
+![routed layout of the 133 MHz grade, run 22](runs/layout_133.png)
 
 The specification is doc/plan.rst (units, packet formats, tracker rules,
 floorplan, clocks, budgets) and doc/interface.rst (ports, registers, events,
@@ -45,192 +45,153 @@ software writes `REQ_INTERVAL` 163 and `DEADLINE` 2,930 ticks (1.25 ms and
 
 ### 118 MHz grade
 
-Figures from run 19: `make signoff` and `signoff run --release` from a clean
-clone of commit 11b1076, release 1.2, the last commit that changes the
-design, the flow, the bench or the sign-off configuration, with the locked
-limits, bench and cases beside it and an empty build folder. The RTL is that
-of commit ea65d9a, unchanged since. The sign-off command's whole run on each
-revision, the flow's own reports and the project's checks; records in runs/.
-Run 19 rebuilt the layouts of runs 15 and 16 byte for byte (DEF, netlists,
-SPEF, views; the GDS files differ only in their date stamps), so the layout
-figures are theirs as well; run 15's record gives the gate report. Run 21
-(release 1.3, commit 1021f74) rebuilt them byte for byte once more and signed
-both revisions off again (`SIGNOFF PASS` on both in `make signoff`, the ECO run repeated after the out-of-memory killer stopped it, and in `signoff run --release`).
+Figures from run 23: `signoff run --release` and `make signoff` from a clean
+clone of commit 6bfd664 (release 1.4), with the locked limits, bench and cases
+beside it and an empty build folder. The RTL is that of commit 7221fa6 and
+the flow that of f4f68c6; the layouts and every figure equal run 22's, whose
+record gives their causes. The sign-off command's whole run on each revision,
+the flow's own reports and the project's checks; records in runs/.
 
 | target | limit | base revision | ECO revision | source |
 |---|---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 8.474 ns | setup +0.556 ns (func, slow), hold +0.133 ns (fast), every mode and corner met | setup +0.746 ns (func, slow), hold +0.096 ns at 60 ps (fast), every mode and corner met | sign-off slack |
+| clock, slow corner (1.08 V, 125 C) | 8.474 ns | setup +1.002 ns (func, slow; `dsp_ready` to the DSP stream gate's enable), hold +0.157 ns (fast), every mode and corner met | setup +1.003 ns (func, slow), hold +0.092 ns at 60 ps (fast), every mode and corner met | sign-off slack |
 | setup / hold uncertainty | 0.25 ns / 40 ps (ECO 60 ps) | in both modes' constraints | in both modes' constraints | sign-off sdc |
 | on-chip variation | 5% early and late | on cells and nets | on cells and nets | sign-off sdc |
-| core-net transition | 1.2 ns (ECO 0.8 ns) | 0 pins over, worst 0.974 ns | 0 pins over 0.8 ns, worst 0.772 ns | sign-off electrical |
-| static IR drop | 3% a rail | 0.066% (0.79 mV), fed at the TopMetal1 block pins | 0.068% (0.82 mV) | sign-off ir |
-| power | at most 25 mW (locked goal) | 10.8 mW at the typical corner, bench workload (41.4 mW in release 1.1) | 10.8 mW | sign-off power, goals; `make power-report` |
-| clock gates | enables met at the slow corner, clock-pin slew 150 ps at typical | 34 gates, enable setup slack 0.809 ns or more, hold 0.874 ns or more (flow's timer); clock-pin slew 75 ps | 75 ps | `make gate-report`; sign-off clocks |
+| core-net transition | 1.2 ns (ECO 0.8 ns) | 0 pins over, worst 1.143 ns | 0 pins over 0.8 ns | sign-off electrical |
+| static IR drop | 3% a rail | 0.047% (0.56 mV), fed at the TopMetal1 block pins | 0.050% (0.61 mV) | sign-off ir |
+| power | at most 25 mW (locked goal) | 10.7 mW at the typical corner, bench workload | 10.7 mW | sign-off power, goals; `make power-report` |
+| clock gates | enables met at the slow corner, clock-pin slew 150 ps at typical | 34 gates for 6,259 registers, enable setup slack 0.938 ns or more, hold 0.862 ns or more (flow's timer); clock-pin slew 79 ps | 77 ps | `make gate-report`; sign-off clocks |
 | DRC, LVS | no marker, no difference | DRC clean (main and extra rules in `make signoff`, main rules at the release, which leaves the extra rules out above 10,000 cells; density not checked), LVS clean | DRC clean, LVS clean | sign-off drc, lvs |
 | equivalence | netlist equal to the RTL | equiv and rtl pass; `make equiv` proves it | equiv and rtl pass; `make equiv-eco` proves it | sign-off equiv, rtl; `make equiv`, `make equiv-eco` |
-| same function as release 1.1 | RTL equal to release 1.1's netlist | proved | | `make equiv-netlist NETLIST=...` |
-| ECO size | at most 5% of 41,795 cells (2,089) | | 1,131 by sign-off's count, 929 by the project's (281 added, 648 resized); clock tree, macros, pins, grid unchanged | sign-off goals, frozen; `make check-eco` |
-| hold buffers | under 10% of cell area | 1.34% (9,798 um2) | 1.34% | `make check-layout`, `check-layout-eco` |
-| starting utilization | 54% of the L-shaped core | 54.3% at the floorplan, 56.5% routed | 56.6% routed | flow, `make check-layout` |
-| placed timing before the tree | WNS no worse than -0.42 ns | +0.377 ns | | flow |
-| global route, detailed route | | 0 tracks over on every layer, 0 violations | 0 violations | flow (run 15's record) |
+| ECO size | at most 5% of 43,151 cells (2,157) | | 1,206 by sign-off's count, 942 by the project's (289 added, 651 resized, 2 moved); clock tree, macros, pins, grid unchanged | sign-off goals, frozen; `make check-eco` |
+| hold buffers | under 10% of cell area | 2.21% (16,506 um2) | 2.19% | `make check-layout`, `check-layout-eco` |
+| starting utilization | 54% of the L-shaped core | 54.54% at the floorplan, 56.99% routed | 57.09% routed | flow, `make check-layout` |
+| placed timing before the tree | WNS no worse than -0.42 ns | +0.867 ns | | flow |
+| global route, detailed route | | 0 tracks over on every layer, 0 violations | 0 violations | flow |
 | merge cycles, 679-byte payload | at most 347 | 347 | | bench, `FIGURE merge_cycles` |
-| cell count | about 31,000 | 31,481 at synthesis (FILTER_TAPS 38) | | synthesis count by unit |
-| bench run time | under 40 s | 47.5 s for the twelve runs four at a time with nothing beside them, 35.5 s one at a time; 49 s in `make signoff` and 43 s in the release run, with other runs beside them; 50 s in CI | 46.8 s alone; 37 s and 47 s | sign-off bench |
-| coverage | 90% of lines and branches | 99.44% of lines (1,953 of 1,964), 98.15% of branches (847 of 863) | | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) by the sign-off bench alone, at the release too | the same | sign-off mutants |
+| cell count | about 31,000 | 31,918 at synthesis (FILTER_TAPS 38), 43,151 routed | | synthesis count by unit |
+| bench run time | under 40 s | 22.7 s in the release run (three jobs) and 22.6 s in `make signoff` (four jobs), with other sign-off runs beside them | 29.5 s in the release run, 26.9 s in `make signoff` | sign-off bench |
+| coverage | 90% of lines and branches | 99.45% of lines (1,973 of 1,984), 98.15% of branches (851 of 867) | | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) by the sign-off bench alone | the same | sign-off mutants |
+| receive cases | pass, and fail with each mend undone | `uap_hold` and `search_fill` pass | | `make receive-cases`, `receive-cases-bad` |
 | scan | about 8 chains, one clock each | 8 chains (7 core_clk, 1 rf_clk), shift passes with every gate open, no SRAM access in shift | shift passes | `make scan-sim`, `scan-sim-eco` |
-| four-state reset | no unknown control output | passes | | `make reset-xsim` |
+| four-state reset | no unknown control output, no sample while `rf_rst_n` is low | passes | | `make reset-xsim` |
 | radio reset reach | only its own synchronizer | 2 flops, both in it | | `make check-resets` |
 
 ### 133 MHz grade
 
-Figures of `gjovik_srx_133` from run 21: `make signoff` and `signoff run
---release` from a clean clone of commit 1021f74 (release 1.3), whose layout is
-that of commit 8c4ec87 (run 20's attempt 3, rebuilt byte for byte), with the
-locked limits beside it. Flow figures are the flow's own timer at 7.5 ns.
+Figures of `gjovik_srx_133` from run 23, from the same clean clone of commit
+6bfd664 (release 1.4), with the locked limits beside it. Flow figures are the
+flow's own timer at 7.5 ns.
 
 | target | limit | 133 MHz grade | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 7.5 ns, every corner in func | setup +0.493 ns (func, slow; `u_tracker.u_entries.sweep[1]` to `age[15]`), hold +0.130 ns (fast), every mode and corner met | sign-off slack |
+| clock, slow corner (1.08 V, 125 C) | 7.5 ns, every corner in func | setup +0.085 ns (func, slow; `u_tracker.u_frame_arb.read_out` to `capture[7]`), hold +0.120 ns (fast), every mode and corner met | sign-off slack |
 | setup / hold uncertainty | 0.25 ns / 60 ps | in both modes' constraints | sign-off sdc |
 | crossings and asynchronous inputs | within 7.5 ns in both modes | every bound 7.5 ns (`set_max_delay`) in func and in scan shift; 14 exceptions, each with its reason | sign-off constrained, exceptions |
-| core-net transition | 0.8 ns | 0 pins over, worst 0.666 ns (`u_tracker.u_dsp.u_stream_gate.u_cell/SCE`, slow) | sign-off electrical |
-| static IR drop | 3% a rail | 0.059% (0.71 mV) on VDD and on VSS, fed at the TopMetal1 block pins | sign-off ir |
-| power | at most 25 mW (locked goal) | 11.6 mW at the typical corner, the grade's workload at 7.5 ns | sign-off power, goals |
-| DSP stream gate enable from `dsp_ready` | met | +0.594 ns routed (flow's timer), +1.262 ns placed | `make path-classes-133` |
-| clock tree | port skew 0.5 ns, clock-pin slew 150 ps at typical | port skew 0.151 ns (slow), clock-pin slew 76 ps; insertion 0.569 to 2.848 ns, SRAM branch 0.569 to 1.039 ns (slow) | sign-off clocks; `make check-layout-133` |
-| DRC, LVS | no marker, no difference | DRC clean (862 rules in `make signoff`, the 590 main rules at the release, which leaves the extra rules out above 10,000 cells; density not checked), LVS clean | sign-off drc, lvs |
-| equivalence | netlist equal to the RTL | equiv and rtl pass; `make equiv-133` proves the placed netlist | sign-off equiv, rtl; `make equiv-133` |
-| hold buffers | under 10% of cell area | 2.41% (18,159 um2, 2,014 buffers) | `make check-layout-133` |
-| starting utilization | 54% of the same outline | 54.43% at the floorplan, 57.08% routed | flow, `make check-layout-133` |
-| placed timing before the tree | WNS no worse than -0.375 ns | +0.429 ns (-0.795 ns in the trial, before the SRAM clock lead) | flow, run 20 |
-| global route, detailed route | | 0 tracks over on every layer, 0 violations | flow |
-| die area, cells | the base's outline, at most 93,000 cells | 4.805 mm2; 29,325 cells by the size check (31,421 at synthesis), 43,860 routed | sign-off size, placement |
+| core-net transition | 0.8 ns | 0 pins over, worst 0.738 ns (`u_tracker.u_frame_arb.frame_din[24]` reset pin, slow) | sign-off electrical |
+| static IR drop | 3% a rail | 0.066% (0.79 mV) on VDD, 0.039% on VSS, fed at the TopMetal1 block pins | sign-off ir |
+| power | at most 25 mW (locked goal) | 11.7 mW at the typical corner, the grade's workload at 7.5 ns | sign-off power, goals |
+| clock tree | port skew 0.5 ns, clock-pin slew 150 ps at typical | port skew 0.377 ns (slow), clock-pin slew 108 ps | sign-off clocks |
+| DRC, LVS | no marker, no difference | DRC clean (main and extra rules in `make signoff`, main rules at the release; density not checked), LVS clean | sign-off drc, lvs |
+| DSP stream gate enable from `dsp_ready` | met | +0.581 ns routed (flow's timer); worst SRAM read +0.196 ns | `make path-classes-133` |
+| equivalence | netlist equal to the RTL | equiv and rtl pass (rtl: 52 of 23,595 compare points on its random cycles); `make equiv-133` proves the placed netlist | sign-off equiv, rtl; `make equiv-133` |
+| hold buffers | under 10% of cell area | 1.44% (11,188 um2, 989 buffers) | `make check-layout-133` |
+| starting utilization | 54% of the same outline | 54.68% at the floorplan, 57.64% routed | flow, `make check-layout-133` |
+| placed timing before the tree | WNS no worse than -0.375 ns | +0.015 ns, with the SRAM clock lead | flow |
+| global route, detailed route | | 31 tracks over in the global router's final report (26 on Metal4), 0 violations after detailed routing and after each post-route round | flow |
+| die area, cells | the base's outline, at most 93,000 cells | 4.805 mm2; 29,829 cells by the size check (32,781 at synthesis), 45,040 routed | sign-off size, placement |
 | merge cycles, 679-byte payload | at most 347 | 347 | bench at 7.5 ns, `FIGURE merge_cycles` |
 | timers | `DEADLINE` 2,930, `REQ_INTERVAL` 163 ticks | a missing frame released as lost 2,930 ticks (22.50 ms) later, after three requests 163 ticks apart | bench run `g133_lost_frame` |
-| bench run time | under 40 s | 43 s with layout runs beside it, 66 s in `make signoff` and in the release run, 56 s and 77 s in CI, four or seven at a time | sign-off bench |
-| coverage | 90% of lines and branches | 99.44% of lines (1,953 of 1,964), 98.15% of branches (847 of 863) | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) by the sign-off bench alone, in `make signoff` and at the release; survivors 15, 17, 25, 37 and 93, 99, 102 | sign-off mutants |
-| gate-level simulation | every run on both netlists | 24 of 24, every run on the synthesized and the final netlist from four starts | sign-off gatesim |
-| scan | every chain at 25 MHz, no SRAM access | 8 chains, shift passes with every gate open | `make scan-sim-133` |
+| bench run time | under 40 s | OVER in the release run: 45.0 s (three jobs, five other sign-off runs on 15 cores; the check warns and passes); 37.1 s in `make signoff` (four jobs) | sign-off bench |
+| coverage | 90% of lines and branches | 99.45% of lines (1,973 of 1,984), 98.15% of branches (851 of 867) | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) by the sign-off bench alone at the release; survivors 15, 17, 25, 37 and 93, 99, 102 | sign-off mutants |
+| gate-level simulation | every run on both netlists | 24 of 24 at the release, every run on the synthesized and the final netlist from four starts | sign-off gatesim |
+| scan | every chain at 25 MHz, no SRAM access | 8 chains, shift passes with every gate open, no SRAM access in shift | `make scan-sim-133` |
 | four-state reset | no unknown control output | the RTL is the base's, `make reset-xsim` passes | `make reset-xsim` |
 | radio reset reach | only its own synchronizer | 2 flops, both in it | `make check-resets-133` |
 | floorplan rules | as the base | pass | `make check-floorplan-133` |
 
 ## Status
 
-Release 1.3, the 133 MHz grade beside release 1.2's revisions, is
-**signed off** at commit 1021f74 (Releases lists every release). Run 21, from a
-clean clone of 1021f74 with the locked limits, bench and cases beside it and
-an empty build folder:
+Release 1.4 mends five faults of the RTL at the ports (whitening seed and
+adapted hopping as the Core Specification gives them, UAPs held for their
+slot, access-code windows filled before they are compared, no sample while
+`rf_rst_n` is low after a core reset) and lays out all three configurations
+again. Release 1.4 is signed off: the base and ECO revisions and the 133 MHz
+grade end `SIGNOFF PASS` in `signoff run --release` and in `make signoff`,
+and every project step of `make signoff` passed (Releases).
 
-    make signoff JOBS=4 SIGNOFF_FLAGS=--record   26 passed, 2 failed, in 205 minutes
-    SIGNOFF PASS gjovik_srx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS gjovik_srx_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+Run 23, from a clean clone of 6bfd664 with the locked limits, bench and cases
+beside it and an empty build folder:
 
-The two failed steps are the ECO revision's sign-off run, which the kernel's
-out-of-memory killer stopped 29 minutes in, with the three release runs
-beside `make signoff` (six sign-off runs on 47 GB), and the power report
-that needed its folder. The same command, run again in the same clone with
-four sign-off runs on the machine, and the power report after it gave
-
-    SIGNOFF PASS gjovik_srx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-
-and `signoff run --release` on the three configurations, beside `make
-signoff`,
-
+    signoff run --release -j 3, each beside the others and `make signoff`:
     SIGNOFF PASS gjovik_srx: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS gjovik_srx_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS gjovik_srx_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The mutation check catches 26 of 30 and 17 of 20 by the sign-off bench alone
-on every configuration, which is what a release counts. The power goal
-passes on all three (10.8, 10.8 and 11.6 mW against 25 mW).
+    make signoff JOBS=4 SIGNOFF_FLAGS=--record: 30 passed, 0 failed
+    SIGNOFF PASS gjovik_srx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gjovik_srx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gjovik_srx_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The base and ECO layouts are byte for byte those of a rebuild of run 19's
-commit (release 1.2), the GDS files but for their date stamps, so release
-1.2's figures above hold for them. The grade's layout is that of run 20's last attempt, at +0.493 ns setup
-and +0.130 ns hold at sign-off, 11.6 mW and a worst core-net transition of
-0.666 ns.
+The mutation check catches 26 of 30 and 17 of 20 by the sign-off bench alone,
+which is what a release counts. The power goal passes on all three (10.7,
+10.7 and 11.7 mW against 25 mW).
 
-`.ci/run` from a clean clone of ad9041e (the tree of 1021f74 but for the
-grade's figures in runs/signoff.csv, which CI does not read), with the
-locked files beside it and an empty HOME, ended `20 passed, 0 failed` in
-24 min, with release 1.3's `make signoff` beside it; the grade's steps ran
-beside the base's. `.ci/run` from a clean clone of 205c691 (release 1.3 with
-the tool notes and run 20's record) ended `20 passed, 0 failed` in 28 min,
-beside the repeated ECO sign-off run.
+`.ci/run` in a clean clone of 6bfd664 ended `22 passed, 0 failed` (run 23).
+Later commits change only documents and run records.
 
 Open points:
 
-- Release 1.3's `make signoff` did not pass in one run: its ECO sign-off run
-  was stopped by the out-of-memory killer with six sign-off runs on the
-  machine, and passed when repeated with the same command beside four
-  (run 21).
-  On this 47 GB machine the release runs are best started after `make
-  signoff`, or fewer at a time beside it.
+- The 133 MHz grade's bench took 45.0 s in run 23's release run, over the
+  40 s after which the sign-off command warns that gatesim and mutants slow
+  down (37.1 s in `make signoff`); both runs shared 15 cores with five other
+  sign-off runs.
+- The 133 MHz grade meets setup by 0.085 ns at sign-off, where the flow's
+  timer reads 0.177 ns. The rest of the gap is sign-off's 12% more wire
+  capacitance at the slow corner, which the flow covers only by its 0.3 ns
+  aim in the last timing repair (run 22).
+- The grade's first post-route round needs a second router call: the first
+  stops with 46 shorts at the west mouth of the frame store's pin channel,
+  where its repair buffers crowd in. The base grade routes it in one.
 - Survivors of the mutation check: 15, 17, 25 and 37 of the draw of all
   logic and 93, 99 and 102 of the control draw, each shown unobservable at
   the ports by reasoning in the verification notes; the check's own proof
   left 37 undecided.
 - The mutation check's proof gave one mutant (4) different verdicts on the
-  same RTL: equivalent in run 16's `make signoff`, in runs 17 and 18 and in
-  all four sign-off runs of run 19, set aside and survived in run 16's two
-  release runs. Replaced, its place goes to 37, a survivor; the count is the
-  same either way.
-- The rtl check proves 6,604 of 6,656 registers; the next states of 52
-  filter product registers rest on its random runs. `make equiv` proves the
-  whole placed netlist.
+  same RTL in earlier runs (Verification, Mutation check). Replaced, its place
+  goes to 37, a survivor; the count is the same either way.
+- The rtl check leaves 53 of 23,595 compare points, all filter product bits,
+  to its random cycles; `make equiv` and `make equiv-133` prove the placed
+  netlists.
 - Review case C6, residue (b): the entry kept for a relay copy refuses the
   newest phone copy, which is then lost with its frame's failed relay copy.
   The case `store_newest` fails on the design and stays as a listed miss
   (`make listed-misses`; Verification, Listed misses); lending the entry would take
   it from the requested relay copy of the missing frame.
-- The bench is over the 40 s after which the sign-off command warns that
-  gatesim and mutants slow down: its twelve runs took 47.5 s four at a time
-  with nothing else on the machine (35.5 s one at a time), and 37 s to 50 s
-  in run 19's sign-off runs and CI with other runs beside them (36.8 s in run
-  15, before the core reset state). No check was dropped
-  for it.
+- 133 MHz grade: `g133_lost_frame` must wait out the 22.50 ms deadline, so
+  it simulates 33 ms; on the final netlist each gatesim start took 28 to 32
+  minutes in run 23's release run, which sets the length of the grade's
+  sign-off run.
 - The receive path's gate is open in 99.4% of the workload, so the filter's
-  multiply-accumulate pipeline (1.8 mW) is now the largest register load.
-- The global router's iteration lines read up to 10 tracks over before its
-  final report of 0 on every layer; the incremental route after the repair
-  at global route prints an overflow before its rerouting passes; detailed
-  routing is clean.
-- The hop selection's PERM5 control and the AFH table order follow the core
-  specification as written in the plan, and are not checked against published
-  test vectors; the protocol model's points S8 and S9 are kept as the plan has
-  them.
+  multiply-accumulate pipeline is the largest register load.
+- The base revision's worst core-net transition is 1.143 ns against its
+  1.2 ns limit.
+- The hop case's channels come from the reference model, which takes the
+  rules of the Core Specification as the plan states them. The
+  specification's own sample data (Vol 2, Part G) were not run here.
 - The timing models leave out path exceptions with `-through` or `-to`, and
   each corner's parasitics file scales the one nominal extraction as the
   sign-off corners do (Gjovik-SRX integration notes).
 - Scan shift power was not simulated; the plan (Power grid) bounds it.
-- 133 MHz grade: the mutation check's survivors are those of the base, 15,
-  17, 25 and 37 of the draw of all logic and 93, 99 and 102 of the control
-  draw, in both of run 21's runs. In CI of ad9041e the proof did not decide
-  mutant 4 in its time, so 4 survived and 37 was not drawn; the count is the
-  same either way (Verification, Mutation check).
-- 133 MHz grade: its bench took 43 s to 77 s for the twelve runs with other
-  runs beside it, over the 40 s warning. `g133_lost_frame` must wait out the
-  22.50 ms deadline, so it simulates 33 ms: 18 s at RTL, and 21 to 24 min a
-  start on the final netlist in gatesim (run 21), which sets the length of
-  the grade's sign-off run.
 - 133 MHz grade: the timers reset to the 118 MHz grade's values, so software
   writes `DEADLINE` 2,930 and `REQ_INTERVAL` 163 after reset (integration
   notes, 133 MHz grade). Before that write a request interval is 1.11 ms
   and a deadline 19.9 ms.
-- 133 MHz grade: the post-route repair keeps registers in place, but nothing
-  keeps a resized combinational cell near its old place; attempt 1 moved an
-  inverter 564 um (run 20). No check failed on the release layout for it.
-- 133 MHz grade: the rtl check leaves 53 of 23,274 compare points, all filter
-  product bits, to its random cycles; `make equiv-133` proves the placed
-  netlist.
-- The post-route stage repeats its buffering block for the grade's second
-  round (`flow/gjovik_srx/postroute.tcl`). Folding it into one procedure
-  changes a flow input of every layout, so it waits for the next flow
-  change that rebuilds them.
+- 133 MHz grade: the post-route repairs keep registers in place, but nothing
+  keeps a resized combinational cell near its old place (an inverter moved
+  564 um in run 20). No check failed on the release layout for it.
 
 The outline is frozen: core 2,662.56 x 1,776.60 um with a 931.68 x 710.64 um
 north-east notch (4.068 mm2), die 2,681.76 x 1,791.72 um (4.143 mm2), die
@@ -251,8 +212,9 @@ the flow through placement with its checks, the equivalence proof of the
 placed netlist against the RTL, the early sign-off run on the placed design,
 the floorplan check, the ECO comparison's bad inputs, the four-state reset
 simulation, the listed miss, the bench's `reset_core` on three RTL copies
-with a reset or the synchronizers' test-mode bypass removed, and the power
-report's bad inputs, each check with its bad
+with a reset or the synchronizers' test-mode bypass removed, the receive
+cases `uap_hold` and `search_fill` on the RTL and on two copies with a mend
+undone, and the power report's bad inputs, each check with its bad
 inputs. Beside them it runs the same for the 133 MHz grade: the sign-off
 command on the sources with the grade's design file, the radio-reset reach,
 placement, equivalence, the early run and the floorplan check on the
@@ -270,7 +232,8 @@ as an earlier release's), `make power-report` (power by unit and group from
 sign-off power runs), `make gate-report` (each clock gate's tree and enable
 slack on the routed base layout), `make model` (protocol models, outside CI),
 `make cases` (test inputs from the reference model), `make reset-state` (the
-bench's `reset_core` in the four-state simulator).
+bench's `reset_core` in the four-state simulator), `make receive-cases` (the
+receive cases on the sign-off bench).
 
 ## Tools
 
